@@ -1,0 +1,12 @@
+Binturong-DPU
+=============
+
+Binturong-DPU is the depth processor of an industrial short-range lidar. It sits between a 64 x 48 SPAD sensor die and the host FPGA, turns the photon timestamps of each laser shot into a depth image, and is built as a standalone IHP SG13G2 chip in a 72-lead QFN.
+
+- Binturong-DPU specification: the design, its data path and pipeline, clocks, resets and modes, memories, floorplan and power grid.
+- Interface specification: the ports, registers and protocols, what each reset does, and the outcome where requests meet.
+- Integration notes: supplies, clocks, power-up and reset, the host's duties, test mode and scan.
+- Pad table: the 71 pads in order.
+- Board timing sheet: the budget of each port and its derivation.
+- Design review: the failing cases found in the plan and their fixes.
+- Test plan: the testbench runs, the sign-off checks and the project's own scripts.

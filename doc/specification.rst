@@ -1,0 +1,165 @@
+Binturong-DPU specification
+===========================
+
+Binturong-DPU turns the timestamp stream of a 64 x 48 SPAD sensor into a depth image. For each laser shot the sensor sends each pixel as four 10-bit photon timestamps. The chip compares each hit with the hits of the pixel's 5 x 5 neighbourhood, keeps the strongest coincident hit of each pixel and adds one vote per pixel and shot to a four-candidate histogram. After a programmed number of shots it sends each pixel's leading 1 ns bin with its count on the depth bus and clears the histogram.
+
+The chip is one flat level in IHP SG13G2. The top module ``binturong_chip`` places 71 pads around the core ``binturong_core``, which holds about 30,000 cells and 11 SRAM macros. The cell count is the plan's estimate and the first synthesis settles it. Ports, registers, protocols and the rules that decide every output are given in the interface specification. This document describes how the design produces them and how it is laid out.
+
+Block diagram
+-------------
+
+Pixels enter at the north-west pads, pass through the core and leave at the north-east pads:
+
+1. ``ts_capture`` registers the timestamp bus at its pads on ``ts_clk``, joins two beats into a pixel and writes ``pixel_fifo``.
+2. ``frame_control`` pops at most one pixel per slot, keeps the input position and the shot and frame counts, and sequences the flush, readout, clear and BIST.
+3. ``line_buffer`` writes the pixel into one of five 64x64 macros and reads the other four at the same column, which gives one five-row column of the neighbourhood.
+4. ``window`` shifts that column into a 5 x 5 x 40-bit register and presents a centre pixel with its 24 neighbours.
+5. ``coincidence_array`` compares two centre hits per cycle with the 96 neighbour hits.
+6. ``cluster_scorer`` counts the matches of each hit, keeps the strongest hit and issues at most one vote.
+7. ``depth_vote`` updates the pixel's vote word through the ``vote_lane`` at the 512x64 macro of its bank.
+8. ``readout`` reads and clears the vote words at the end of a frame, and ``depth_out`` sends the leading candidates on the depth bus.
+
+``reg_ring`` holds the register file on ``ring_clk``, and ``mbist`` tests all 11 macros through their BIST ports.
+
+=====================  ========  ======================================================================
+Unit                   Clock     Contents
+=====================  ========  ======================================================================
+``ts_capture``         ts_clk    24 pad registers, beat joiner, capture state, overrun and DROPPED count
+``pixel_fifo``         both      8 entries of 42 bits in sensor-domain flops, Gray pointers
+``frame_control``      clk_core  slot timing, position, shots and frames, sequencing, SLOTS and PIXELS
+``line_buffer``        clk_core  five ``lb_ram`` macros in rotation, read registers at the macro pins
+``window``             clk_core  1,000-bit window, centre position, masking, cancellation, active settings
+``coincidence_array``  clk_core  192 comparators, replicated centre bounds
+``cluster_scorer``     clk_core  match counts, hit selection, threshold, vote request
+``depth_vote``         clk_core  six ``vote_lane`` units, each beside its ``vote_ram`` macro
+``readout``            clk_core  raster read of the vote words, leading candidate, clear
+``depth_out``          clk_core  output registers and the ``depth_clk`` divider
+``reg_ring``           ring_clk  serial port, registers, crossing synchronizers
+``mbist``              clk_core  March C- controller with one fail bit per macro
+=====================  ========  ======================================================================
+
+Memories, clock gates and synchronizers sit behind the wrappers ``lb_ram``, ``vote_ram``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+
+Data path and pipeline
+----------------------
+
+A slot is two core cycles and runs freely. At each slot start in which the FIFO holds a pixel, ``frame_control`` pops it. The core thus takes up to 57.5 Mpixel/s against the sensor's 50 Mpixel/s, and about one slot in eight stays empty at the sensor's rate. The FIFO absorbs the phase between the two clocks, and no unit stalls the pixel stream.
+
+Each accepted pixel, and each flush pixel at the end of a frame, is one ``pix_valid`` pulse carrying the pixel, its start tag and its column. Only ``line_buffer`` and ``window`` advance on these pulses. The centre of the window is the pixel input 130 pixels earlier, two rows and two columns back. The stages after the window (array, scorer, vote request pipe and lanes) carry valid bits and drain by themselves, so ``frame_control`` starts a readout or a BIST only when they are empty.
+
+The line-buffer rotation index steps by one, modulo five, at each pixel in column 0. It is never restarted, because 48 rows are not a multiple of five. The pixel is written to macro[rotation] at the column address as {23'b0, start tag, pixel}, and the other four macros are read at the same address. Read data go straight into registers at the DOUT pins. The five words form rows r-4 to r of one column, where r is the input row.
+
+For each centre the array takes two cycles, with hits t0 and t1 in the first and t2 and t3 in the second, each against the 96 hits of the 24 neighbours. The window holds its outputs for two cycles after each centre. The bounds of the two centre hits are registered in replicated copies, kept apart in synthesis, so that no copy drives more than a share of the 192 comparators. The scorer then counts, selects and compares with the threshold that travels with the centre, and forms the request {bank = row / 8, address = (row mod 8) x 64 + column, bin}. The request crosses the lower line-buffer row and the upper vote row in pipeline registers to the lane channel.
+
+Each lane reads its macro on one edge, registers DOUT at the next, loads the write-data register one cycle later and writes on the following edge. Reads and writes alternate, so a bank takes one request every two cycles, the slot rate. The path from the registered read data to the write-data register is the one-cycle update fixed by the architecture: bin match on four candidates, weakest-candidate select, saturating increment or replacement, and the word merge. Two requests to one word are at least 130 pixels apart, so the lane has no bypass. A pixel without a vote causes no access. The lane's clock gate opens on a pending request and stays open until its write edge, so the last pixel of a bank, (8k+7, 63), keeps its write.
+
+``readout`` takes 4 core cycles per pixel. It reads the word, selects the leading candidate, writes the word to zero and hands two bytes to ``depth_out``, one per ``depth_clk`` period. After a core reset ``frame_control`` clears the six vote banks in parallel and the five line buffers at the same time.
+
+Clocks, resets and modes
+------------------------
+
+============  =====================  ========  ============================================
+Clock         Source                 Period    Logic
+============  =====================  ========  ============================================
+clk_core      board, south pad       8.695 ns  the core, FIFO read side, memories, BIST
+ts_clk        sensor, north pad      10 ns     pad registers, capture, FIFO write side
+ring_clk      host, east pad         100 ns    register ring
+depth_clk     ``depth_out``          17.39 ns  forwarded with the depth bus, not used inside
+============  =====================  ========  ============================================
+
+The three input clocks are mutually asynchronous. ``depth_clk`` is the output of a flop that toggles on every falling edge of ``clk_core`` while the core is out of reset. The depth output registers run on the rising edge of ``clk_core`` and load only in the high phase of ``depth_clk``, so the SDC times them with a multicycle against the generated ``depth_clk`` (setup 2, hold 1, from the start clock).
+
+Each crossing uses one of the schemes below and is bounded in the SDC by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. No clock groups are used.
+
+==========================================  ===========  ==========  ======================================  =========
+Signal                                      From         To          Scheme                                  Bound
+==========================================  ===========  ==========  ======================================  =========
+FIFO write pointer, FIFO entries            ts_clk       clk_core    Gray pointer, entries read behind it    8.695 ns
+FIFO read pointer, refuse level             clk_core     ts_clk      Gray pointer, two-flop level            8.695 ns
+discarding level                            ts_clk       clk_core    two-flop level                          8.695 ns
+settings busy, WINDOW, THRESHOLD, SHOTS     ring_clk     clk_core    level, data read only while it is low   8.695 ns
+BIST start, snapshot, BIST inject           ring_clk     clk_core    toggles, inject static during a BIST    8.695 ns
+BIST busy and results, counter snapshot     clk_core     ring_clk    level or toggle, data held behind it    100 ns
+short-shot and line-error events            clk_core     ring_clk    toggles                                 100 ns
+overrun event, DROPPED                      ts_clk       ring_clk    toggle, Gray count per bit              10 ns
+SENSOR_HOLD, CORE_HOLD                      ring_clk     both        into the reset synchronizers            8.695 ns
+==========================================  ===========  ==========  ======================================  =========
+
+After a reset of one side alone, the receiving side of a toggle loads its last-seen copy from the synchronizer without raising an event. The core does so for 4 cycles after its reset ends, and the ring does so while the sending side is held and for 4 ``ring_clk`` cycles after.
+
+Each domain has a ``reset_sync`` with asynchronous assertion and synchronous release, bypassed when ``test_mode`` is 1. The ring's reset is ``rst_n``. The core's is ``rst_n`` and not CORE_HOLD. The sensor side and the FIFO's read side share ``rst_n`` and not SENSOR_HOLD and not CORE_HOLD, so a core reset also empties the FIFO and resets capture. The core copies the settings from the ring on leaving reset and at every shot start, so a core reset loses no configuration.
+
+The chip has two modes. In ``func`` (BIST included) ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, the tester drives one 25 MHz clock on all three clock pads, the reset synchronizers are bypassed and all clock gates are opened through their test enable. Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced within 5%. A chain crosses clock domains only through a lockup latch and never ends on the first stage of a synchronizer. The SRAMs are tested by the BIST and not by scan. Clock gates (``sg13g2_slgcp_1``) stop the window and array registers between pixels, each vote lane outside its requests, the line-buffer macros, the BIST and the ring's frame logic when idle.
+
+Memories
+--------
+
+==============  ===================================  =====  ===============  ===========  ===============================================
+Use             Macro                                Count  Size (um)        clk to DOUT  Word
+==============  ===================================  =====  ===============  ===========  ===============================================
+line buffer     ``RM_IHPSG13_1P_64x64_c2_bm_bist``   5      784.48 x 64.36   5.22 ns      one pixel, 40 of 64 bits, start tag in bit 40
+depth vote      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  6      784.48 x 191.34  6.48 ns      four candidates of one pixel, rows 8k to 8k+7
+==============  ===================================  =====  ===============  ===========  ===============================================
+
+Sizes and the clock-to-output delays (rising, at 1.08 V and 125 C) are those of the kit's SRAM datasheets. The macros total 1.153 mm2. Each macro has ``A_DLY`` tied to 1, ``A_BM`` at all ones, and ``A_CLK`` and ``A_BIST_CLK`` on the same gated core clock. Signal pins are on Metal2 along one long edge, and the macro blocks Metal1 to Metal4. No access is made on the clock edge before or after an edge of ``A_BIST_EN``, as the datasheets require, and each wrapper asserts this rule. The kit's SRAM Liberty gives hold times at the slow corner of up to 1.05 ns on ``A_DIN`` and 0.85 ns on ``A_ADDR`` for sharp edges, so the flow pads the hold of every macro input.
+
+Floorplan and clocking
+----------------------
+
+The die width is set by the 39 north pads at the pad library's minimum pitch. The kit's I/O LEF gives 80 um for each pad cell and 180 um for the corner cell, and the flow adds a 70 um bond pad and a 70 um seal-ring offset on each side. Abutted, the north row gives 2 x 140 + 2 x 180 + 39 x 80 = 3,760 um, with no slack. Where a supply pad cannot abut its neighbour under the kit's rules, the narrowest filler that clears the rule goes between, and the die widens by its width. Only the five joints around the four north supply pads can need one, and with the kit's narrowest filler (1 um) at all five the die would be 3,765 um wide. The first pad-ring DRC run settles this before RTL freeze.
+
+Inside the pads, 40 um on each side hold the core ring, which leaves a core 3,040 um wide. Its height follows from the 52% starting utilization. The macros (1.153 mm2) and about 0.50 mm2 of cells (the plan's estimate for 30,000 cells) need 3.18 mm2 of core, which is 1,046 um over the core width, rounded to 1,050 um. Utilization then starts at 51.8%. The die is 3,760 x 1,770 um and is fixed at RTL freeze.
+
+The core is stacked from south to north:
+
+=================================  ===========  ===================================================================
+Band                               Height (um)  Contents
+=================================  ===========  ===================================================================
+south rows                         20           spare rows behind the lower vote row
+lower vote row                     191.34       vote macros 0 to 2, mirrored so that their pins face north
+lane channel                       160          the six vote lanes, between two 40 um halos
+upper vote row                     191.34       vote macros 3 to 5, pins facing south
+gap                                20           backs of the vote and line-buffer rows
+line-buffer row L0                 64.36        three 64x64 macros, mirrored to face north
+array band                         260          window, coincidence array and scorer, with the halos of L0 and L1
+line-buffer row L1                 64.36        two 64x64 macros facing south, placed toward the east
+north band                         78.6         capture and FIFO under the timestamp pads, deeper to the west where L1 is absent, depth output stage under the depth pads
+=================================  ===========  ===================================================================
+
+The vote block starts at the west edge of the core and is 2,430 um wide, three macros with two 38.28 um channels between them. The register ring and the BIST controller use the 610 um east of it, beside the ring pads. Macros keep halos of at least 40 um where their pins face logic. Narrow buses cross the macro rows through the channels between macros, each with pipeline registers: the vote request (about 20 bits) from the scorer to the lanes and the readout data (about 18 bits) from the lanes to the depth output stage. Wide buses (the line-buffer words and the window) stay inside the array band.
+
+The lane channel has 80 um of rows over the 2,430 um of the vote block, 194,400 um2. The six lanes need about 125,000 um2 with their hold padding and clock-tree growth (about 1,000 flops, the plan's estimate), so the channel starts at 64% and each lane sits at its macro's pins. The 512x64 read is the tightest path on the die. At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 1.05 x 6.48 (clock to DOUT with 5% derate) - 0.19 (setup of ``sg13g2_dfrbp_1``) - 0.05 (at most 100 um of wire) = 1.39 ns. The 64x64 read leaves 2.71 ns in the same way. Both figures rest on the kit's abstract SRAM model and are estimates until the placement run and the sign-off timing settle them.
+
+``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,986 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival.
+
+``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
+
+Power grid
+----------
+
+Signals route on Metal1 to Metal5. The grid has a core ring of 10 um per net on TopMetal1 and TopMetal2, fed by the six VDD and VSS pairs of the west, east and south edges. TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) of 5 um per net run at a 75.6 um pitch. Metal1 follow-pins on the cell rows connect to TopMetal1 by via stacks, and Metal5 straps cross the SRAMs' Metal4 supply pins. The GDS carries the seal ring and fill.
+
+The power that the grid carries is estimated from the kit's SRAM datasheets (typical figures) and the plan's cell count:
+
+============  ========================================================  ===========
+Part          Basis                                                     Power
+============  ========================================================  ===========
+line buffers  5 accesses per pixel at 50 Mpixel/s, 56.8 uW/MHz          14.2 mW
+vote macros   2 accesses per voting pixel at 50 Mpixel/s, 91.4 uW/MHz   9.1 mW
+cells         30,000 cells, about 4,000 flops, at 115 MHz               about 20 mW
+total                                                                   about 43 mW
+============  ========================================================  ===========
+
+That is about 36 mA at 1.2 V, and the grid is sized for 80 mA. The chip is one level, so its static IR drop limit of 36 mV (3% of 1.2 V) per rail is shared out only between the parts of the grid:
+
+=============================================  =======  ===================
+Part                                           Budget   Estimate at 80 mA
+=============================================  =======  ===================
+core ring from the supply pads                 10 mV    1.3 mV
+TopMetal1 and TopMetal2 straps                 18 mV    3 mV
+via stacks, Metal1 rails, Metal5 SRAM straps   8 mV     1 mV
+=============================================  =======  ===================
+
+The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the workload run settles the figures in both tables.
+
+Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads should therefore stay far within their limits, which the project's own check is to confirm per pad from the currents of the IR run.
