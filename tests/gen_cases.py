@@ -1,0 +1,1047 @@
+#!/usr/bin/env python3
+import argparse
+import inspect
+import os
+import random
+import sys
+import textwrap
+
+TESTS = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(os.path.dirname(TESTS), "model"))
+
+from binturong_model import (  # noqa: E402
+    ALL_MACROS, BIST, BIST_BUSY, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT, BIST_INJECTED,
+    BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, FLUSH_PIXELS, ID, LINE_ERROR, NO_HIT,
+    OVERRUN, PIXELS_HI, PIXELS_LO, ROWS, SENSOR_HOLD, SHORT_SHOT, SHOT_PIXELS, SHOTS, SLOTS_HI,
+    SLOTS_LO, SNAPSHOT, STATUS, THRESHOLD, TIMEOUT_SLOTS, WINDOW, BinturongChip, pixel_word,
+)
+
+CORE_PS = 8695
+TS_PS = 10000
+TS_115_PS = 8695
+TS_150_PS = 6667
+RING_PS = 100000
+READOUT_CYCLES = 4 * SHOT_PIXELS
+FRAME_OUT_CYCLES = 2 * FLUSH_PIXELS + 100 + READOUT_CYCLES + 60
+BIST_WAIT_CYCLES = 7000
+CLEAR_WAIT_CYCLES = 900
+POWER_UP_CYCLES = 20 + 35
+VARIANTS = 3
+
+# the FIFO runs dry: below the first figure no timeout, above the second a sure one
+NO_TIMEOUT_CYCLES = 160
+TIMEOUT_CYCLES = 600
+
+# opcodes
+PIXEL = 0x10
+IDLE = 0x11
+SENSOR_WAIT = 0x12
+TS_PERIOD = 0x13
+SENSOR_WAIT_EVENT = 0x14
+SENSOR_SIGNAL = 0x15
+BEAT = 0x16
+RING_WRITE = 0x01
+RING_READ = 0x02
+WAIT_CORE = 0x03
+HOST_WAIT_EVENT = 0x04
+HOST_SIGNAL = 0x05
+RESET = 0x06
+WAIT_FRAMES = 0x07
+EXPECT_FRAME = 0x08
+THROUGHPUT = 0x09
+CORE_PERIOD = 0x0A
+RING_CUT = 0x0C
+SIZE = 0xFE
+END = 0xFF
+
+
+def op(code, operand=0):
+    return (code << 56) | operand
+
+
+class Case:
+    """One bench run: both programs, the model fed in the order the chip sees events, and rough times.
+
+    Times are estimates in ps for the two threads. They set WAIT_FRAMES time-outs, decide which
+    pauses end a shot by the empty-slot rule, and give the run length.
+    """
+
+    def __init__(self, name, variant):
+        self.name = name
+        self.variant = variant
+        self.varied = False
+        self.chip = BinturongChip()
+        self.sensor_words = []
+        self.host_words = []
+        self.sensor_time = 0
+        self.host_time = 0
+        self.ts_period = TS_PS
+        self.idle_percent = 0
+        self.event_times = {}
+        self.next_event = 1
+        self.last_write = 0
+        self.frame_times = []
+        self.shot_starts = []
+        self.setting_writes = []
+        self.sensor_started = False
+
+    def pick(self, options):
+        """A point that bench timing decides: every variant of the case takes another option."""
+        self.varied = True
+        return options[min(self.variant, len(options) - 1)]
+
+    def event(self):
+        number = self.next_event
+        self.next_event += 1
+        assert number < 256
+        return number
+
+    # sensor thread
+
+    def ts_clock(self, period):
+        self.sensor_words.append(op(TS_PERIOD, period))
+        self.ts_period = period
+
+    def idle(self, percent, seed):
+        self.sensor_words.append(op(IDLE, (seed << 16) | percent))
+        self.idle_percent = percent
+
+    def ts_wait(self, cycles):
+        assert self.ts_period
+        self.sensor_words.append(op(SENSOR_WAIT, cycles))
+        self.sensor_time += cycles * self.ts_period
+
+    def sensor_signal(self, event):
+        self.sensor_words.append(op(SENSOR_SIGNAL, event))
+        self.event_times[event] = self.sensor_time
+
+    def sensor_wait(self, event):
+        self.sensor_words.append(op(SENSOR_WAIT_EVENT, event))
+        self.sensor_started = True
+        self.sensor_time = max(self.sensor_time, self.event_times[event]) + self.ts_period
+
+    def beat(self, data, shot_start=False, line_start=False):
+        self.sensor_words.append(op(BEAT, (line_start << 41) | (shot_start << 40) | data))
+        self.sensor_time += self.ts_period
+        self.chip.sensor_beat(data, shot_start, line_start)
+
+    def pixel(self, word, shot_start=False, line_start=False, signal=0, feed=True, overrun=False):
+        """Send one pixel; with feed=False the caller passes the returned record to feed() later."""
+        assert self.ts_period
+        self.sensor_words.append(
+            op(PIXEL, (signal << 48) | (line_start << 41) | (shot_start << 40) | word))
+        self.sensor_time += 2 * self.ts_period * (100 + self.idle_percent) // 100
+        if shot_start:
+            self.shot_starts.append(self.sensor_time)
+        if signal:
+            self.event_times[signal] = self.sensor_time
+        record = (word, shot_start, line_start, overrun, self.sensor_time)
+        if feed:
+            self.feed([record])
+            return None
+        return record
+
+    def shot(self, words, count=SHOT_PIXELS, signals=None, line_errors=(), fed=None,
+             overrun_at=None):
+        """Pixels 0 .. count-1 of a shot. Only the first `fed` go to the model now, the rest are
+        returned unfed."""
+        signals = signals or {}
+        fed = count if fed is None else fed
+        records = []
+        for index in range(count):
+            column = index % COLUMNS
+            records.append(self.pixel(words[index], index == 0, (column == 0) != (index in line_errors),
+                                      signals.get(index, 0), feed=False,
+                                      overrun=index == overrun_at))
+        self.feed(records[:fed])
+        return records[fed:]
+
+    def feed(self, records):
+        for word, shot_start, line_start, overrun, time in records:
+            # only a pixel that reaches the FIFO shows whether the shot timed out before it
+            chip = self.chip
+            written = not chip.sensor_held and not overrun and (
+                chip.capture == "capture" or (shot_start and not chip.refusing))
+            gap = (time - self.last_write) / CORE_PS
+            if written and chip.core_state == "run" and chip.shot_active and gap > NO_TIMEOUT_CYCLES:
+                if gap < TIMEOUT_CYCLES:
+                    raise ValueError(f"{self.name}: a pause of {gap:.0f} core cycles is too close "
+                                     "to the empty-slot timeout")
+                self.fifo_dry()
+            pixels = self.chip.pixels
+            frames = len(self.chip.frames)
+            self.chip.sensor_pixel(word, shot_start, line_start, overrun)
+            if self.chip.pixels != pixels:
+                self.last_write = time
+            self._note_frames(frames, time)
+
+    def fifo_dry(self):
+        """The sensor has stopped long enough for the empty-slot rule to end the shot."""
+        frames = len(self.chip.frames)
+        self.chip.fifo_idle(10 ** 9)
+        self._note_frames(frames, self.last_write + 2 * TIMEOUT_SLOTS * CORE_PS)
+
+    def _note_frames(self, frames, time):
+        for _ in range(frames, len(self.chip.frames)):
+            self.frame_times.append(time + FRAME_OUT_CYCLES * CORE_PS)
+
+    def sensor_end(self):
+        self.sensor_words.append(op(END))
+
+    # host thread
+
+    def core_clock(self, period=CORE_PS):
+        self.host_words.append(op(CORE_PERIOD, period))
+
+    def _ring_frame(self, bits=24):
+        self.host_time += (bits + 1.5) * RING_PS
+
+    def write(self, address, data, apply=True):
+        self.host_words.append(op(RING_WRITE, (address << 16) | data))
+        start = self.host_time
+        self._ring_frame()
+        if address in (WINDOW, THRESHOLD, SHOTS) and self.sensor_started:
+            self.setting_writes.append((start + 8 * RING_PS, self.host_time))
+        if apply:
+            self.chip.ring_write(address, data)
+
+    def read(self, address, mask=0xFFFF):
+        expected = self.chip.ring_read(address) & mask
+        self.host_words.append(op(RING_READ, (mask << 32) | (address << 16) | expected))
+        self._ring_frame()
+        return expected
+
+    def cut(self, address, data, bits):
+        self.host_words.append(op(RING_CUT, (bits << 23) | (address << 16) | data))
+        self._ring_frame(bits)
+        self.chip.ring_cut(address, data, bits)
+
+    def wait_core(self, cycles):
+        self.host_words.append(op(WAIT_CORE, cycles))
+        self.host_time += cycles * CORE_PS
+
+    def host_signal(self, event):
+        self.host_words.append(op(HOST_SIGNAL, event))
+        self.event_times[event] = self.host_time
+
+    def host_wait(self, event):
+        self.host_words.append(op(HOST_WAIT_EVENT, event))
+        self.host_time = max(self.host_time, self.event_times[event])
+
+    def reset(self, cycles):
+        self.host_words.append(op(RESET, cycles))
+        self.host_time += (cycles + 2) * CORE_PS
+        self.chip.reset()
+
+    def wait_frames(self, count, resume=True):
+        assert len(self.chip.frames) >= count, f"{self.name}: frame {count} never ends"
+        ready = self.frame_times[count - 1]
+        limit = int(max(0, ready - self.host_time) / CORE_PS) + 30000
+        self.host_words.append(op(WAIT_FRAMES, (limit << 16) | count))
+        self.host_time = max(self.host_time, ready)
+        if resume and self.chip.core_state == "readout":
+            self.chip.resume()
+
+    def throughput(self):
+        self.host_words.append(op(THROUGHPUT))
+        self.chip.ring_write(SNAPSHOT, 1)
+        self.host_time += 5 * 25.5 * RING_PS
+
+    def run_bist(self, data):
+        """Start a BIST from an idle core and wait for its end; returns the BIST read-back."""
+        self.write(BIST, data)
+        self.read(BIST)
+        self.wait_core(BIST_WAIT_CYCLES)
+        self.chip.finish_bist()
+        return self.read(BIST)
+
+    def host_end(self):
+        self.host_words.append(op(END))
+
+    # common opening and frame hand-over
+
+    def start(self, settings=(), idle=0, seed=1, ts_period=TS_PS):
+        """Settings, then the sensor starts after the power-up clear of the vote memory."""
+        self.core_clock()
+        for address, data in settings:
+            self.write(address, data)
+        remaining = CLEAR_WAIT_CYCLES - int(self.host_time / CORE_PS)
+        if remaining > 0:
+            self.wait_core(remaining)
+        self.chip.resume()
+        go = self.event()
+        self.host_signal(go)
+        self.ts_clock(ts_period)
+        self.idle(idle, seed)
+        self.sensor_wait(go)
+        self.ts_wait(16)
+
+    def next_frame(self, frames):
+        """The host waits until frame `frames` is out, then lets the sensor send the next one."""
+        self.wait_frames(frames)
+        go = self.event()
+        self.host_signal(go)
+        self.sensor_wait(go)
+        self.ts_wait(100)
+
+    # results
+
+    def run_cycles(self):
+        return int(max(self.sensor_time, self.host_time) / CORE_PS) + POWER_UP_CYCLES
+
+    def check_setting_writes(self):
+        """A WINDOW, THRESHOLD or SHOTS write must not meet a shot start, or its copy is skipped."""
+        for first, last in self.setting_writes:
+            for start in self.shot_starts:
+                if first - 1000000 <= start <= last + 1000000:
+                    raise ValueError(f"{self.name}: a settings write meets a shot start at "
+                                     f"{start / 1e6:.1f} us")
+
+
+# scenes
+
+def clamp(time):
+    return max(0, min(NO_HIT - 1, time))
+
+
+def scene(rng, surface, missing=0.08, noise=0.06, jitter=2):
+    """Pixel words of a shot: the surface return with jitter and dropouts, plus noise hits."""
+    words = []
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            hits = []
+            time = surface(row, column)
+            if time is not None and rng.random() >= missing:
+                hits.append(clamp(time + rng.randint(-jitter, jitter)))
+            for _ in range(3):
+                if rng.random() < noise:
+                    hits.append(rng.randint(0, NO_HIT - 1))
+            words.append(pixel_word(sorted(hits)[:4]))
+    return words
+
+
+def room(shift=0, wall=520, box=240, post=150):
+    """Back wall, a box, a post and a floor that comes nearer toward the bottom rows."""
+    def surface(row, column):
+        if row >= 36:
+            return 300 + (47 - row) * 12
+        if 12 <= row < 34 and 18 + shift <= column < 34 + shift:
+            return box
+        if 4 <= row < 36 and 48 - shift // 2 <= column < 52 - shift // 2:
+            return post
+        return wall
+    return surface
+
+
+def slope(base, row_step, column_step):
+    return lambda row, column: base + row * row_step + column * column_step
+
+
+def exact_image(function):
+    """Pixel words without randomness: function(row, column) gives the hit times."""
+    return [pixel_word(function(row, column)) for row in range(ROWS) for column in range(COLUMNS)]
+
+
+def dark_shot():
+    return [pixel_word([])] * SHOT_PIXELS
+
+
+def pixel_at(frame, row, column):
+    return frame[row * COLUMNS + column]
+
+
+# cases
+
+def workload_room_scene(case):
+    # power workload and throughput figure: 2 frames of 3 back-to-back shots at the rated clocks,
+    # 10 % idle beats, a room scene with noise, frames exact, SLOTS and PIXELS exact
+    rng = random.Random(11)
+    case.start([(SHOTS, 3)], idle=10, seed=0x5EED1)
+    for shift in (0, 6):
+        surface = room(shift=shift)
+        for _ in range(3):
+            case.shot(scene(rng, surface))
+        if shift == 0:
+            case.next_frame(1)
+    case.wait_frames(2)
+    case.throughput()
+    for address in (SLOTS_LO, SLOTS_HI, PIXELS_LO, PIXELS_HI, STATUS, DROPPED):
+        case.read(address)
+    case.host_end()
+    case.sensor_end()
+
+
+def capacity_ts_115mhz(case):
+    # sensor at the core's own rate: ts_clk 115 MHz, 3 back-to-back shots with no idle beat,
+    # no overrun (STATUS 0, DROPPED 0), frame exact
+    rng = random.Random(12)
+    case.start([(SHOTS, 3)], ts_period=TS_115_PS)
+    for shift in (0, 2, 4):
+        case.shot(scene(rng, room(shift=shift, wall=610), noise=0.1))
+    case.wait_frames(1)
+    assert case.read(STATUS) == 0
+    case.read(DROPPED)
+    case.throughput()
+    case.host_end()
+    case.sensor_end()
+
+
+def reset_pin_mid_shot(case):
+    # rst_n alone in mid-shot: the frame in progress is abandoned (no output, predictable).
+    # The first ring frame after the reset is a write of SHOTS whose first bit is sampled at the
+    # first ring_clk edge out of reset; read-back, reset values and the frame after it are exact.
+    rng = random.Random(13)
+    case.start([(SHOTS, 2), (WINDOW, 12), (THRESHOLD, 6)])
+    for _ in range(2):
+        case.shot(scene(rng, room(wall=480)))
+    case.next_frame(1)
+
+    # pixels of the cut shot before the reset point are accepted and then lost with the frame
+    hit = case.event()
+    cut = case.pick((257, 262, 300))
+    rest = case.shot(scene(rng, room()), count=1000, signals={256: hit}, fed=cut)
+    case.host_wait(hit)
+    case.reset(40)
+    case.feed(rest)
+    case.write(SHOTS, 1)
+    assert case.read(SHOTS) == 1
+    for address in (ID, WINDOW, THRESHOLD, CONTROL, STATUS, BIST, BIST_FAIL):
+        case.read(address)
+    case.chip.resume()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=8)))
+    case.wait_frames(2)
+    case.read(STATUS)
+    case.host_end()
+    case.sensor_end()
+
+
+def sensor_hold_mid_shot(case):
+    # SENSOR_HOLD set and cleared through CONTROL in mid-shot, landing near pixel (20,9). The cut
+    # shot has a scene in rows 0 to 14 only, so its votes do not depend on where the hold lands
+    # and the frame stays exact.
+    # The hold clears DROPPED. The shot after the release is sent with ts_clk stopped across
+    # the release, so that its first beat is sampled at the third rising ts_clk edge, the first
+    # one out of the sensor-side reset; it must be taken. SHOTS written mid-frame applies from
+    # the next frame only.
+    rng = random.Random(14)
+    case.start([(SHOTS, 3)])
+    junk = case.event()
+    for _ in range(2):
+        case.pixel(pixel_word([100, 200]))
+    case.sensor_signal(junk)
+    case.host_wait(junk)
+    case.read(DROPPED)
+
+    written = case.event()
+    case.shot(scene(rng, room()), signals={640: written})
+    case.host_wait(written)
+    case.write(SHOTS, 1)
+
+    top_rows = scene(rng, room(wall=450))
+    cut_shot = top_rows[:15 * COLUMNS] + dark_shot()[15 * COLUMNS:]
+    hit = case.event()
+    cut = case.pick((1160, 1290, 1600))
+    rest = case.shot(cut_shot, count=30 * COLUMNS, signals={18 * COLUMNS: hit}, fed=cut)
+    case.host_wait(hit)
+    case.write(CONTROL, SENSOR_HOLD)
+    held = case.event()
+    case.host_signal(held)
+    case.feed(rest)
+    case.sensor_wait(held)
+    case.ts_clock(0)
+    stopped = case.event()
+    case.sensor_signal(stopped)
+    case.host_wait(stopped)
+    case.fifo_dry()
+    assert case.read(DROPPED) == 0
+    assert case.read(STATUS) == SHORT_SHOT
+    case.write(CONTROL, 0)
+    released = case.event()
+    case.host_signal(released)
+    case.sensor_wait(released)
+    case.ts_clock(TS_PS)
+    case.ts_wait(1)
+    case.shot(scene(rng, room(shift=4)))
+
+    case.next_frame(1)
+    case.shot(scene(rng, room(shift=10)))
+    case.wait_frames(2)
+    case.read(STATUS)
+    case.read(DROPPED)
+    case.host_end()
+    case.sensor_end()
+
+
+def core_hold_after_bist(case):
+    # overrun at ts_clk 150 MHz in a frame's first shot, then resynchronization: the next shot at
+    # 100 MHz makes the frame exact, with OVERRUN, SHORT_SHOT and one LINE_ERROR. An injected BIST
+    # fails every macro. Then CORE_HOLD in mid-shot with an odd number of every event and of
+    # BIST starts behind: no false BIST or STATUS event while held or after release, DONE, FAIL
+    # and BIST_FAIL cleared. The shot whose first beat is the first ts_clk edge out of reset is
+    # refused (the core clears its memories then); the frame after it is exact.
+    rng = random.Random(15)
+    case.start([(SHOTS, 2)])
+    case.ts_clock(TS_150_PS)
+    taken = case.pick((30, 50, 90))
+    case.shot(scene(rng, room(wall=400)), count=500, overrun_at=taken)
+    case.ts_clock(TS_PS)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=3)), line_errors={10 * COLUMNS + 5})
+    case.wait_frames(1)
+    assert case.read(STATUS) == SHORT_SHOT | OVERRUN | LINE_ERROR
+
+    case.write(BIST, BIST_INJECT)
+    result = case.run_bist(BIST_INJECT | BIST_START)
+    assert result == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.write(BIST, 0)
+    case.read(BIST)
+    case.write(SHOTS, 1)
+    case.write(STATUS, SHORT_SHOT | OVERRUN | LINE_ERROR)
+    case.read(STATUS)
+
+    hit = case.event()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    cut = case.pick((520, 640, 900))
+    rest = case.shot(scene(rng, room(shift=5)), count=30 * COLUMNS, signals={8 * COLUMNS: hit},
+                     fed=cut)
+    case.host_wait(hit)
+    case.write(CONTROL, CORE_HOLD)
+    case.feed(rest)
+    assert case.read(STATUS) == 0
+    assert case.read(BIST) == 0
+    case.read(BIST_FAIL)
+    held = case.event()
+    case.host_signal(held)
+    case.sensor_wait(held)
+    case.ts_clock(0)
+    stopped = case.event()
+    case.sensor_signal(stopped)
+    case.host_wait(stopped)
+    case.write(CONTROL, 0)
+    released = case.event()
+    case.host_signal(released)
+    case.sensor_wait(released)
+    case.ts_clock(TS_PS)
+    case.ts_wait(1)
+    case.shot(scene(rng, room(shift=12, wall=700)), count=600)
+
+    # a false BIST would start after the clear and still run at the second read
+    case.read(STATUS)
+    case.wait_core(600)
+    assert case.read(BIST) == 0
+    case.read(STATUS)
+    case.chip.resume()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=7)))
+    case.wait_frames(2)
+    assert case.read(STATUS) == 0
+    case.host_end()
+    case.sensor_end()
+
+
+def short_last_shot_and_readout_drop(case):
+    # last shot cut short twice: the sensor stops after pixel (20,9), and in the next frame
+    # ts_clk stops after pixel (30,16); both frames end by the 128-slot rule and are exact.
+    # A whole shot sent during the first readout is dropped (DROPPED 3072) and the next frame
+    # opens with the next shot start. After ts_clk restarts the core leaves its refusal only
+    # once the sensor side discards again; the frame after that is exact.
+    rng = random.Random(16)
+    case.start([(SHOTS, 2)])
+    case.shot(scene(rng, room()))
+    case.shot(scene(rng, room()), count=20 * COLUMNS + 10)
+    case.fifo_dry()
+    case.ts_wait(700)
+    case.shot(scene(rng, room(shift=9, wall=300)))
+    case.wait_frames(1)
+    assert case.read(DROPPED) == SHOT_PIXELS
+    case.read(STATUS)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+
+    written = case.event()
+    case.shot(scene(rng, room(shift=4)), signals={10 * COLUMNS: written})
+    case.host_wait(written)
+    case.write(SHOTS, 1)
+    case.shot(scene(rng, room(shift=4)), count=30 * COLUMNS + 17)
+    case.ts_wait(8)
+    case.ts_clock(0)
+    case.fifo_dry()
+    case.wait_frames(2, resume=False)
+    restart = case.event()
+    case.host_signal(restart)
+    case.sensor_wait(restart)
+    case.ts_clock(TS_PS)
+    case.ts_wait(100)
+    case.chip.resume()
+    case.shot(scene(rng, room(shift=-6, wall=560)))
+    case.wait_frames(3)
+    case.read(STATUS)
+    case.host_end()
+    case.sensor_end()
+
+
+def bist_mid_shot_and_after_shot_start(case):
+    # BIST started in mid-shot (the host waits for a pixel's event): BUSY, then DONE with FAIL 0,
+    # the frame abandoned without SHORT_SHOT, and the next frame exact with no false vote from
+    # the zeroed line buffers. Then an injected BIST whose start meets the first pixel of a shot
+    # (the shot-start pixel may still be in the FIFO): all 11 fail bits, and the next frame opens
+    # with the next real shot and is exact.
+    rng = random.Random(17)
+    case.start([(SHOTS, 2)])
+    case.shot(scene(rng, room()))
+    hit = case.event()
+    cut = case.pick((660, 760, 1000))
+    rest = case.shot(scene(rng, room()), count=16 * COLUMNS, signals={10 * COLUMNS: hit}, fed=cut)
+    case.host_wait(hit)
+    case.write(BIST, BIST_START)
+    case.feed(rest)
+    assert case.read(BIST) == BIST_BUSY
+    case.wait_core(BIST_WAIT_CYCLES)
+    case.chip.finish_bist()
+    assert case.read(BIST) == BIST_DONE
+    case.read(BIST_FAIL)
+    assert case.read(STATUS) == 0
+    case.write(SHOTS, 1)
+    case.chip.resume()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=5, wall=330)))
+    case.wait_frames(1)
+    case.read(STATUS)
+
+    # the start frame takes about 24 ring cycles, so the shot is timed to meet its last bit
+    case.write(BIST, BIST_INJECT)
+    aligned = case.event()
+    case.host_signal(aligned)
+    case.sensor_wait(aligned)
+    case.ts_wait(232)
+    taken = case.pick((0, 1, 4))
+    rest = case.shot(scene(rng, room(shift=2)), count=300, fed=taken)
+    case.write(BIST, BIST_INJECT | BIST_START)
+    case.feed(rest)
+    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_INJECTED
+    case.wait_core(BIST_WAIT_CYCLES)
+    case.chip.finish_bist()
+    assert case.read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.write(BIST, 0)
+    assert case.read(STATUS) == 0
+    case.chip.resume()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=-4, wall=600)))
+    case.wait_frames(2)
+    assert case.read(STATUS) == 0
+    case.host_end()
+    case.sensor_end()
+
+
+# hit times of the edge scenes
+LEFT = 300
+RIGHT = 840
+BOTTOM = 560
+CROSS = 700
+TOP = 400
+SPARSE = 120
+
+
+def edge_shot_first(row, column):
+    """Threshold 0: dark pixels, isolated hits, and edge traps that only masking defeats."""
+    if row <= 1 or (row, column) == (ROWS - 1, COLUMNS - 1):
+        return []
+    if 6 <= row <= 40 and column < 58 and (row + column) % 11 == 0:
+        return []
+    if (row == 21 or row == 47) and 20 <= column <= 40:
+        return [SPARSE + 9 * (column % 7)] if column % 3 == 0 else []
+    if column >= 62:
+        return [RIGHT]
+    if column <= 1:
+        return [LEFT, RIGHT]
+    if row >= 46 and 6 <= column <= 57:
+        return [BOTTOM, CROSS]
+    if row >= 44:
+        return [BOTTOM]
+    return [LEFT]
+
+
+def edge_shot_second(row, column):
+    """Threshold 12: the top rows carry a second hit that matches the previous shot's bottom."""
+    if row >= 45 and column >= 61:
+        return [TOP, TOP + 2]
+    if column >= 62:
+        return [RIGHT]
+    if column <= 1:
+        return [TOP, RIGHT]
+    if row <= 1:
+        return [TOP, CROSS]
+    if 20 <= row <= 26 and 30 <= column <= 36:
+        return []
+    return [TOP]
+
+
+def settings_mid_shot_and_edges(case):
+    # frame 0: threshold 0 with dark pixels (never vote) and isolated hits (vote), traps at all
+    # four array edges that a missing mask would turn into other bins or extra votes, every
+    # vote bank's last pixel (rows 8k+7, column 63) voting, THRESHOLD written in mid-shot and
+    # applied only from the next shot's pixel (0,0) at the centre, so rows 46 and 47 of the
+    # first shot still score at threshold 0. Frame 1: another scene (final votes of frame 0 must
+    # not move into it) and WINDOW written in mid-shot, applied the same way.
+    rng = random.Random(18)
+    case.start([(SHOTS, 2), (THRESHOLD, 0), (WINDOW, 8)])
+    written = case.event()
+    case.shot(exact_image(edge_shot_first), signals={10 * COLUMNS: written})
+    case.host_wait(written)
+    case.write(THRESHOLD, 12)
+    case.shot(exact_image(edge_shot_second))
+    case.wait_frames(1)
+    first = case.chip.frames[0]
+    assert all(pixel_at(first, 8 * bank + 7, 63)[1] > 0 for bank in range(6))
+    assert pixel_at(first, 47, 63) == (TOP >> 2, 1)
+    assert pixel_at(first, 47, 21) == (SPARSE >> 2, 1) and pixel_at(first, 21, 31) == (0, 0)
+    assert pixel_at(first, 21, 30) == ((SPARSE + 18) >> 2, 1)
+    assert pixel_at(first, 10, 0) == (LEFT >> 2, 1) and pixel_at(first, 20, 63) == (RIGHT >> 2, 1)
+    assert pixel_at(first, 47, 10) == (BOTTOM >> 2, 1) and pixel_at(first, 0, 10) == (TOP >> 2, 1)
+
+    case.write(THRESHOLD, 10)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    written = case.event()
+    plane = slope(180, 3, 1)
+    case.shot(scene(rng, plane, jitter=3, noise=0.03), signals={10 * COLUMNS: written})
+    case.host_wait(written)
+    case.write(WINDOW, 1)
+    case.shot(scene(rng, slope(620, -4, -1), jitter=3, noise=0.03))
+    case.wait_frames(2)
+    second = case.chip.frames[1]
+    assert sum(1 for column in range(COLUMNS) if pixel_at(second, 47, column)[1]) > 20
+    case.read(STATUS)
+    case.host_end()
+    case.sensor_end()
+
+
+def early_end_cancellation(case):
+    # early ends and cancellation: a 60-pixel shot cancels the previous complete shot's last 70
+    # centres, a shot cut after pixel (20,9) by the next shot start loses its pending centres
+    # (18,8) to (20,9), and the next shot's pixel (0,0) votes again. In frame 1 the last shot is
+    # ended by a shot start that belongs to no frame and is dropped with the rest of its shot;
+    # frame 2 opens with the next shot start. All frames exact.
+    rng = random.Random(19)
+    case.start([(SHOTS, 4)], idle=5, seed=0x1234)
+    case.shot(scene(rng, room()))
+    case.shot(scene(rng, room(wall=200)), count=60)
+    case.shot(scene(rng, room()), count=20 * COLUMNS + 10)
+    case.shot(scene(rng, room(shift=3)))
+    case.wait_frames(1)
+    assert case.read(STATUS) == SHORT_SHOT
+    case.write(SHOTS, 2)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=-5, wall=450)))
+    case.shot(scene(rng, room(shift=-5, wall=450)), count=40 * COLUMNS)
+    case.shot(scene(rng, room(wall=250)), count=500)
+    case.wait_frames(2)
+    case.write(SHOTS, 1)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=11, wall=380)))
+    case.wait_frames(3)
+    case.read(STATUS)
+    case.host_end()
+    case.sensor_end()
+
+
+def vote_sequences(rng):
+    """For pixels (0,0) to (0,9), the bin each shot votes (None for a dark pixel)."""
+    bins = {}
+    bins[0] = [200] * 255
+    bins[1] = [10 * (1 + shot % 5) for shot in range(255)]
+    bins[2] = [None] + [222 if shot % 2 else 11 for shot in range(1, 255)]
+    bins[3] = [rng.choice((30, 31, 60, 90, 120, 150)) for _ in range(255)]
+    bins[4] = [255] * 255
+    bins[5] = [0] * 255
+    bins[6] = [rng.choice((5, 6, 7, 8, 9, 250)) if rng.random() < 0.8 else None for _ in range(255)]
+    bins[7] = [None if shot % 4 == 3 else 128 for shot in range(255)]
+    bins[8] = [99] + [None] * 254
+    bins[9] = [(40, 80, 120, 160)[shot % 4] for shot in range(255)]
+    return bins
+
+
+def vote_count_255(case):
+    # 255 shots of 140 pixels in one frame (SHOTS 255, WINDOW 1023, THRESHOLD 1): pixels (0,0) to
+    # (0,9) vote once per shot before each early end, so counts reach 255 (the largest count a
+    # frame can reach), bins 0 and 255 reach it too, and other pixels see candidate replacement
+    # with ties on the weakest and the leading candidate.
+    rng = random.Random(20)
+    case.start([(SHOTS, 255), (WINDOW, 1023), (THRESHOLD, 1)])
+    sequences = vote_sequences(rng)
+    for shot in range(255):
+        words = []
+        for index in range(140):
+            time = 500
+            if index < 10:
+                bin_ = sequences[index][shot]
+                time = None if bin_ is None else 4 * bin_ + (shot % 3)
+            words.append(pixel_word([] if time is None else [time]))
+        case.shot(words, count=140)
+    case.fifo_dry()
+    case.wait_frames(1)
+    frame = case.chip.frames[0]
+    assert pixel_at(frame, 0, 0) == (200, 255)
+    assert pixel_at(frame, 0, 4) == (255, 255) and pixel_at(frame, 0, 5) == (0, 255)
+    assert pixel_at(frame, 0, 2) == (222, 127)
+    assert pixel_at(frame, 0, 8) == (99, 1) and pixel_at(frame, 0, 10) == (0, 0)
+    assert case.read(STATUS) == SHORT_SHOT
+    case.host_end()
+    case.sensor_end()
+
+
+def ring_registers(case):
+    # register ring: reset value of every register and of unused addresses, field widths,
+    # writes to read-only registers ignored, frames cut short (after 1, 8, 12 and 23 bits) do
+    # nothing, SNAPSHOT counts, DROPPED counting of lone beats and discarded pixels, a half pixel
+    # before a shot start dropped silently, and W1C of every STATUS bit.
+    case.core_clock()
+    registers = (ID, CONTROL, WINDOW, THRESHOLD, SHOTS, BIST, BIST_FAIL, STATUS, DROPPED,
+                 SNAPSHOT, SLOTS_LO, SLOTS_HI, PIXELS_LO, PIXELS_HI, 0x0E, 0x7F)
+    for address in registers:
+        case.read(address)
+    for address, data in ((WINDOW, 0xFFFF), (THRESHOLD, 0xFFFF), (SHOTS, 0xFFFF),
+                          (CONTROL, 0xFFFC), (ID, 0x1234), (BIST_FAIL, 0xFFFF), (DROPPED, 0x5555),
+                          (SLOTS_LO, 0xAAAA), (0x0E, 0x1234)):
+        case.write(address, data)
+        case.read(address)
+    for address, data, bits in ((WINDOW, 0x0055, 23), (THRESHOLD, 0x0011, 12), (CONTROL, 0x0003, 23),
+                                (CONTROL, 0x0003, 8), (BIST, BIST_START, 23), (SHOTS, 0x0001, 1)):
+        case.cut(address, data, bits)
+        case.read(address)
+    case.read(BIST)
+    for address, data in ((WINDOW, 8), (THRESHOLD, 4), (SHOTS, 8)):
+        case.write(address, data)
+    case.wait_core(100)
+    case.chip.resume()
+
+    # sensor traffic for DROPPED, SNAPSHOT and STATUS; the frame never completes
+    go = case.event()
+    case.host_signal(go)
+    case.ts_clock(TS_PS)
+    case.idle(0, 1)
+    case.sensor_wait(go)
+    case.ts_wait(16)
+    for data in (0x12345, 0x6789A, 0xBCDEF):
+        case.beat(data)
+    for index in range(1233):
+        case.pixel(pixel_word([index % 1000]))
+    case.beat(0x0FFFF, shot_start=True, line_start=True)
+    rng = random.Random(21)
+    case.shot(scene(rng, room()), count=200)
+    case.shot(scene(rng, room()), count=200, line_errors={70})
+    case.ts_wait(600)
+    case.fifo_dry()
+    counted = case.event()
+    case.sensor_signal(counted)
+    case.host_wait(counted)
+    assert case.read(DROPPED) == 1234
+    case.write(SNAPSHOT, 1)
+    assert case.read(SLOTS_LO) == 400 and case.read(PIXELS_LO) == 400
+    case.read(SLOTS_HI)
+    case.read(PIXELS_HI)
+    case.cut(SNAPSHOT, 1, 23)
+    case.read(PIXELS_LO)
+    assert case.read(STATUS) == SHORT_SHOT | LINE_ERROR
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_clock(TS_150_PS)
+    taken = case.pick((30, 50, 90))
+    case.shot(scene(rng, room()), count=300, overrun_at=taken)
+    case.ts_clock(TS_PS)
+    case.ts_wait(600)
+    case.fifo_dry()
+    overrun = case.event()
+    case.sensor_signal(overrun)
+    case.host_wait(overrun)
+    assert case.read(STATUS) == SHORT_SHOT | OVERRUN | LINE_ERROR
+    case.cut(STATUS, 0x7, 23)
+    case.read(STATUS)
+    case.write(STATUS, OVERRUN)
+    assert case.read(STATUS) == SHORT_SHOT | LINE_ERROR
+    case.write(STATUS, 0)
+    case.read(STATUS)
+    case.write(STATUS, SHORT_SHOT | LINE_ERROR)
+    assert case.read(STATUS) == 0
+    case.host_end()
+    case.sensor_end()
+
+
+CASES = (
+    workload_room_scene,
+    capacity_ts_115mhz,
+    reset_pin_mid_shot,
+    sensor_hold_mid_shot,
+    core_hold_after_bist,
+    short_last_shot_and_readout_drop,
+    bist_mid_shot_and_after_shot_start,
+    settings_mid_shot_and_edges,
+    early_end_cancellation,
+    vote_count_255,
+    ring_registers,
+)
+
+# reasons for frames that are only counted; none is needed at present, because every frame cut by
+# a reset is abandoned without output and every cut that leaves a frame was made independent of
+# where the bench timing puts it
+LOOSE = {}
+
+
+def build(function):
+    """Run a case in every variant; a frame whose content differs between variants must be loose."""
+    name = function.__name__
+    variants = [Case(name, 0)]
+    function(variants[0])
+    if variants[0].varied:
+        for variant in range(1, VARIANTS):
+            variants.append(Case(name, variant))
+            function(variants[-1])
+    base = variants[0]
+    base.check_setting_writes()
+    for other in variants[1:]:
+        assert other.sensor_words == base.sensor_words, f"{name}: sensor program varies"
+        assert other.host_words == base.host_words, f"{name}: host program or a read varies"
+        assert len(other.chip.frames) == len(base.chip.frames), f"{name}: frame count varies"
+    loose = LOOSE.get(name, {})
+    exact = []
+    for index, frame in enumerate(base.chip.frames):
+        same = all(other.chip.frames[index] == frame for other in variants[1:])
+        if not same and index not in loose:
+            raise ValueError(f"{name}: frame {index} depends on bench timing")
+        exact.append(same and index not in loose)
+    return base, exact
+
+
+def hex_lines(words, width):
+    return "".join(f"{word:0{width}x}\n" for word in words)
+
+
+def write_case(directory, case, exact):
+    table = []
+    expectations = []
+    for index, frame in enumerate(case.chip.frames):
+        if exact[index]:
+            expectations.append(op(EXPECT_FRAME, len(table)))
+            table.append(frame)
+        else:
+            expectations.append(op(EXPECT_FRAME, 1 << 16))
+    host = case.host_words[:1] + expectations + case.host_words[1:]
+    with open(os.path.join(directory, f"{case.name}.sensor.hex"), "w") as file:
+        file.write(hex_lines([op(SIZE, len(case.sensor_words))] + case.sensor_words, 16))
+    with open(os.path.join(directory, f"{case.name}.host.hex"), "w") as file:
+        file.write(hex_lines([op(SIZE, len(host))] + host, 16))
+    lines = [len(table)] + [(bin_ << 8) | count for frame in table for bin_, count in frame]
+    with open(os.path.join(directory, f"{case.name}.frames.hex"), "w") as file:
+        file.write(hex_lines(lines, 4))
+
+
+def case_comment(function):
+    """The comment block at the top of a case function, as one sentence run."""
+    source = inspect.getsource(function).splitlines()[1:]
+    text = []
+    for line in source:
+        line = line.strip()
+        if not line.startswith("#"):
+            break
+        text.append(line[1:].strip())
+    return " ".join(text)
+
+
+README_HEAD = """Generated by tests/gen_cases.py from the reference model in model/binturong_model.py; do not edit.
+
+{opening}
+
+| case | covers | frames | clk_core cycles |
+|---|---|---|---|
+"""
+
+README_TAIL = """
+## Access in the first cycle after a reset
+
+A reset ends when the reset synchronizer of the domain behind the port releases its output, which
+happens at the second rising edge of that domain's clock after the reset input rises. The first
+cycle after the reset is the one that ends at the third rising edge.
+
+| reset | port | access | outcome |
+|---|---|---|---|
+| rst_n | register ring | the RING_WRITE that directly follows RESET, with its first bit sampled at the third rising ring_clk edge after rst_n rises (strobe low at the first two) | the write is taken, the frame begins at that edge |
+| SENSOR_HOLD | sensor | ts_clk is stopped while the hold is cleared; after TS_PERIOD restarts it and one SENSOR_WAIT cycle, beat 0 of pixel (0,0) is sampled at the third rising ts_clk edge | the shot is taken and belongs to the running frame |
+| CORE_HOLD | sensor | as for SENSOR_HOLD | the shot is refused, because the core clears its memories after any core reset and refuses pixels until then; the frame opens with the next shot start |
+| CORE_HOLD | register ring | the read of STATUS and BIST after the write that clears the hold | no event and no BIST is reported |
+
+The cases rely on these testbench behaviours: WAIT_EVENT returns while ts_clk is stopped, RING_CUT
+sends a write frame, and a PIXEL with an event sets it after its beat 1.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=os.path.join(TESTS, "cases"))
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    rows = []
+    total = 0
+    frames = 0
+    counted = []
+    for function in CASES:
+        if arguments.only and function.__name__ not in arguments.only:
+            continue
+        case, exact = build(function)
+        write_case(arguments.out, case, exact)
+        cycles = case.run_cycles()
+        total += cycles
+        frames += len(exact)
+        counted += [f"{case.name} frame {index}" for index, same in enumerate(exact) if not same]
+        rows.append(f"| {case.name} | {case_comment(function)} | {len(case.chip.frames)} "
+                    f"| {cycles:,} |\n")
+        print(f"{case.name}: {len(case.chip.frames)} frames, {cycles} core cycles")
+    print(f"total: {total} core cycles")
+    if not arguments.only:
+        with open(os.path.join(arguments.out, "README"), "w") as file:
+            if counted:
+                compared = ("Frames are compared in full except these, which are only counted: "
+                            + ", ".join(counted) + ".")
+            else:
+                compared = f"All {frames} frames are compared in full."
+            opening = textwrap.fill(
+                "Each case is one testbench run (+case=NAME) and has three files: NAME.sensor.hex "
+                "and NAME.host.hex, the programs of the sensor and host threads, and "
+                f"NAME.frames.hex, the depth frames that the model predicts. {compared} The "
+                "length is the generator's estimate of the simulated time in clk_core cycles of "
+                f"8.695 ns, {total:,} cycles for all cases together.", 100)
+            file.write(README_HEAD.format(opening=opening) + "".join(rows) + README_TAIL)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,164 @@
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
+
+from binturong_model import (  # noqa: E402
+    ALL_MACROS, ALL_ONES, BIST, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT, BIST_INJECTED,
+    BIST_START, COLUMNS, CONTROL, CORE_HOLD, LINE_ERROR, NO_HIT, SHORT_SHOT, SHOT_PIXELS, SHOTS,
+    STATUS, THRESHOLD, WINDOW, BinturongChip, PixelPath, VoteMemory, leading_candidate,
+    pack_candidates, pixel_word, strongest_hit, unpack_candidates, update_candidates, vote_bin,
+)
+
+DARK = pixel_word([])
+
+
+def run_shots(shots, settings, lengths=None):
+    """Feed whole or cut shots back to back; a shorter one is ended by the next shot start."""
+    chip = BinturongChip()
+    for address, data in settings:
+        chip.ring_write(address, data)
+    chip.resume()
+    lengths = lengths or [SHOT_PIXELS] * len(shots)
+    for words, length in zip(shots, lengths):
+        for index in range(length):
+            chip.sensor_pixel(words[index], index == 0, index % COLUMNS == 0)
+    chip.fifo_idle(1000)
+    return chip
+
+
+def image(function):
+    return [pixel_word(function(index // COLUMNS, index % COLUMNS)) for index in range(SHOT_PIXELS)]
+
+
+def test_centre_with_known_neighbours():
+    # hit 100 matches the five 103s; hit 200 matches 198 twice (205 is outside window 4)
+    centre = pixel_word([100, 200])
+    neighbours = [pixel_word([103])] * 5 + [pixel_word([198, 205])] * 2 + [DARK] * 17
+    assert strongest_hit(centre, neighbours, 4) == (100, 5)
+    assert vote_bin(centre, neighbours, 4, 5) == 25
+    assert vote_bin(centre, neighbours, 4, 6) is None
+
+    # equal counts keep the lower hit index
+    assert strongest_hit(pixel_word([300, 100]), [pixel_word([100, 300])] * 24, 0) == (300, 24)
+
+
+def test_threshold_zero_never_votes_for_a_dark_pixel():
+    assert vote_bin(DARK, [pixel_word([50])] * 24, 1023, 0) is None
+    assert vote_bin(pixel_word([NO_HIT - 1]), [DARK] * 24, 8, 0) == 255
+
+
+def test_vote_word_update_sequence():
+    word = [(0, 0)] * 4
+    for bin_ in (7, 9, 7, 3, 5):
+        word = update_candidates(word, bin_)
+    assert word == [(7, 2), (9, 1), (3, 1), (5, 1)]
+
+    # a new bin replaces the weakest, the lowest index among equal counts
+    word = update_candidates(word, 11)
+    assert word == [(7, 2), (11, 1), (3, 1), (5, 1)]
+    word = update_candidates(word, 3)
+    assert leading_candidate(word) == (7, 2)
+    assert pack_candidates(word) == 0x0501_0302_0B01_0702
+    assert unpack_candidates(0x0501_0302_0B01_0702) == word
+
+    # saturation
+    word = [(7, 254), (0, 0), (0, 0), (0, 0)]
+    word = update_candidates(update_candidates(word, 7), 7)
+    assert word[0] == (7, 255)
+    assert leading_candidate([(0, 0)] * 4) == (0, 0)
+
+
+def test_centre_lags_input_by_130_pixels():
+    path = PixelPath(VoteMemory(), 8, 4)
+    path.push(ALL_ONES, 1, 0)
+    path.load(5, 6)
+    for index in range(1, 130):
+        path.push(ALL_ONES, 0, index % COLUMNS)
+    assert path.active == (8, 4)
+    path.push(ALL_ONES, 0, 130 % COLUMNS)
+    assert path.active == (5, 6)
+    assert (path.centre_row, path.centre_column) == (0, 0)
+
+
+def test_early_end_cancels_pending_centres():
+    # shot A (bin 100) is cut after 200 pixels by shot B (bin 150): A's centres 0 to 69 have
+    # reached the centre by then and vote, the 130 still pending are cancelled, B votes in full
+    first = image(lambda row, column: [400])
+    second = image(lambda row, column: [600])
+    chip = run_shots([first, second], [(SHOTS, 2), (WINDOW, 1023), (THRESHOLD, 1)], [200, SHOT_PIXELS])
+    frame = chip.frames[0]
+    assert frame[69] == (100, 1)
+    assert frame[70] == (150, 1)
+    assert frame[SHOT_PIXELS - 1] == (150, 1)
+    assert chip.status == SHORT_SHOT
+
+
+def test_short_shot_cancels_previous_tail():
+    # a 60-pixel shot after a complete one cancels the complete shot's last 70 centres as well
+    full = image(lambda row, column: [400])
+    chip = run_shots([full, full, full], [(SHOTS, 3), (WINDOW, 1023), (THRESHOLD, 1)],
+                     [SHOT_PIXELS, 60, SHOT_PIXELS])
+    frame = chip.frames[0]
+    assert frame[SHOT_PIXELS - 71] == (100, 2)
+    assert frame[SHOT_PIXELS - 70] == (100, 1)
+
+
+def test_masking_at_a_corner():
+    # the previous shot's bottom rows hold 700 everywhere; without the mask they would outvote
+    # the 400s around pixel (0,0) of the next shot
+    first = image(lambda row, column: [700] if row >= 45 else [])
+    second = image(lambda row, column: ([400, 700] if (row, column) == (0, 0)
+                                        else [400] if row <= 2 and column <= 2 else []))
+    chip = run_shots([first, second], [(SHOTS, 2), (WINDOW, 8), (THRESHOLD, 1)])
+    frame = chip.frames[0]
+    assert frame[0] == (100, 1)
+    assert frame[SHOT_PIXELS - 1] == (175, 1)
+
+
+def test_settings_apply_when_next_shot_reaches_centre():
+    # THRESHOLD 127 written during shot A: A's last 130 centres still score with threshold 1,
+    # and shot B votes nowhere
+    chip = BinturongChip()
+    for address, data in ((SHOTS, 2), (WINDOW, 1023), (THRESHOLD, 1)):
+        chip.ring_write(address, data)
+    chip.resume()
+    for shot in range(2):
+        for index in range(SHOT_PIXELS):
+            chip.sensor_pixel(pixel_word([400]), index == 0, index % COLUMNS == 0)
+            if shot == 0 and index == 640:
+                chip.ring_write(THRESHOLD, 127)
+    frame = chip.frames[0]
+    assert frame[SHOT_PIXELS - 1] == (100, 1)
+    assert frame[SHOT_PIXELS - 130] == (100, 1)
+    assert all(count <= 1 for _, count in frame)
+
+
+def test_line_error_and_status_write_one_to_clear():
+    chip = BinturongChip()
+    chip.resume()
+    chip.sensor_pixel(DARK, shot_start=True, line_start=True)
+    chip.sensor_pixel(DARK, line_start=True)
+    assert chip.ring_read(STATUS) == LINE_ERROR
+    chip.ring_cut(STATUS, LINE_ERROR, 23)
+    chip.ring_write(STATUS, SHORT_SHOT)
+    assert chip.ring_read(STATUS) == LINE_ERROR
+    chip.ring_write(STATUS, LINE_ERROR)
+    assert chip.ring_read(STATUS) == 0
+
+
+def test_injected_bist_then_core_hold():
+    chip = BinturongChip()
+    chip.resume()
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    chip.finish_bist()
+    assert chip.ring_read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    assert chip.ring_read(BIST_FAIL) == ALL_MACROS
+
+    # the core reset clears the outcome, and the start toggle left at 1 starts no BIST
+    chip.ring_write(CONTROL, CORE_HOLD)
+    chip.ring_write(CONTROL, 0)
+    chip.resume()
+    assert chip.ring_read(BIST) == BIST_INJECTED
+    assert chip.ring_read(BIST_FAIL) == 0
+    assert chip.core_state == "run"
