@@ -115,9 +115,9 @@ A second review of the plan worked six further cases. All six held for the plan,
    * - 2
      - After a BIST all line-buffer words are zero, which reads as four hits at t = 0, so the first 130 pixels of the next shot give false bin-0 votes in rows 46 and 47. After a core reset, old contents vote instead.
      - serious
-     - After a core reset or a BIST all centres are cancelled until the first shot's pixel (0,0) reaches the centre. The window is cleared at a BIST, and the clear after a core reset also zeroes the line buffers.
-     - bench runs bist and core_reset (planned)
-     - fixed in the specification, test planned
+     - After a core reset or a BIST all centres are cancelled until the first shot's pixel (0,0) reaches the centre. The window is cleared at a BIST, and the clear after a core reset also zeroes the line buffers. The flush at the end of a frame does not hide stale data either, because it writes only two columns of its last line-buffer row and the next frame's first centres would read the rest. The window is therefore also cleared, and all centres cancelled, after the drain at the end of every frame.
+     - bench runs bist and core_reset (planned). For the end of a frame, bench cases workload_room_scene and early_end_cancellation, whose next frames are compared with the model in full
+     - fixed in the specification. The frame-end part passes on the RTL in the two cases named, the rest is planned
    * - 3
      - Settings copied at a shot start are applied to the last 130 pixels of the previous shot, which are still on their way to the centre.
      - minor

@@ -89,7 +89,7 @@ Each pixel has one 64-bit vote word with four candidates. Candidate i sits at bi
 
 The leading candidate is the one with the largest count, the lowest index on ties. An all-zero word gives bin 0 and count 0.
 
-Votes are cancelled in two cases. At an early end, the votes of the last 130 pixels that the core accepted before the end are cancelled, whichever shot they belong to, because their neighbourhoods are incomplete. After a core reset or a BIST, nothing left in the line buffers or the window votes, and the first shot votes normally. No other vote is lost, and each pixel votes at most once in each shot.
+Votes are cancelled in two cases. At an early end, the votes of the last 130 pixels that the core accepted before the end are cancelled, whichever shot they belong to, because their neighbourhoods are incomplete. After a core reset, a BIST and the end of each frame, nothing left in the line buffers or the window votes. Every centre is cancelled until the pixel (0,0) of the next accepted shot reaches the centre, and that shot votes normally. At the end of a frame this starts once the flush pixels have brought the frame's last pixels to the centre and their votes are done. No other vote is lost, and each pixel votes at most once in each shot.
 
 Depth bus
 ---------
@@ -168,20 +168,22 @@ While the core is in reset, ``depth_clk`` is held low and the other depth output
 
 A sensor-side reset alone leaves the core running. Pixels waiting in the FIFO are lost, and a running shot ends early by the time-out, or by the next shot start if the sensor resumes sooner. After a core reset, the core writes zero to every vote word and line-buffer word (512 core cycles) and then resumes. A BIST or SNAPSHOT written while the core is held in reset is ignored, and no reset alone creates a status event, a BIST start or a snapshot.
 
-The first transfer that each port accepts after a reset is:
+The first transfer that each port accepts after a reset is given below. Edges are the rising edges of the port's own clock, counted from the rise of ``rst_n`` or from the ``ring_clk`` edge that writes the CONTROL bit to 0 (edge 24 of the write frame). Edge 1 is the first edge after that event, and the domain's reset synchronizer releases at edge 2.
 
-===============  ==================================================  ======================================================
-Reset            Sensor port                                         Register ring and depth bus
-===============  ==================================================  ======================================================
-``rst_n``        a ``ts_shot_start`` sampled at least 530 core       ring frames from the 4th rising edge of ``ring_clk``
-                 cycles plus 3 ``ts_clk`` cycles after ``rst_n``     after ``rst_n`` rises, ``ring_strobe`` low before.
-                 rises                                               ``depth_clk`` toggles within 3 core cycles
-CORE_HOLD        the same, counted from the ``ring_clk`` edge that   ring frames at any time. ``depth_clk`` toggles
-                 writes CORE_HOLD to 0                               within 3 core cycles of that edge
-SENSOR_HOLD      a ``ts_shot_start`` from the 4th rising edge of     not affected
-                 ``ts_clk`` after the ``ring_clk`` edge that writes
-                 SENSOR_HOLD to 0, while the core accepts pixels
-===============  ==================================================  ======================================================
+===============  ==================================================  ===========================================
+Reset            Sensor port, first ``ts_shot_start`` taken          Register ring and depth bus
+===============  ==================================================  ===========================================
+``rst_n``        sampled at ``ts_clk`` edge 6 or later, and at the   first frame bit sampled at ``ring_clk``
+                 2nd ``ts_clk`` edge after ``clk_core`` edge 520     edge 3, ``ring_strobe`` low at edges 1
+                 or later                                            and 2. ``depth_clk`` toggles within 3
+                                                                     core cycles
+CORE_HOLD        the same                                            ring not affected. ``depth_clk`` toggles
+                                                                     within 3 core cycles
+SENSOR_HOLD      sampled at ``ts_clk`` edge 6 or later, while the    not affected
+                 core accepts pixels
+===============  ==================================================  ===========================================
+
+The capture logic refuses shot starts for four ``ts_clk`` cycles after the sensor side's reset synchronizer releases, so that its synchronizer of the core's refuse level has settled first. It also refuses them while the core refuses pixels. When the core's refuse level falls, the first shot start that can be taken is the one sampled at the 2nd ``ts_clk`` edge after the fall. After ``rst_n`` and CORE_HOLD the core refuses while it clears its memories and until resume ends, and the level falls at ``clk_core`` edge 520. Beats sampled before the first shot start that is taken are discarded and counted in DROPPED like any other discarded beat. These are the edges of the RTL. In silicon each synchronizer can take one more edge of its clock.
 
 The depth bus sends its first frame when the first frame after the reset has been read out.
 

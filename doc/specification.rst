@@ -49,6 +49,8 @@ Each accepted pixel, and each flush pixel at the end of a frame, is one ``pix_va
 
 The line-buffer rotation index steps by one, modulo five, at each pixel in column 0. It is never restarted, because 48 rows are not a multiple of five. The pixel is written to macro[rotation] at the column address as {23'b0, start tag, pixel}, and the other four macros are read at the same address. Read data go straight into registers at the DOUT pins. The five words form rows r-4 to r of one column, where r is the input row.
 
+The window cancels a centre by clearing its vote flag, so that the centre moves on without a vote. After an early end it cancels the next 130 centres, whose pixels were accepted before the end, and then every centre until one with a start tag arrives. It leaves reset with every centre cancelled, and ``frame_control`` pulses ``window_clear`` when it takes a BIST and when the drain at the end of each frame is over. The pulse fills the window with all ones and cancels every centre until the next start tag reaches the centre. The clear at the end of a frame comes after the votes of the flush centres, and it is needed because the flush writes only two columns of its last line-buffer row. The other 62 columns of that row still hold the row written five rows earlier, and the first centres of the next frame would read them.
+
 For each centre the array takes two cycles, with hits t0 and t1 in the first and t2 and t3 in the second, each against the 96 hits of the 24 neighbours. The window holds its outputs for two cycles after each centre. The bounds of the two centre hits are registered in replicated copies, kept apart in synthesis, so that no copy drives more than a share of the 192 comparators. The scorer then counts, selects and compares with the threshold that travels with the centre, and forms the request {bank = row / 8, address = (row mod 8) x 64 + column, bin}. The request crosses the lower line-buffer row and the upper vote row in pipeline registers to the lane channel.
 
 Each lane reads its macro on one edge, registers DOUT at the next, loads the write-data register one cycle later and writes on the following edge. Reads and writes alternate, so a bank takes one request every two cycles, the slot rate. The path from the registered read data to the write-data register is the one-cycle update fixed by the architecture: bin match on four candidates, weakest-candidate select, saturating increment or replacement, and the word merge. Two requests to one word are at least 130 pixels apart, so the lane has no bypass. A pixel without a vote causes no access. The lane's clock gate opens on a pending request and stays open until its write edge, so the last pixel of a bank, (8k+7, 63), keeps its write.

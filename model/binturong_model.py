@@ -215,8 +215,9 @@ class PixelPath:
 class BinturongChip:
     """The chip at its pins, one call per sensor pixel, ring frame or long idle gap.
 
-    Time is not modelled. The caller says when a refusal is over (resume), when a BIST has run
-    (finish_bist) and when the FIFO has been empty for a stretch (fifo_idle).
+    Time is not modelled. The caller says when a refusal is over (resume), when the sensor side
+    has settled after its own reset (sensor_settled), when a BIST has run (finish_bist) and when
+    the FIFO has been empty for a stretch (fifo_idle).
     """
 
     def __init__(self):
@@ -245,6 +246,7 @@ class BinturongChip:
         self.half_pixel = None
         self.beat_parity = 0
         self.dropped = 0
+        self.settling = True
 
     def _reset_core(self):
         self.core_state = "held"
@@ -281,11 +283,15 @@ class BinturongChip:
 
     # sensor side
 
+    def sensor_settled(self):
+        """Capture has seen four ts_clk cycles since the sensor-side reset ended."""
+        self.settling = False
+
     def sensor_beat(self, data, shot_start=False, line_start=False):
         if self.sensor_held:
             return
         if self.capture == "discard":
-            if shot_start and not self.refusing:
+            if shot_start and not self.refusing and not self.settling:
                 self.capture = "capture"
                 self.beat_parity = 0
                 self.half_pixel = (data, shot_start, line_start)
@@ -369,6 +375,10 @@ class BinturongChip:
         for _ in range(FLUSH_PIXELS):
             self.column = (self.column + 1) % COLUMNS
             self.path.push(ALL_ONES, 0, self.column)
+
+        # the flush writes only two columns of its last line-buffer row and leaves the others
+        # five rows old, so nothing votes until the next shot's pixel (0,0) is the centre
+        self.path.clear_window()
         self.frames.append(self.votes.read_out())
         self._abandon_frame()
 
@@ -381,6 +391,9 @@ class BinturongChip:
         """End of a refusal: readout, CLEAR or BIST over and the sensor side discarding."""
         assert self.core_state in ("readout", "clear", "resume"), self.core_state
         self.core_state = "run"
+
+        # with ts_clk running, a refusal outlasts the sensor side's four cycles of settling
+        self.settling = False
         self._abandon_frame()
         self._take_bist()
 

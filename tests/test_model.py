@@ -5,9 +5,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 from binturong_model import (  # noqa: E402
     ALL_MACROS, ALL_ONES, BIST, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT, BIST_INJECTED,
-    BIST_START, COLUMNS, CONTROL, CORE_HOLD, LINE_ERROR, NO_HIT, SHORT_SHOT, SHOT_PIXELS, SHOTS,
-    STATUS, THRESHOLD, WINDOW, BinturongChip, PixelPath, VoteMemory, leading_candidate,
-    pack_candidates, pixel_word, strongest_hit, unpack_candidates, update_candidates, vote_bin,
+    BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, LINE_ERROR, NO_HIT, SENSOR_HOLD, SHORT_SHOT,
+    SHOT_PIXELS, SHOTS, STATUS, THRESHOLD, WINDOW, BinturongChip, PixelPath, VoteMemory,
+    leading_candidate, pack_candidates, pixel_word, strongest_hit, unpack_candidates,
+    update_candidates, vote_bin,
 )
 
 DARK = pixel_word([])
@@ -162,3 +163,35 @@ def test_injected_bist_then_core_hold():
     assert chip.ring_read(BIST) == BIST_INJECTED
     assert chip.ring_read(BIST_FAIL) == 0
     assert chip.core_state == "run"
+
+
+def test_frame_end_cancels_until_next_shot_start():
+    # the flush fills only two columns of its last line-buffer row, so without the cancellation
+    # the next frame's first centres would read row 45 of the previous frame and vote
+    chip = BinturongChip()
+    for address, data in ((SHOTS, 1), (WINDOW, 8), (THRESHOLD, 0)):
+        chip.ring_write(address, data)
+    chip.resume()
+    shots = (image(lambda row, column: [400] if row == 45 else []),
+             image(lambda row, column: [600] if row == 2 else []))
+    for words in shots:
+        for index in range(SHOT_PIXELS):
+            chip.sensor_pixel(words[index], index == 0, index % COLUMNS == 0)
+        chip.resume()
+    first, second = chip.frames
+    assert all(first[45 * COLUMNS + column] == (100, 1) for column in range(COLUMNS))
+    assert all(second[2 * COLUMNS + column] == (150, 1) for column in range(COLUMNS))
+    assert sum(1 for _, count in second if count) == COLUMNS
+
+
+def test_shot_start_refused_while_the_sensor_side_settles():
+    chip = BinturongChip()
+    chip.resume()
+    chip.ring_write(CONTROL, SENSOR_HOLD)
+    chip.ring_write(CONTROL, 0)
+    chip.sensor_beat(0x5A5A5)
+    chip.sensor_beat(0x12345, shot_start=True, line_start=True)
+    assert chip.ring_read(DROPPED) == 1 and chip.pixels == 0
+    chip.sensor_settled()
+    chip.sensor_pixel(DARK, shot_start=True, line_start=True)
+    assert chip.pixels == 1 and chip.shot_active
