@@ -196,10 +196,10 @@ Where two requests meet on one register, memory or state, the outcome is:
 Requests                                   Outcome
 =========================================  ==============================================================================
 ring write against the core's settings     The settings-busy level is high from edge 8 to edge 24 of a write to WINDOW,
-copy at a shot start                       THRESHOLD or SHOTS. A shot start that sees it high keeps the previous copy, and
-                                           the first shot start that sees it low takes the new value whole. The level
-                                           reaches the core within 3 core cycles, so a shot start in those cycles may
-                                           take either copy.
+copy at a shot start                       THRESHOLD or SHOTS. Reads and writes to other registers leave it low. A
+                                           shot start that sees it high keeps the previous copy, and the first shot start
+                                           that sees it low takes the new value whole. The level reaches the core within
+                                           3 core cycles, so a shot start in those cycles may take either copy.
 BIST start against pixels                  A start found while the core accepts pixels is taken at the next slot. The
                                            running frame is dropped without a readout or a status bit, votes in flight
                                            finish, the window is cleared and the test runs. A start during a clear or a

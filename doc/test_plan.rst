@@ -72,3 +72,34 @@ The project's own scripts cover the rest:
      - The placed design and the flow's settings keep 52% starting utilization, the macro positions, orientations and halos of the specification, the pin sides, routing on Metal1 to Metal5, and four chains balanced within 5%.
 
 The chip is one level, so the sign-off timing of the flat layout through the pad cells is the flat timing handed over, and no script of its own is needed for it. CI runs ``signoff run --only lock,design,bench`` with mutants, the flow through global placement, ``signoff run --early`` and the floorplan script on every landing.
+
+Mutant survivors
+----------------
+
+The first mutant check left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven runs, and the check was run again. It now catches 29 of the 30 mutants drawn over all modules and all 20 drawn in control logic (one more control mutant was proved equivalent and replaced). The eleven runs take 16 to 19 s of simulation together, depending on the load of the machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Mutant
+     - Result
+     - Test or reason
+   * - ``vote_lane.sv`` line 148, lane 0: the weakest-candidate comparison of candidate 1 against candidate 3 stuck at 1
+     - caught
+     - ``capacity_ts_115mhz``, frame 1. Each pixel of every vote bank votes one of 22 bin orders, or a random one, over 11 shots at threshold 0. In the order 1, 1, 2, 3, 4, 2, 2 the fourth bin must replace the empty candidate 3 while candidate 1 holds a larger count than it, and a lane that also replaces candidate 1 ends with the first bin of the order leading at count 2 instead of the second at count 3. The orders hold such a case for each comparison of the weakest and the leading choice, forced either way.
+   * - ``vote_ram.sv`` line 58, lane 2: ``compare_last`` without reset
+     - not observable
+     - ``compare_last`` is read only by the BIST mismatch register, ANDed with the comparison of ``dout`` against ``expect_last``. A reset clears both of these to 0, and the lane clock does not run until the reset has ended, so at the first edge after any reset the comparison is false whatever ``compare_last`` holds. From that edge on it follows ``bist_compare`` again, so ``bist_mismatch`` is the same in every cycle.
+   * - ``vote_lane.sv`` line 179, lane 2: count bit 7 of candidate 2 stuck at 0 in the leading-candidate result
+     - caught
+     - ``vote_count_255``. Its first 131 shots run to pixel (18,17), so pixels up to (16,15) vote in them. Pixels (0,13), (8,13) and (16,13) end with the leading candidate at index 2 and count 129, and columns 12 and 14 do the same for index 1 and 3. Banks 3 to 5 do not reach counts of 128, because that takes 128 shots of at least 2,700 pixels, which would more than double the run's 6 s.
+   * - ``mbist.sv`` line 154: ``phase == MARCH`` stuck at 1 for the broadcast access registers
+     - caught
+     - ``bist_mid_shot_and_after_shot_start``. The mutant also reads the macros outside the March elements, with the expectation of the previous run. A BIST without INJECT that directly follows an injected one must pass, and in the mutant it fails all six vote macros. The access next to the ``A_BIST_EN`` edges is also seen by the wrappers' idle-rule assertion.
+   * - ``reg_ring.sv`` line 121: ``header_addr == ADDR_THRESHOLD`` inverted in the settings-busy level
+     - caught
+     - ``settings_mid_shot_and_edges``, frame 1. THRESHOLD is written between the two shots, and the second shot starts about 1.5 us after a write frame to ID has begun, between its edges 8 and 24. That shot must take the new settings. The mutant raises the settings-busy level for the ID write, and the shot keeps the old copy.
+   * - ``reg_ring.sv`` line 291: the BIST result taken in every ``ring_clk`` cycle
+     - caught
+     - ``bist_mid_shot_and_after_shot_start``. While the BIST after the injected one runs, BIST reads BUSY, DONE and FAIL, and BIST_FAIL reads 0x7FF, until BUSY falls. The mutant shows the cleared result of the running BIST.

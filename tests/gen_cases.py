@@ -11,9 +11,10 @@ sys.path.insert(0, os.path.join(os.path.dirname(TESTS), "model"))
 
 from binturong_model import (  # noqa: E402
     ALL_MACROS, BIST, BIST_BUSY, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT, BIST_INJECTED,
-    BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, FLUSH_PIXELS, ID, LINE_ERROR, NO_HIT,
-    OVERRUN, PIXELS_HI, PIXELS_LO, ROWS, SENSOR_HOLD, SHORT_SHOT, SHOT_PIXELS, SHOTS, SLOTS_HI,
-    SLOTS_LO, SNAPSHOT, STATUS, THRESHOLD, TIMEOUT_SLOTS, WINDOW, BinturongChip, pixel_word,
+    BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, EMPTY_WORD, FLUSH_PIXELS, ID, LINE_ERROR,
+    NO_HIT, OVERRUN, PIXELS_HI, PIXELS_LO, ROWS, SENSOR_HOLD, SHORT_SHOT, SHOT_PIXELS, SHOTS,
+    SLOTS_HI, SLOTS_LO, SNAPSHOT, STATUS, THRESHOLD, TIMEOUT_SLOTS, WINDOW, BinturongChip,
+    leading_candidate, pixel_word, update_candidates,
 )
 
 CORE_PS = 8695
@@ -372,14 +373,69 @@ def workload_room_scene(case):
     case.sensor_end()
 
 
+# label orders of one pixel's votes, one label a shot. A weakest or leading choice with any one
+# count comparison forced either way ends at least one of them with another leading candidate.
+CANDIDATE_ORDERS = (
+    "1", "12", "122", "1233", "1234", "11233", "12233", "12344", "112344", "122344", "122444",
+    "123344", "1123422", "1223444", "1233444", "11223433", "11223445", "11233445", "12234533",
+    "112334544", "122334544", "11122344522",
+)
+ORDER_SHOTS = max(len(order) for order in CANDIDATE_ORDERS)
+
+
+def candidate_shots(rng):
+    """Threshold-0 shots in which every pixel votes its own bin order; returns shots and orders."""
+    orders = []
+    cycle = len(CANDIDATE_ORDERS) + 1
+    for index in range(SHOT_PIXELS):
+        slot = index % cycle
+        if slot < len(CANDIDATE_ORDERS):
+            labels = [int(label) for label in CANDIDATE_ORDERS[slot]]
+        else:
+            labels = [rng.choice((1, 2, 3, 4, 5, 6)) if rng.random() < 0.8 else 0
+                      for _ in range(ORDER_SHOTS)]
+        first = (index // cycle) % (ORDER_SHOTS + 1 - len(labels))
+        labels = [0] * first + labels + [0] * (ORDER_SHOTS - first - len(labels))
+
+        # label 0 is a dark pixel; the bins of the others change from pixel to pixel
+        bins = [None if label == 0 else (7 * index + 53 * label) % 256 for label in labels]
+        orders.append(bins)
+    shots = [[pixel_word([] if bins[shot] is None else [4 * bins[shot] + index % 3])
+              for index, bins in enumerate(orders)] for shot in range(ORDER_SHOTS)]
+    return shots, orders
+
+
 def capacity_ts_115mhz(case):
-    # sensor at the core's own rate: ts_clk 115 MHz, 3 back-to-back shots with no idle beat,
-    # no overrun (STATUS 0, DROPPED 0), frame exact
+    # sensor at the core's own rate: ts_clk 115 MHz, back-to-back shots with no idle beat, no
+    # overrun (STATUS 0, DROPPED 0), both frames exact. Frame 0 has 3 shots of a room scene.
+    # Frame 1 has 11 shots at threshold 0 in which each pixel of every vote bank votes a
+    # designed order of bins (every 23rd pixel a random one), so that candidate replacement
+    # meets counts in every order, the weakest candidate at each index and ties on the weakest
+    # and the leading candidate.
     rng = random.Random(12)
     case.start([(SHOTS, 3)], ts_period=TS_115_PS)
     for shift in (0, 2, 4):
         case.shot(scene(rng, room(shift=shift, wall=610), noise=0.1))
     case.wait_frames(1)
+    assert case.read(STATUS) == 0
+
+    case.write(SHOTS, ORDER_SHOTS)
+    case.write(THRESHOLD, 0)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(150)
+    shots, orders = candidate_shots(rng)
+    for words in shots:
+        case.shot(words)
+    case.wait_frames(2)
+    frame = case.chip.frames[1]
+    for index, bins in enumerate(orders):
+        candidates = EMPTY_WORD
+        for bin_ in bins:
+            if bin_ is not None:
+                candidates = update_candidates(candidates, bin_)
+        assert frame[index] == leading_candidate(candidates)
     assert case.read(STATUS) == 0
     case.read(DROPPED)
     case.throughput()
@@ -606,8 +662,10 @@ def bist_mid_shot_and_after_shot_start(case):
     # BIST started in mid-shot (the host waits for a pixel's event): BUSY, then DONE with FAIL 0,
     # the frame abandoned without SHORT_SHOT, and the next frame exact with no false vote from
     # the zeroed line buffers. Then an injected BIST whose start meets the first pixel of a shot
-    # (the shot-start pixel may still be in the FIFO): all 11 fail bits, and the next frame opens
-    # with the next real shot and is exact.
+    # (the shot-start pixel may still be in the FIFO): all 11 fail bits. A third BIST without
+    # INJECT follows and must pass: while it runs, FAIL and BIST_FAIL still read the failed
+    # result, and they clear when it ends. The next frame opens with the next real shot and is
+    # exact.
     rng = random.Random(17)
     case.start([(SHOTS, 2)])
     case.shot(scene(rng, room()))
@@ -650,6 +708,16 @@ def bist_mid_shot_and_after_shot_start(case):
     assert case.read(BIST_FAIL) == ALL_MACROS
     case.write(BIST, 0)
     assert case.read(STATUS) == 0
+    case.chip.resume()
+
+    # the failed result stays readable while the next BIST runs
+    case.write(BIST, BIST_START)
+    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_FAILED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.wait_core(BIST_WAIT_CYCLES)
+    case.chip.finish_bist()
+    assert case.read(BIST) == BIST_DONE
+    assert case.read(BIST_FAIL) == 0
     case.chip.resume()
     go = case.event()
     case.host_signal(go)
@@ -711,7 +779,10 @@ def settings_mid_shot_and_edges(case):
     # vote bank's last pixel (rows 8k+7, column 63) voting, THRESHOLD written in mid-shot and
     # applied only from the next shot's pixel (0,0) at the centre, so rows 46 and 47 of the
     # first shot still score at threshold 0. Frame 1: another scene (final votes of frame 0 must
-    # not move into it) and WINDOW written in mid-shot, applied the same way.
+    # not move into it) and WINDOW written in mid-shot, applied the same way. THRESHOLD is
+    # written again between the two shots, and the second shot starts about 1.5 us after a
+    # write frame to ID has begun, in the middle of its edges 8 to 24; it must take both new
+    # settings, because only a write to WINDOW, THRESHOLD or SHOTS holds the settings copy.
     rng = random.Random(18)
     case.start([(SHOTS, 2), (THRESHOLD, 0), (WINDOW, 8)])
     written = case.event()
@@ -734,10 +805,22 @@ def settings_mid_shot_and_edges(case):
     case.sensor_wait(go)
     case.ts_wait(100)
     written = case.event()
+    ended = case.event()
     plane = slope(180, 3, 1)
-    case.shot(scene(rng, plane, jitter=3, noise=0.03), signals={10 * COLUMNS: written})
+    case.shot(scene(rng, plane, jitter=3, noise=0.03),
+              signals={10 * COLUMNS: written, SHOT_PIXELS - 1: ended})
     case.host_wait(written)
     case.write(WINDOW, 1)
+
+    # the ID write raises no settings-busy level, so the shot start in its edges 8 to 24 takes
+    # the new settings
+    case.host_wait(ended)
+    case.write(THRESHOLD, 6)
+    go = case.event()
+    case.host_signal(go)
+    case.write(ID, 0xFFFF)
+    case.sensor_wait(go)
+    case.ts_wait(150)
     case.shot(scene(rng, slope(620, -4, -1), jitter=3, noise=0.03))
     case.wait_frames(2)
     second = case.chip.frames[1]
@@ -798,30 +881,56 @@ def vote_sequences(rng):
     return bins
 
 
+LONG_SHOTS = 131
+LONG_SHOT_PIXELS = 16 * COLUMNS + 16 + FLUSH_PIXELS
+
+
+def leader_sequences():
+    """For pixels (8k,12) to (8k,14) of banks 0 to 2, the bin each long shot votes: the leading
+    candidate ends at index 1, 2 or 3 with a count of 128 or more."""
+    bins = {}
+    for bank in range(3):
+        for index in (1, 2, 3):
+            others = [3 + 50 * shot + bank for shot in range(index)]
+            bins[(8 * bank, 11 + index)] = others + [130 + 40 * index + bank] * (LONG_SHOTS - index)
+    return bins
+
+
 def vote_count_255(case):
-    # 255 shots of 140 pixels in one frame (SHOTS 255, WINDOW 1023, THRESHOLD 1): pixels (0,0) to
-    # (0,9) vote once per shot before each early end, so counts reach 255 (the largest count a
-    # frame can reach), bins 0 and 255 reach it too, and other pixels see candidate replacement
-    # with ties on the weakest and the leading candidate.
+    # 255 shots in one frame (SHOTS 255, WINDOW 1023, THRESHOLD 1), each ended early by the next
+    # shot start: pixels (0,0) to (0,9) vote once per shot, so counts reach 255 (the largest count
+    # a frame can reach), bins 0 and 255 reach it too, and other pixels see candidate replacement
+    # with ties on the weakest and the leading candidate. The first 131 shots run to pixel
+    # (18,17), so that pixels up to (16,15) vote in them too, and the leading candidate ends at
+    # index 1, 2 and 3 with counts from 128 to 130 in vote banks 0, 1 and 2. The other 124 shots
+    # have 140 pixels.
     rng = random.Random(20)
     case.start([(SHOTS, 255), (WINDOW, 1023), (THRESHOLD, 1)])
     sequences = vote_sequences(rng)
+    leaders = leader_sequences()
     for shot in range(255):
+        count = LONG_SHOT_PIXELS if shot < LONG_SHOTS else 140
         words = []
-        for index in range(140):
-            time = 500
+        for index in range(count):
+            position = divmod(index, COLUMNS)
+            bin_ = 125
             if index < 10:
                 bin_ = sequences[index][shot]
-                time = None if bin_ is None else 4 * bin_ + (shot % 3)
+            elif position in leaders and shot < LONG_SHOTS:
+                bin_ = leaders[position][shot]
+            time = None if bin_ is None else 4 * bin_ + (shot % 3)
             words.append(pixel_word([] if time is None else [time]))
-        case.shot(words, count=140)
+        case.shot(words, count=count)
     case.fifo_dry()
     case.wait_frames(1)
     frame = case.chip.frames[0]
     assert pixel_at(frame, 0, 0) == (200, 255)
     assert pixel_at(frame, 0, 4) == (255, 255) and pixel_at(frame, 0, 5) == (0, 255)
     assert pixel_at(frame, 0, 2) == (222, 127)
-    assert pixel_at(frame, 0, 8) == (99, 1) and pixel_at(frame, 0, 10) == (0, 0)
+    assert pixel_at(frame, 0, 8) == (99, 1) and pixel_at(frame, 0, 10) == (125, LONG_SHOTS)
+    assert pixel_at(frame, 16, 15) == (125, LONG_SHOTS) and pixel_at(frame, 16, 16) == (0, 0)
+    for (row, column), bins in leaders.items():
+        assert pixel_at(frame, row, column) == (bins[-1], LONG_SHOTS + 11 - column)
     assert case.read(STATUS) == SHORT_SHOT
     case.host_end()
     case.sensor_end()
