@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/binturong_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/binturong_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/binturong_chip/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/binturong/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/binturong/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/binturong/base/6_final.gds"
 
 # pad cells' timing views, by corner
 [[corner]]

@@ -1,0 +1,48 @@
+checks_repo := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+checks_makefile := $(firstword $(MAKEFILE_LIST))
+
+FLOW_RESULTS ?= $(checks_repo)/build/flow/results/ihp-sg13g2/binturong/base
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CHECKS_WORK ?= $(checks_repo)/build/checks
+SIGNOFF_IR ?= $(checks_repo)/build/signoff/binturong/ir
+
+# flat timing inputs, one SPEF per corner. With FLAT_PLACED set to a
+# database, that database is timed with parasitics estimated from placement.
+FLAT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FLAT_SPEF_slow ?= $(FLOW_RESULTS)/6_final_slow.spef
+FLAT_SPEF_fast ?= $(FLOW_RESULTS)/6_final_fast.spef
+FLAT_PLACED ?=
+
+own_checks := reset-x-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast
+
+.PHONY: own-checks flat-timing $(own_checks)
+
+# every check runs, and any failure fails the whole
+own-checks:
+	@failed=""; \
+	for check in $(own_checks); do \
+	  $(MAKE) --no-print-directory -f $(checks_makefile) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
+	echo "own checks PASS"
+
+reset-x-check:
+	python3 $(checks_repo)/scripts/check_reset_x.py --out $(CHECKS_WORK)/reset_x
+
+pad-order-check:
+	python3 $(checks_repo)/scripts/check_pad_order.py $(FINAL_ODB)
+
+utilization-check: $(PLACED_ODB)
+	python3 $(checks_repo)/scripts/check_utilization.py $(PLACED_ODB)
+
+pad-current-check:
+	python3 $(checks_repo)/scripts/check_pad_current.py $(SIGNOFF_IR) --database $(FINAL_ODB)
+
+flat-timing: flat-timing-slow flat-timing-fast
+
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	mkdir -p $(CHECKS_WORK)/flat_timing
+	FLAT_CORNER=$* FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$*) FLAT_PLACED=$(FLAT_PLACED) \
+	  FLAT_REPORTS=$(CHECKS_WORK)/flat_timing/$* \
+	  $(if $(FLAT_PLACED),openroad -threads 4,sta) -no_init -no_splash -exit $(checks_repo)/scripts/flat_timing.tcl
