@@ -78,16 +78,26 @@ dict for {domain insts} $domains {
 
 # order by location
 # domains go west to east by their mean position, and each domain is walked in
-# columns, up one and down the next
-set ordered {}
+# columns, up one and down the next. A falling-edge domain follows the
+# rising-edge domain of its own clock, so that the lockup latch in front of it
+# is on that clock too and the flow repairs its hold path.
+set position {}
 dict for {domain insts} $domains {
   set sum 0
   foreach inst $insts { incr sum [lindex [$inst getLocation] 0] }
-  lappend ordered [list [expr {$sum / [llength $insts]}] $domain]
+  dict set position $domain [expr {$sum / [llength $insts]}]
+}
+set ordered {}
+dict for {domain mean} $position {
+  lassign $domain root falling
+  if {$falling && [dict exists $position [list $root 0]]} {
+    set mean [dict get $position [list $root 0]]
+  }
+  lappend ordered [list $mean $falling $domain]
 }
 set registers {}
-foreach entry [lsort -integer -index 0 $ordered] {
-  set domain [lindex $entry 1]
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+  set domain [lindex $entry 2]
   set keyed {}
   foreach inst [dict get $domains $domain] {
     lassign [$inst getLocation] x y
@@ -100,13 +110,16 @@ foreach entry [lsort -integer -index 0 $ordered] {
 }
 
 # balanced chains
+# no chain starts on a falling-edge register, since the tester changes scan_in
+# after the rising edge and that register would take the bit half a cycle early
 set total [llength $registers]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
-  lappend chains [lrange $registers $start [expr {$start + $length - 1}]]
-  incr start $length
+  set end [expr {($chain + 1) * $total / $chain_count}]
+  while {$end < $total && [lindex $registers $end 1 1]} { incr end }
+  lappend chains [lrange $registers $start [expr {$end - 1}]]
+  set start $end
 }
 
 # move synchronizer first stages away from the end of each segment
@@ -153,10 +166,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach member [lindex $chains $chain] {
     lassign $member inst domain
 
+    if {$previous_inst eq "" && [lindex $domain 1]} {
+      utl::error FLW 6 "scan_stitch: chain $chain starts on falling-edge register [$inst getName]"
+    }
+
     # lockup latch at a change of clock or edge
-    # it is open while the clock of the register before it is low, so the
-    # next register still sees the old value when its own edge comes late
-    if {$previous_inst ne "" && $domain ne $previous_domain} {
+    # it is open while the clock of the register before it is low, so it holds
+    # that register's old value through its launch edge. From a falling to a
+    # rising edge there is none: the rising edge comes half a period after the
+    # launch and before the next one, and a latch would add a stage.
+    if {$previous_inst ne "" && $domain ne $previous_domain
+        && !([lindex $previous_domain 1] && ![lindex $domain 1])} {
       set name "scan_lockup_${chain}_$index"
       set latch [odb::dbInst_create $block $latch_master $name]
       set tie [odb::dbInst_create $block $tie_master "${name}_tie"]

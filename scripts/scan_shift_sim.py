@@ -193,6 +193,12 @@ endmodule
             if seen != wanted:
                 wrong.append(f"cycle {cycle}: {seen} for {wanted}")
         verdict = "shifts" if not wrong else f"broken at {len(wrong)} of {cycles - length} cycles, first {wrong[0]}"
+
+        # a lockup latch too many or too few shows as a chain a stage longer or shorter
+        if wrong:
+            stages = [other for other in range(length - 3, length + 4) if other != length and all(
+                samples[cycle][CHAINS - 1 - chain] == str(patterns[chain][cycle - other] ^ inverted) for cycle in range(other, cycles))]
+            verdict += f", shifts as {stages[0]} stages" if stages else ""
         print(f"chain {chain}: {length} cycles from scan_in to scan_out, {verdict}")
         failed |= bool(wrong)
     return not failed
