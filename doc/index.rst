@@ -9,4 +9,4 @@ Binturong-DPU is the depth processor of an industrial short-range lidar. It sits
 - Pad table: the 71 pads in order.
 - Board timing sheet: the budget of each port and its derivation.
 - Design review: the failing cases found in the plan and their fixes.
-- Test plan: the testbench runs, the sign-off checks and the project's own scripts.
+- Test plan: the testbench cases, the sign-off checks, the project's own scripts and their results so far.

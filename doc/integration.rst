@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,760 x 1,770 um, the plan's figure until the first pad-ring DRC run fixes the width.
+Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um in the first placement. Its width is fixed by the north pads, and its height follows the synthesized cell area until RTL freeze.
 
 Supplies
 --------
@@ -62,4 +62,4 @@ The host must:
 Test mode and scan
 ------------------
 
-On the board ``test_mode``, ``scan_en`` and ``scan_in`` are tied low, and ``scan_out`` is left open. For the scan test the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` high and drives one 25 MHz clock on ``clk_core``, ``ts_clk`` and ``ring_clk``. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` reaches the registers directly, and all clock gates are open. Four chains run from ``scan_in[i]`` to ``scan_out[i]``, about 1,000 flops each, a figure that scan insertion settles. The tester changes ``test_mode`` and ``scan_en`` only while the clocks are stopped, holds the functional inputs and masks the functional outputs while it shifts. The SRAMs are not on the chains and are tested by the BIST in functional mode.
+On the board ``test_mode``, ``scan_en`` and ``scan_in`` are tied low, and ``scan_out`` is left open. For the scan test the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` high and drives one 25 MHz clock on ``clk_core``, ``ts_clk`` and ``ring_clk``. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` reaches the registers directly, and all clock gates are open. Four chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,443 to 1,444 flops each in the first placement. The tester changes ``test_mode`` and ``scan_en`` only while the clocks are stopped, holds the functional inputs and masks the functional outputs while it shifts. The SRAMs are not on the chains and are tested by the BIST in functional mode.

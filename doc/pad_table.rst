@@ -1,7 +1,23 @@
 Pad table
 =========
 
-The chip has 71 pads in a ring of ``sg13g2_io`` cells: 51 signal pads, six core supply pairs and four I/O supply pairs. Each pad cell is 80 um wide and 180 um deep, and the corners are 180 um square. The north order is inherited from the previous part and fixed, west to east, with bus bits ascending. On the north edge the pads abut, so the centre of pad p lies 280 + 80p um from the die's west edge. Only the joints from pad 35 to the east corner can take a filler, which moves pads 36 to 39 alone.
+The chip has 71 pads in a ring of ``sg13g2_io`` cells: 51 signal pads, six core supply pairs and four I/O supply pairs. Each pad cell is 80 um wide and 180 um deep, and the corners are 180 um square. The north order is inherited from the previous part and fixed, west to east, with bus bits ascending. On the north edge the pads abut, except where an IOVDD pad is followed by another supply pad, which breaks the kit's rule ``Cnt.b``. A 1 um ``sg13g2_Filler200`` therefore follows each north IOVDD pad, as the first pad-ring DRC run showed (commit ``949ac0a``), and the die is 3,762 um wide. The centre of pad p lies 280 + 80p um from the die's west edge for pads 1 to 36, 1 um further east for pads 37 and 38, and 2 um further east for pad 39.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Filler
+     - Cell
+     - Between north pads
+     - From the die's west edge (um)
+   * - 1
+     - ``sg13g2_Filler200``
+     - 36 (IOVDD) and 37 (IOVSS)
+     - 3,200 to 3,201
+   * - 2
+     - ``sg13g2_Filler200``
+     - 38 (IOVDD) and 39 (IOVSS)
+     - 3,361 to 3,362
 
 The west and east edges are numbered from south to north and the south edge from west to east. Their pads are placed by the floorplan in this order, with ``clk_core`` aligned with the channel between the middle and east vote macros. Inputs drive the core through ``p2c`` and outputs take the core's signal on ``c2p``.
 

@@ -3,7 +3,7 @@ Binturong-DPU specification
 
 Binturong-DPU turns the timestamp stream of a 64 x 48 SPAD sensor into a depth image. For each laser shot the sensor sends each pixel as four 10-bit photon timestamps. The chip compares each hit with the hits of the pixel's 5 x 5 neighbourhood, keeps the strongest coincident hit of each pixel and adds one vote per pixel and shot to a four-candidate histogram. After a programmed number of shots it sends each pixel's leading 1 ns bin with its count on the depth bus and clears the histogram.
 
-The chip is one flat level in IHP SG13G2. The top module ``binturong_chip`` places 71 pads around the core ``binturong_core``, which holds about 30,000 cells and 11 SRAM macros. The cell count is the plan's estimate and the first synthesis settles it. Ports, registers, protocols and the rules that decide every output are given in the interface specification. This document describes how the design produces them and how it is laid out.
+The chip is one flat level in IHP SG13G2. The top module ``binturong_chip`` places 71 pads around the core ``binturong_core``, which holds 11 SRAM macros and, in the first synthesis (commit ``0d85375``), 31,559 standard cells without buffers and ties, against the plan's estimate of 30,000. Ports, registers, protocols and the rules that decide every output are given in the interface specification. This document describes how the design produces them and how it is laid out.
 
 Block diagram
 -------------
@@ -51,7 +51,7 @@ The line-buffer rotation index steps by one, modulo five, at each pixel in colum
 
 The window cancels a centre by clearing its vote flag, so that the centre moves on without a vote. After an early end it cancels the next 130 centres, whose pixels were accepted before the end, and then every centre until one with a start tag arrives. It leaves reset with every centre cancelled, and ``frame_control`` pulses ``window_clear`` when it takes a BIST and when the drain at the end of each frame is over. The pulse fills the window with all ones and cancels every centre until the next start tag reaches the centre. The clear at the end of a frame comes after the votes of the flush centres, and it is needed because the flush writes only two columns of its last line-buffer row. The other 62 columns of that row still hold the row written five rows earlier, and the first centres of the next frame would read them.
 
-For each centre the array takes two cycles, with hits t0 and t1 in the first and t2 and t3 in the second, each against the 96 hits of the 24 neighbours. The window holds its outputs for two cycles after each centre. The bounds of the two centre hits are registered in replicated copies, kept apart in synthesis, so that no copy drives more than a share of the 192 comparators. The scorer then counts, selects and compares with the threshold that travels with the centre, and forms the request {bank = row / 8, address = (row mod 8) x 64 + column, bin}. The request crosses the lower line-buffer row and the upper vote row in pipeline registers to the lane channel.
+For each centre the array takes two cycles, with hits t0 and t1 in the first and t2 and t3 in the second, each against the 96 hits of the 24 neighbours. The window holds its outputs for two cycles after each centre. The bounds of the two centre hits are registered in replicated copies, kept apart in synthesis, so that no copy drives more than a share of the 192 comparators. The first synthesis keeps 320 of these registers, 8 copies of each of the 40 bound bits, so each copy drives 12 of the 96 comparators of its hit. The scorer then counts, selects and compares with the threshold that travels with the centre, and forms the request {bank = row / 8, address = (row mod 8) x 64 + column, bin}. The request crosses the lower line-buffer row and the upper vote row in pipeline registers to the lane channel.
 
 Each lane reads its macro on one edge, registers DOUT at the next, loads the write-data register one cycle later and writes on the following edge. Reads and writes alternate, so a bank takes one request every two cycles, the slot rate. The path from the registered read data to the write-data register is the one-cycle update fixed by the architecture: bin match on four candidates, weakest-candidate select, saturating increment or replacement, and the word merge. Two requests to one word are at least 130 pixels apart, so the lane has no bypass. A pixel without a vote causes no access. The lane's clock gate opens on a pending request and stays open until its write edge, so the last pixel of a bank, (8k+7, 63), keeps its write.
 
@@ -91,7 +91,20 @@ After a reset of one side alone, the receiving side of a toggle loads its last-s
 
 Each domain has a ``reset_sync`` with asynchronous assertion and synchronous release, bypassed when ``test_mode`` is 1. The ring's reset is ``rst_n``. The core's is ``rst_n`` and not CORE_HOLD. The sensor side and the FIFO's read side share ``rst_n`` and not SENSOR_HOLD and not CORE_HOLD, so a core reset also empties the FIFO and resets capture. The core copies the settings from the ring on leaving reset and at every shot start, so a core reset loses no configuration.
 
-The chip has two modes. In ``func`` (BIST included) ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, the tester drives one 25 MHz clock on all three clock pads, the reset synchronizers are bypassed and all clock gates are opened through their test enable. Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced within 5%. A chain crosses clock domains only through a lockup latch and never ends on the first stage of a synchronizer. The SRAMs are tested by the BIST and not by scan. Clock gates (``sg13g2_slgcp_1``) stop the window and array registers between pixels, each vote lane outside its requests, the line-buffer macros, the BIST and the ring's frame logic when idle.
+The chip has two modes. In ``func`` (BIST included) ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, the tester drives one 25 MHz clock on all three clock pads, the reset synchronizers are bypassed and all clock gates are opened through their test enable. Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and must be balanced within 5%. The SRAMs are tested by the BIST and not by scan. Clock gates (``sg13g2_slgcp_1``) stop the window and array registers between pixels, each vote lane outside its requests, the line-buffer macros, the BIST and the ring's frame logic when idle.
+
+The flow replaces the registers by scan flops after synthesis and stitches the chains in placement order, one clock domain after another. A chain never ends on the first stage of a synchronizer. A lockup latch is placed only where a chain changes clock or goes from a rising-edge register to a falling-edge one. It is open while the clock of the register before it is low, so it holds that register's value through the launch edge. From a falling-edge register to a rising-edge one no latch is placed, because the rising edge comes half a period after the launch, and a latch there would add a stage. A falling-edge domain therefore follows the rising-edge registers of its own clock, and no chain starts on a falling-edge register, because the tester changes ``scan_in`` after the rising edge.
+
+The first placement, stitched this way at commit ``4deee3a``, gives these chains:
+
+=================================  =============================================
+Item                               Result
+=================================  =============================================
+chains                             4, of 1,443 to 1,444 registers (5,774 in all)
+balance                            within 0.1%
+lockup latches                     only at a change of clock or from a rising to a falling edge
+scan shift simulation              passes on the placed netlist, all four chains
+=================================  =============================================
 
 Memories
 --------
@@ -108,31 +121,53 @@ Sizes and the clock-to-output delays (rising, at 1.08 V and 125 C) are those of 
 Floorplan and clocking
 ----------------------
 
-The die width is set by the 39 north pads at the pad library's minimum pitch. The kit's I/O LEF gives 80 um for each pad cell and 180 um for the corner cell, and the flow adds a 70 um bond pad and a 70 um seal-ring offset on each side. Abutted, the north row gives 2 x 140 + 2 x 180 + 39 x 80 = 3,760 um, with no slack. Where a supply pad cannot abut its neighbour under the kit's rules, the narrowest filler that clears the rule goes between, and the die widens by its width. Only the five joints around the four north supply pads can need one, and with the kit's narrowest filler (1 um) at all five the die would be 3,765 um wide. The first pad-ring DRC run settles this before RTL freeze.
+The die width is set by the 39 north pads at the pad library's minimum pitch. The kit's I/O LEF gives 80 um for each pad cell and 180 um for the corner cell, and the flow adds a 70 um bond pad and a 70 um seal-ring offset on each side. Abutted, the north row gives 2 x 140 + 2 x 180 + 39 x 80 = 3,760 um, with no slack. Where a supply pad cannot abut its neighbour under the kit's rules, the narrowest filler that clears the rule goes between, and the die widens by its width. The first pad-ring DRC run (commit ``949ac0a``) found 82 ``Cnt.b`` markers on the abutted north row, because each of the two north IOVDD pads is followed by an IOVSS pad. A 1 um ``sg13g2_Filler200`` after each IOVDD clears them, so the die is 3,760 + 2 x 1 = 3,762 um wide. The pad table gives the positions.
 
-Inside the pads, 40 um on each side hold the core ring, which leaves a core 3,040 um wide. Its height follows from the 52% starting utilization. The macros (1.153 mm2) and about 0.50 mm2 of cells (the plan's estimate for 30,000 cells) need 3.18 mm2 of core, which is 1,046 um over the core width, rounded to 1,050 um. Utilization then starts at 51.8%. The die is 3,760 x 1,770 um and is fixed at RTL freeze.
+Inside the pads, 40 um on each side hold the core ring. The core starts 360 um in from the west edge and is 3,762 - 2 x 360 = 3,042 um wide, 3,041.76 um on the 0.48 um site grid. Its height follows from the 52% starting utilization. The floorplan generator takes the macros' area (1.153 mm2) from their LEF and the cell area from synthesis. The plan's estimate of about 0.50 mm2 for 30,000 cells gave a core of 1,050 um. The first synthesis gives 0.564 mm2, so the core needs (1.153 + 0.564) / 0.52 = 3.302 mm2, which is 1,085.4 um over the core width, rounded up to 288 rows of 3.78 um. With 362.88 um below the core (360 um rounded up to the row grid) and 360 um above it, the die is 1,811.52 um high, rounded up to 1,812 um. The figures of the first placement (commit ``949ac0a``) are:
 
-The core is stacked from south to north:
+======================  ================================  ===========================================
+Item                    Plan                              First placement
+======================  ================================  ===========================================
+core                    3,040 x 1,050 um                  3,041.76 x 1,088.64 um (3.311 mm2, 288 rows)
+die                     3,760 x 1,770 um                  3,762 x 1,812 um (6.817 mm2)
+starting utilization    51.8%                             51.8% planned, 52.9% placed without repair buffers
+======================  ================================  ===========================================
+
+With the flow's repair buffers the placed utilization is 54.2%. The die height follows the synthesized cell area until RTL freeze.
+
+The core is stacked from south to north. The macro rows, the lane channel and the gap have fixed heights, and the rest of the core is shared between the array band and the north band in the ratio 260 to 80 on the row grid. The heights are those of the first placement:
 
 =================================  ===========  ===================================================================
 Band                               Height (um)  Contents
 =================================  ===========  ===================================================================
-south rows                         20           spare rows behind the lower vote row
-lower vote row                     191.34       vote macros 0 to 2, mirrored so that their pins face north
+lower vote row                     191.34       vote macros 3 to 5, mirrored so that their pins face north
 lane channel                       160          the six vote lanes, between two 40 um halos
-upper vote row                     191.34       vote macros 3 to 5, pins facing south
-gap                                20           backs of the vote and line-buffer rows
-line-buffer row L0                 64.36        three 64x64 macros, mirrored to face north
-array band                         260          window, coincidence array and scorer, with the halos of L0 and L1
-line-buffer row L1                 64.36        two 64x64 macros facing south, placed toward the east
-north band                         78.6         capture and FIFO under the timestamp pads, deeper to the west where L1 is absent, depth output stage under the depth pads
+upper vote row                     191.34       vote macros 0 to 2, pins facing south
+gap                                11.34        backs of the vote and line-buffer rows, three cell rows
+line-buffer row L0                 64.36        line-buffer macros 0 to 2, mirrored to face north
+array band                         309.96       window, coincidence array and scorer, with the halos of L0 and L1
+line-buffer row L1                 64.36        line-buffer macros 3 and 4 facing south, placed toward the east
+north band                         95.94        capture and FIFO under the timestamp pads, deeper to the west where L1 is absent, depth output stage under the depth pads
 =================================  ===========  ===================================================================
 
-The vote block starts at the west edge of the core and is 2,430 um wide, three macros with two 38.28 um channels between them. The register ring and the BIST controller use the 610 um east of it, beside the ring pads. Macros keep halos of at least 40 um where their pins face logic. Narrow buses cross the macro rows through the channels between macros, each with pipeline registers: the vote request (about 20 bits) from the scorer to the lanes and the readout data (about 18 bits) from the lanes to the depth output stage. Wide buses (the line-buffer words and the window) stay inside the array band.
+The first placement put the timestamp capture and the FIFO in the array band, about 350 um from their pads, with 2.86 ns of slack on the timestamp inputs. Moving them into the north band is still open.
 
-The lane channel has 80 um of rows over the 2,430 um of the vote block, 194,400 um2. The six lanes need about 125,000 um2 with their hold padding and clock-tree growth (about 1,000 flops, the plan's estimate), so the channel starts at 64% and each lane sits at its macro's pins. The 512x64 read is the tightest path on the die. At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 1.05 x 6.48 (clock to DOUT with 5% derate) - 0.19 (setup of ``sg13g2_dfrbp_1``) - 0.05 (at most 100 um of wire) = 1.39 ns. The 64x64 read leaves 2.71 ns in the same way. Both figures rest on the kit's abstract SRAM model and are estimates until the placement run and the sign-off timing settle them.
+The vote block starts at the west edge of the core and is 2,433.28 um wide, three macros with two channels of about 40 um between them. The register ring and the BIST controller use the 608.48 um east of it, beside the ring pads. Macros keep halos of at least 40 um where their pins face logic. Narrow buses cross the macro rows through the channels between macros, each with pipeline registers: the vote request (about 20 bits) from the scorer to the lanes and the readout data (about 18 bits) from the lanes to the depth output stage. Wide buses (the line-buffer words and the window) stay inside the array band.
 
-``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,986 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival.
+The lane channel has 80 um of rows over the 2,433 um of the vote block, about 194,700 um2. The six lanes need about 125,000 um2 with their hold padding and clock-tree growth (about 1,000 flops, the plan's estimate), so the channel starts at 64% and each lane sits at its macro's pins. The 512x64 read is the tightest path on the die. At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 1.05 x 6.48 (clock to DOUT with 5% derate) - 0.19 (setup of ``sg13g2_dfrbp_1``) - 0.05 (at most 100 um of wire) = 1.39 ns. The 64x64 read leaves 2.71 ns in the same way. Both figures rest on the kit's abstract SRAM model and are estimates until the sign-off timing settles them. The first placement measured the lanes and the 512x64 read as follows, with ideal clocks:
+
+=======================================  =================  ==========================================
+Item                                     Plan               First placement (commit ``949ac0a``)
+=======================================  =================  ==========================================
+lane cells                               about 1,000 flops  1,302 registers and clock gates
+lane cells inside the channel            all                1,229 (94.4%), the farthest 38 um outside
+512x64 read path at the slow corner      1.39 ns            +0.96 ns
+read registers from their DOUT pins      up to 100 um       median 55 to 68 um
+=======================================  =================  ==========================================
+
+The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. The figures after the clock tree and routing are planned.
+
+``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival.
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
 
@@ -141,7 +176,7 @@ Power grid
 
 Signals route on Metal1 to Metal5. The grid has a core ring of 10 um per net on TopMetal1 and TopMetal2, fed by the six VDD and VSS pairs of the west, east and south edges. TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) of 5 um per net run at a 75.6 um pitch. Metal1 follow-pins on the cell rows connect to TopMetal1 by via stacks, and Metal5 straps cross the SRAMs' Metal4 supply pins. The GDS carries the seal ring and fill.
 
-The power that the grid carries is estimated from the kit's SRAM datasheets (typical figures) and the plan's cell count:
+The power that the grid carries is estimated from the kit's SRAM datasheets (typical figures) and the plan's cell count. The first synthesis has 31,559 cells and 5,774 registers, against the 4,000 flops assumed here, and the table keeps the estimate until the power of the workload case replaces it:
 
 ============  ========================================================  ===========
 Part          Basis                                                     Power
@@ -162,6 +197,6 @@ TopMetal1 and TopMetal2 straps                 18 mV    3 mV
 via stacks, Metal1 rails, Metal5 SRAM straps   8 mV     1 mV
 =============================================  =======  ===================
 
-The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the workload run settles the figures in both tables.
+The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case settles the figures in both tables. It needs the routed design and is planned.
 
 Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads should therefore stay far within their limits, which the project's own check is to confirm per pad from the currents of the IR run.

@@ -1,82 +1,132 @@
 Test plan
 =========
 
-The chip is verified against the interface specification by a self-checking top-level testbench and by the sign-off checks. The reference model, written from the interface specification, generates each case: the programs of the sensor and host threads and the depth frames that the bench must receive. Every run, check and script below is planned, and its result goes into the run records when it has been done.
+The chip is verified against the interface specification by a self-checking top-level testbench and by the sign-off checks. The reference model, written from the interface specification, generates each case: the programs of the sensor and host threads and the depth frames that the bench must receive. A run or check marked planned has not been done yet. The design is not signed off.
 
 Testbench
 ---------
 
 The bench drives the sensor port and the register ring from two threads, each running the program of the case selected with ``+case=NAME``. A depth monitor compares each frame with the model's, reports the first differing pixel, and fails on a byte outside a frame, a short frame or an unexpected frame. Two assertions run in every case: the depth outputs change only at the rising edge of ``clk_core`` inside the high phase of ``depth_clk``, and no macro is accessed on the edge before or after an edge of ``A_BIST_EN``. A watchdog ends a run that stops making progress.
 
+The bench has eleven cases, and all 21 frames that they produce are compared in full:
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 24 52 24
 
-   * - Run
+   * - Case
      - What it does
      - Covers
-   * - workload
-     - Frames of several shots at the rated clocks (115, 100 and 10 MHz) with random idle beats and a scene of several depths and dark pixels. Back-to-back shots. Prints ``FIGURE core_cycles_per_pixel``, and its activity gives the power figure.
-     - throughput, review 1, 2, 9 and 15, second review 4
-   * - capacity
-     - ``ts_clk`` at 115 MHz with back-to-back shots and no idle beats for two frames. STATUS and DROPPED must read 0.
-     - review 1
-   * - settings
-     - Reset values of all registers, unused and read-only addresses, frames cut short. WINDOW and THRESHOLD written mid-shot and next to a shot start, SHOTS lowered below the current count, threshold 0 with dark pixels, a STATUS clear next to a new event.
-     - review 4, 8 and 11, second review 3
-   * - sensor_reset
-     - SENSOR_HOLD after pixel (20,9) in mid-frame, ``ts_clk`` stopped in a frame's last shot, the first shot start after the release.
-     - review 3, second review 1
-   * - core_reset
-     - CORE_HOLD mid-shot and mid-readout after an odd number of BIST starts, START and SNAPSHOT written while held, a ring access in the first frame after the release and a shot start at the first cycle it is taken.
-     - review 4 and 10, second review 2 and 5
-   * - chip_reset
-     - ``rst_n`` asserted mid-frame and mid-readout at random phases of the three clocks, the first ring frame at the fourth edge and the first shot start at its bound.
-     - resets of the interface specification
-   * - bist
-     - START just after a shot start, during a readout and during a BIST, INJECT with all macros failing, a BIST right after reset.
-     - review 5, second review 2, 4 and 6
-   * - overrun
-     - A slowed ``clk_core`` that lets the FIFO overflow, an overrun on a shot-start pixel, a shot start in the next beat, a shot start during a readout, the DROPPED count.
-     - review 10, meeting requests
-   * - short_shots
-     - Shots of fewer than 130 pixels back to back, an early end of a frame's last shot, half pixels, pixels outside a shot, line errors, a shot start against the 128-slot time-out, SHOTS at 0.
-     - second review 1, meeting requests
+   * - ``workload_room_scene``
+     - Two frames of three back-to-back shots of a room scene with noise, at the rated clocks (115, 100 and 10 MHz) and with 10% idle beats. SLOTS and PIXELS are read back and must match the model. Prints ``FIGURE core_cycles_per_pixel``, and its activity gives the power figure.
+     - throughput, review 1, 2 and 15, second review 2 and 4
+   * - ``capacity_ts_115mhz``
+     - ``ts_clk`` at 115 MHz with back-to-back shots and no idle beat, and STATUS and DROPPED must read 0. Frame 0 has three shots of a room scene. Frame 1 has 11 shots at threshold 0 in which each pixel of every vote bank votes a designed order of bins, so that candidate replacement meets every order of counts, the weakest candidate at each index and ties on the weakest and the leading candidate.
+     - review 1, vote update and leading candidate
+   * - ``reset_pin_mid_shot``
+     - ``rst_n`` in mid-shot, which drops the frame in progress. The first ring frame after the reset is a write of SHOTS that begins at the first ``ring_clk`` edge allowed. Read-back, reset values and the next frame must be exact.
+     - first transfers after ``rst_n``, second review 2
+   * - ``sensor_hold_mid_shot``
+     - SENSOR_HOLD set and cleared in mid-shot near pixel (20,9), with ``ts_clk`` stopped across the release. A lone beat and a shot start before the sixth ``ts_clk`` edge are dropped (DROPPED reads 1), and the shot at the sixth edge is taken. SHOTS written in mid-frame applies from the next frame.
+     - review 3, 4 and 11, first transfers after SENSOR_HOLD
+   * - ``core_hold_after_bist``
+     - An overrun at 150 MHz on ``ts_clk`` in a frame's first shot, a line error, and an injected BIST that fails every macro. Then CORE_HOLD in mid-shot with an odd number of every event and of BIST starts behind. No false BIST or STATUS event may appear, DONE, FAIL and BIST_FAIL are cleared, and a shot that arrives during the clear after the release is refused.
+     - review 3, 4 and 10, second review 1, 2 and 5, first transfers after CORE_HOLD
+   * - ``short_last_shot_and_readout_drop``
+     - A frame's last shot cut after pixel (20,9) by the sensor stopping, and in the next frame after pixel (30,16) by ``ts_clk`` stopping. Both frames end by the 128-slot rule. A whole shot sent during the first readout is dropped (DROPPED reads 3,072).
+     - review 3 and 10, second review 1
+   * - ``bist_mid_shot_and_after_shot_start``
+     - A BIST started in mid-shot, which drops the frame without SHORT_SHOT. An injected BIST whose start meets a shot's first pixel sets all 11 fail bits. A BIST without INJECT follows, and the failed result stays readable until it ends.
+     - review 5 and 10, second review 2, 4 and 6
+   * - ``settings_mid_shot_and_edges``
+     - Threshold 0 with dark pixels and isolated hits, traps at all four edges of the array that only masking defeats, and the last pixel of every vote bank voting. THRESHOLD and WINDOW written in mid-shot apply from the next shot's pixel (0,0) at the centre. A shot start inside a write frame to ID takes the new settings.
+     - review 8, 9 and 11, second review 3 and 4, masking
+   * - ``early_end_cancellation``
+     - A 60-pixel shot that cancels the last 70 centres of the complete shot before it, a shot cut after pixel (20,9) by the next shot start, and a frame's last shot ended by a shot start that belongs to no frame.
+     - second review 1 and 2
+   * - ``vote_count_255``
+     - 255 shots in one frame, each ended by the next shot start. Counts reach 255, in bins 0 and 255 too, and leading candidates end at index 1, 2 and 3 with counts of 128 to 130 in vote banks 0 to 2.
+     - vote update and leading candidate
+   * - ``ring_registers``
+     - Reset value of every register and of unused addresses, field widths, writes to read-only registers, frames cut after 1, 8, 12 and 23 bits, SNAPSHOT, DROPPED counting, a half pixel before a shot start, and W1C of every STATUS bit.
+     - register ring
 
-The runs must pass on the RTL, on the synthesized netlist and on the final netlist, and together they must finish within 40 seconds under Verilator, so most frames are kept to a few shots.
+No case yet covers these outcomes of the interface specification: a shot start that meets the settings-busy level of a write to WINDOW, THRESHOLD or SHOTS, a BIST start during a clear, a readout or another BIST, an overrun on the pixel that carries the shot flag, a shot start against the 128-slot time-out, a STATUS clear at the edge of a new event, a core reset during a running BIST, and a BIST START or SNAPSHOT written while the core is held in reset.
+
+The cases must pass on the RTL, on the synthesized netlist and on the final netlist, and together they must finish within 40 seconds under Verilator. They pass on the RTL (see Results). Their runs on the two netlists are planned.
 
 Sign-off
 --------
 
 ``signoff run`` judges the design with its own checks: the bench on the RTL and both netlists, coverage (90% of lines and branches, from RTL freeze), mutants (85% of 30 over all modules and 70% of 20 in control logic, from the first landing whose bench passes), equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics and 5% OCV, port budgets, clocks and skew at port registers, electrical limits, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. The throughput target is a goal on the bench figure ``core_cycles_per_pixel``. A surviving mutant is answered with a better test.
 
-The project's own scripts cover the rest:
+CI runs ``make ci`` on every landing: the model's own tests, ``signoff run --only lock,design,bench,mutants``, the flow through global placement with its checks, ``signoff run --early`` on the placed database, the floorplan script and the scan shift simulation.
+
+Results
+-------
+
+=============================================  ================================  ==============================================
+Check                                          Result                            Run
+=============================================  ================================  ==============================================
+lock, design and bench on the RTL              pass, 11 of 11 cases              ``--only lock,design,bench`` at ``cadc4b1``, about 20 s
+``core_cycles_per_pixel``                      2.000 (goal 2.0)                  ``workload_room_scene`` at ``cadc4b1``
+mutants over all modules                       29 of 30 (bar 26)                 first mutant run, cases extended at ``cadc4b1``
+mutants in control logic                       20 of 20 (bar 14)                 same
+lines and branches covered                     99.8% and 98.6% (bar 90%)         same
+sdc, constrained, exceptions                   22 of 22, 19 of 19, 3 of 3        ``--early`` on the placed database
+bench on the synthesized and final netlists    planned
+sdc, constrained and exceptions after routing  planned
+every other check                              planned                           needs the clock tree, routing and GDS
+=============================================  ================================  ==============================================
+
+The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
+
+Own scripts
+-----------
+
+The project's own scripts cover what ``signoff`` does not measure. Each was run once on a bad input to see it fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 42 20 20
 
    * - Script
      - What it checks
-   * - scan shift
-     - A pattern shifted through each of the four chains on the final netlist emerges after exactly the chain's length.
-   * - four-state
-     - An Icarus simulation of the synthesized netlist with the kit's cell models, in which ``depth_clk``, ``depth_valid``, ``depth_frame_start`` and ``ring_out`` are never unknown after reset.
-   * - pad order
-     - Each pad of the final database sits on its edge in the order of the pad table, the north row abutted west to east with bus bits ascending.
-   * - I/O budgets
-     - The SDC of each mode carries the delays, loads and edges of the board timing sheet, and each port's slack in the sign-off reports is positive.
-   * - supply pads
-     - Each supply pad's current from the IR run is within the technology LEF's DC limit of its connection.
-   * - floorplan (CI)
-     - The placed design and the flow's settings keep 52% starting utilization, the macro positions, orientations and halos of the specification, the pin sides, routing on Metal1 to Metal5, and four chains balanced within 5%.
-
-The chip is one level, so the sign-off timing of the flat layout through the pad cells is the flat timing handed over, and no script of its own is needed for it. CI runs ``signoff run --only lock,design,bench`` with mutants, the flow through global placement, ``signoff run --early`` and the floorplan script on every landing.
+     - Result
+     - Fails on
+   * - ``scan_shift_sim.py``
+     - Traces the four chains of a netlist and shifts a random pattern through each in Icarus. Each pattern must emerge after exactly the chain's length, and the chains must be balanced within 5%.
+     - passes on the placed netlist at ``4deee3a``, chains of 1,443 to 1,444 registers
+     - the same netlist with its remaining lockup latch removed, which shifts one stage short
+   * - ``check_reset_x.py``
+     - An Icarus four-state simulation of the RTL, or of a netlist, with the kit's cell, pad and SRAM models. From 400 ns into reset to the end of the run ``depth_clk``, ``depth_valid``, ``depth_frame_start``, ``depth_data``, ``ring_out`` and ``scan_out`` are never unknown, ``depth_clk`` toggles, ID reads 0xB1D0 and no design assertion fails.
+     - passes on the RTL and on the synthesized netlist
+     - ``--skip-reset``, which holds ``rst_n`` high
+   * - ``check_pad_order.py``
+     - Each pad of the database sits on its edge in the order of the pad table, with its cell and port, facing outward. The corners sit 140 um in from the die edges, the north row abuts up to pad 35 with fillers only east of it, and the die width is that of the north row.
+     - passes on the placed database
+     - ``--swap`` of two pads
+   * - ``check_utilization.py``
+     - The starting utilization of the placed design, cells without the flow's repair buffers and macros over the core area, lies within 3 points of 52%.
+     - passes, 52.9%
+     - ``--scale-cells``, which inflates the cell area
+   * - ``check_floorplan.py``
+     - Every cell placed, utilization between 50% and 60%, the die and core of the flow's settings, 11 macros inside the core with a 40 um keep-out in front of their pins and logic beyond it, read registers within a median 100 um of the DOUT pins, the pad order and a closed pad ring, signals on Metal1 to Metal5, and every scan flop on one of four chains balanced within 5%.
+     - passes on the placed database, 63 of 63
+     - ``tests/cases/floorplan_mirrored_macro.tcl``, which turns vote macro 3 to face the core's south edge
+   * - ``check_pad_current.py``
+     - Each VDD and VSS pad's current, summed from the segment currents of the IR run, is within the technology LEF's DC limit on TopMetal2 times the width of the pad's pin.
+     - planned, needs the IR run of the routed design
+     - ``tests/cases/pad_current_over.csv``, one pad over its limit
+   * - ``flat_timing.tcl``
+     - Setup and hold of the flat layout through the pad cells at the slow and fast corners, from the final netlist and its SPEF, and the worst slack through the pads of the timestamp bus, the depth bus, the register ring and ``rst_n``.
+     - planned, needs the routed design
+     - a missing SPEF
 
 Mutant survivors
 ----------------
 
-The first mutant check left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven runs, and the check was run again. It now catches 29 of the 30 mutants drawn over all modules and all 20 drawn in control logic (one more control mutant was proved equivalent and replaced). The eleven runs take 16 to 19 s of simulation together, depending on the load of the machine.
+The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven cases, and the check was run again with the results above (one more control mutant was proved equivalent and replaced). The eleven cases take 16 to 19 s of simulation together, depending on the load of the machine.
 
 .. list-table::
    :header-rows: 1

@@ -32,7 +32,7 @@ Clocks are ideal at this stage. The worst hold figure (-0.63 ns) is on SRAM addr
 Vote lanes (review finding 6)
 -----------------------------
 
-Of the 1,302 named lane cells (registers and their clock gates), 1,229 (94.4%) lie inside the 160 um channel and the farthest lies 38 um outside it. The vote memory read path, from clock to DOUT into its register, has +0.96 ns at the slow corner with ideal clocks, against about 1.3 ns planned before derate and wires. The read registers sit at a median 55 to 68 um from their pins.
+Of the 1,302 named lane cells (registers and their clock gates), 1,229 (94.4%) lie inside the 160 um channel and the farthest lies 38 um outside it. The vote memory read path, from clock to DOUT into its register, has +0.96 ns at the slow corner with ideal clocks, against about 1.3 ns that the plan leaves after derate, uncertainty and setup. The read registers sit at a median 55 to 68 um from their pins.
 
 Left open: the timestamp capture and the FIFO were placed in the array band, about 350 um from their pads, with 2.86 ns of slack on the timestamp inputs. The west part of the core is left empty. The clock tree, routing and sign-off come next.
 
