@@ -145,7 +145,7 @@ Bit    BIST, write                            BIST, read
 3                                             INJECT
 =====  =====================================  ===========================================
 
-A BIST runs March C- on all 11 macros in about 5,130 core cycles (45 us) and leaves all words zero. ``BUSY`` is 1 from the moment the core takes the start until the test ends, and DONE, FAIL and BIST_FAIL are updated when BUSY falls. A start waits for a running clear or readout to finish, so BUSY can still read 0 for the length of a readout after a START. With INJECT set, the final read pass of the next BIST expects ones, so every macro fails. INJECT must not be written while BUSY is 1.
+A BIST runs March C- on all 11 macros in about 5,130 core cycles (45 us) and leaves all words zero. ``BUSY`` is 1 from the moment the core takes the start until the test ends, and DONE, FAIL and BIST_FAIL are updated when BUSY falls. A start waits for a running clear or readout to finish, so BUSY can still read 0 for the length of a readout after a START. With INJECT set, the final read pass of the next BIST expects ones, so every macro fails. INJECT must not change while BUSY is 1, so a START written during a BIST must repeat the stored INJECT value.
 
 SLOTS counts the slots that begin with a pixel in the FIFO while the core accepts pixels, and PIXELS counts the pixels accepted in them. ``core_cycles_per_pixel`` is 2 x SLOTS / PIXELS. A write of 1 to SNAPSHOT copies both 32-bit counters and clears them. The copy reaches SLOTS_* and PIXELS_* within 4 ``ring_clk`` cycles, so it can be read from the next ring frame on.
 
@@ -204,7 +204,9 @@ BIST start against pixels                  A start found while the core accepts 
                                            running frame is dropped without a readout or a status bit, votes in flight
                                            finish, the window is cleared and the test runs. A start during a clear or a
                                            readout waits for it to end. A start during a BIST is held and runs after it.
-                                           After the BIST the core resumes and the next frame starts at shot count 0.
+                                           BUSY can then stay 1 from the first test to the end of the second, so the
+                                           result of the first may never be shown. After the BIST the core resumes and
+                                           the next frame starts at shot count 0.
 readout against arriving pixels            The core refuses pixels from the end of the frame until resume ends. The
                                            capture logic discards them and counts them in DROPPED, and a shot start
                                            among them is lost with its shot.

@@ -8,7 +8,7 @@ Testbench
 
 The bench drives the sensor port and the register ring from two threads, each running the program of the case selected with ``+case=NAME``. A depth monitor compares each frame with the model's, reports the first differing pixel, and fails on a byte outside a frame, a short frame or an unexpected frame. Two assertions run in every case: the depth outputs change only at the rising edge of ``clk_core`` inside the high phase of ``depth_clk``, and no macro is accessed on the edge before or after an edge of ``A_BIST_EN``. A watchdog ends a run that stops making progress.
 
-The bench has eleven cases, and all 21 frames that they produce are compared in full:
+The bench has eleven cases, and all 22 frames that they produce are compared in full:
 
 .. list-table::
    :header-rows: 1
@@ -30,20 +30,20 @@ The bench has eleven cases, and all 21 frames that they produce are compared in 
      - SENSOR_HOLD set and cleared in mid-shot near pixel (20,9), with ``ts_clk`` stopped across the release. A lone beat and a shot start before the sixth ``ts_clk`` edge are dropped (DROPPED reads 1), and the shot at the sixth edge is taken. SHOTS written in mid-frame applies from the next frame.
      - review 3, 4 and 11, first transfers after SENSOR_HOLD
    * - ``core_hold_after_bist``
-     - An overrun at 150 MHz on ``ts_clk`` in a frame's first shot, a line error, and an injected BIST that fails every macro. Then CORE_HOLD in mid-shot with an odd number of every event and of BIST starts behind. No false BIST or STATUS event may appear, DONE, FAIL and BIST_FAIL are cleared, and a shot that arrives during the clear after the release is refused.
-     - review 3, 4 and 10, second review 1, 2 and 5, first transfers after CORE_HOLD
+     - An overrun at 150 MHz on ``ts_clk`` in a frame's first shot, a line error, and an injected BIST that fails every macro. Then CORE_HOLD in mid-shot with an odd number of every event and of BIST starts behind. No false BIST or STATUS event may appear, DONE, FAIL and BIST_FAIL are cleared, and a shot that arrives during the clear after the release is refused. In the last frame ``clk_core`` is stretched to a 2 us cycle while eight pixels fill the empty FIFO, so the pixel with the shot flag that follows them overruns. It is dropped with the 19 pixels after it (DROPPED reads 620 with the refused shot), the cut shot ends by the time-out, and the next shot start completes the frame.
+     - review 3, 4 and 10, second review 1, 2 and 5, first transfers after CORE_HOLD, overrun against shot start
    * - ``short_last_shot_and_readout_drop``
      - A frame's last shot cut after pixel (20,9) by the sensor stopping, and in the next frame after pixel (30,16) by ``ts_clk`` stopping. Both frames end by the 128-slot rule. A whole shot sent during the first readout is dropped (DROPPED reads 3,072).
      - review 3 and 10, second review 1
    * - ``bist_mid_shot_and_after_shot_start``
-     - A BIST started in mid-shot, which drops the frame without SHORT_SHOT. An injected BIST whose start meets a shot's first pixel sets all 11 fail bits. A BIST without INJECT follows, and the failed result stays readable until it ends.
-     - review 5 and 10, second review 2, 4 and 6
+     - A BIST started in mid-shot, which drops the frame without SHORT_SHOT. An injected BIST whose start meets a shot's first pixel sets all 11 fail bits. A BIST without INJECT follows, and the failed result stays readable until it ends. An injected START written during the next readout leaves BUSY at 0 until the frame is out in full, and a START written during the BIST that follows runs a second one (BUSY still reads 1 after the first has ended). SLOTS and PIXELS read 3,072 for that frame. CORE_HOLD in the middle of a further BIST clears BUSY, DONE, FAIL and BIST_FAIL, and a START and a SNAPSHOT written while the core is held are ignored: no BIST follows the release and the snapshot keeps its value. The frame after the clear is exact.
+     - review 5 and 10, second review 2, 4 and 6, BIST start against readout and BIST, core reset against a running BIST
    * - ``settings_mid_shot_and_edges``
      - Threshold 0 with dark pixels and isolated hits, traps at all four edges of the array that only masking defeats, and the last pixel of every vote bank voting. THRESHOLD and WINDOW written in mid-shot apply from the next shot's pixel (0,0) at the centre. A shot start inside a write frame to ID takes the new settings.
      - review 8, 9 and 11, second review 3 and 4, masking
    * - ``early_end_cancellation``
-     - A 60-pixel shot that cancels the last 70 centres of the complete shot before it, a shot cut after pixel (20,9) by the next shot start, and a frame's last shot ended by a shot start that belongs to no frame.
-     - second review 1 and 2
+     - A 60-pixel shot that cancels the last 70 centres of the complete shot before it, a shot cut after pixel (20,9) by the next shot start, and a frame's last shot ended by a shot start that belongs to no frame. In the last frame two shots are cut by a pause that brings the next shot start to the slot of the 128-slot time-out. The first is not the frame's last shot and the second is. The model gives the same frames whichever comes first, and on the RTL the first start is popped in the slot after the time-out and the second in the time-out's own slot.
+     - second review 1 and 2, shot start against the 128-slot time-out
    * - ``vote_count_255``
      - 255 shots in one frame, each ended by the next shot start. Counts reach 255, in bins 0 and 255 too, and leading candidates end at index 1, 2 and 3 with counts of 128 to 130 in vote banks 0 to 2.
      - vote update and leading candidate
@@ -51,7 +51,7 @@ The bench has eleven cases, and all 21 frames that they produce are compared in 
      - Reset value of every register and of unused addresses, field widths, writes to read-only registers, frames cut after 1, 8, 12 and 23 bits, SNAPSHOT, DROPPED counting, a half pixel before a shot start, and W1C of every STATUS bit.
      - register ring
 
-No case yet covers these outcomes of the interface specification: a shot start that meets the settings-busy level of a write to WINDOW, THRESHOLD or SHOTS, a BIST start during a clear, a readout or another BIST, an overrun on the pixel that carries the shot flag, a shot start against the 128-slot time-out, a STATUS clear at the edge of a new event, a core reset during a running BIST, and a BIST START or SNAPSHOT written while the core is held in reset.
+No case yet covers these outcomes of the interface specification: a shot start that meets the settings-busy level of a write to WINDOW, THRESHOLD or SHOTS, a BIST start during a clear, a shot start in the beat right after an overrun, and a STATUS clear at the edge of a new event. The last cannot be aimed at, because the specification places a STATUS event anywhere within 3 ``ring_clk`` cycles, so a case cannot name the edge at which it meets the write.
 
 The cases must pass on the RTL, on the synthesized netlist and on the final netlist, and together they must finish within 40 seconds under Verilator. They pass on the RTL (see Results). Their runs on the two netlists are planned.
 
@@ -68,11 +68,11 @@ Results
 =============================================  ================================  ==============================================
 Check                                          Result                            Run
 =============================================  ================================  ==============================================
-lock, design and bench on the RTL              pass, 11 of 11 cases              ``--only lock,design,bench`` at ``cadc4b1``, about 20 s
-``core_cycles_per_pixel``                      2.000 (goal 2.0)                  ``workload_room_scene`` at ``cadc4b1``
-mutants over all modules                       29 of 30 (bar 26)                 first mutant run, cases extended at ``cadc4b1``
+lock, design and bench on the RTL              pass, 11 of 11 cases              ``--only lock,design,bench``, 16 to 21 s
+``core_cycles_per_pixel``                      2.000 (goal 2.0)                  ``workload_room_scene``
+mutants over all modules                       29 of 30 (bar 26)                 ``--only lock,design,bench,mutants``
 mutants in control logic                       20 of 20 (bar 14)                 same
-lines and branches covered                     99.8% and 98.6% (bar 90%)         same
+lines and branches covered                     99.8% and 98.6% (bar 90%)         first mutant run, cases at ``cadc4b1``
 sdc, constrained, exceptions                   22 of 22, 19 of 19, 3 of 3        ``--early`` on the placed database
 bench on the synthesized and final netlists    planned
 sdc, constrained and exceptions after routing  planned
@@ -126,7 +126,7 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
 Mutant survivors
 ----------------
 
-The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven cases, and the check was run again with the results above (one more control mutant was proved equivalent and replaced). The eleven cases take 16 to 19 s of simulation together, depending on the load of the machine.
+The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven cases, and the check was run again with the results above (one more control mutant was proved equivalent and replaced). The eleven cases now take 16 to 21 s of simulation together, depending on the load of the machine.
 
 .. list-table::
    :header-rows: 1

@@ -236,7 +236,6 @@ class BinturongChip:
         self.inject = 0
         self.status = 0
         self.snapshot = (0, 0)
-        self.bist_toggle = 0
         self._reset_sensor_side()
         self._reset_core()
         self.core_state = "clear"
@@ -254,10 +253,11 @@ class BinturongChip:
         self.path.reset(self.window, self.threshold)
         self.slots = 0
         self.pixels = 0
-        self.bist_seen = self.bist_toggle
+        self.bist_requested = False
         self.bist_busy = False
         self.bist_done = False
         self.bist_fail = 0
+        self.unseen_result = None
         self._abandon_frame()
 
     def _abandon_frame(self):
@@ -311,7 +311,9 @@ class BinturongChip:
 
     def sensor_pixel(self, word, shot_start=False, line_start=False, overrun=False):
         """Two beats. With overrun the completed pixel finds the FIFO full."""
-        if overrun and self.capture == "capture" and not self.sensor_held:
+        captured = self.capture == "capture" or (shot_start and not self.refusing
+                                                 and not self.settling)
+        if overrun and captured and not self.sensor_held:
             self.half_pixel = None
             self.dropped = (self.dropped + 1) & 0xFFFF
             self.status |= OVERRUN
@@ -400,9 +402,9 @@ class BinturongChip:
     # memory BIST
 
     def _take_bist(self):
-        if self.core_state != "run" or self.bist_seen == self.bist_toggle:
+        if self.core_state != "run" or not self.bist_requested:
             return
-        self.bist_seen = self.bist_toggle
+        self.bist_requested = False
         self._refuse("bist")
         self._abandon_frame()
         self.path.clear_window()
@@ -413,6 +415,10 @@ class BinturongChip:
 
     def finish_bist(self):
         assert self.core_state == "bist"
+
+        # a start held during the test runs straight after it, and the ring may see BUSY stay
+        # high across both, so until the second ends the first result may never be shown
+        self.unseen_result = (self.bist_done, self.bist_fail) if self.bist_requested else None
         self.bist_busy = False
         self.bist_done = True
         self.bist_fail = self.bist_result
@@ -439,10 +445,8 @@ class BinturongChip:
             self.shots = data & 0xFF
         elif address == BIST:
             self.inject = (data >> 1) & 1
-            if data & BIST_START:
-                self.bist_toggle ^= 1
-                if self.control & CORE_HOLD:
-                    self.bist_seen = self.bist_toggle
+            if data & BIST_START and not self.control & CORE_HOLD:
+                self.bist_requested = True
                 self._take_bist()
         elif address == STATUS:
             self.status &= ~data & 0x7
@@ -462,6 +466,18 @@ class BinturongChip:
         if previous & CORE_HOLD and not control & CORE_HOLD:
             self._reset_core()
             self.core_state = "clear"
+
+    def uncertain_bits(self, address):
+        """Bits of a register whose value the specification leaves open at this point."""
+        if self.unseen_result is None:
+            return 0
+        done, fail = self.unseen_result
+        if address == BIST:
+            return ((BIST_DONE if done != self.bist_done else 0)
+                    | (BIST_FAILED if bool(fail) != bool(self.bist_fail) else 0))
+        if address == BIST_FAIL:
+            return fail ^ self.bist_fail
+        return 0
 
     def ring_read(self, address):
         if address == ID:

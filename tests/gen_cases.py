@@ -33,6 +33,16 @@ VARIANTS = 3
 NO_TIMEOUT_CYCLES = 160
 TIMEOUT_CYCLES = 600
 
+# idle ts_clk cycles from a shot's last pixel to the next shot start that bring the start to the
+# slot of the 128-slot timeout, chosen on the RTL: in early_end_cancellation the first start is
+# popped in the slot after the timeout and the second in the timeout's own slot
+RACE_PAUSES = (221, 222)
+
+# pixel FIFO depth, and a core clock period whose low phase outlasts the filling of the FIFO and
+# one more pixel
+FIFO_ENTRIES = 8
+STALL_PS = 2000000
+
 # opcodes
 PIXEL = 0x10
 IDLE = 0x11
@@ -126,8 +136,13 @@ class Case:
         self.sensor_time += self.ts_period
         self.chip.sensor_beat(data, shot_start, line_start)
 
-    def pixel(self, word, shot_start=False, line_start=False, signal=0, feed=True, overrun=False):
-        """Send one pixel; with feed=False the caller passes the returned record to feed() later."""
+    def pixel(self, word, shot_start=False, line_start=False, signal=0, feed=True, overrun=False,
+              race=False):
+        """Send one pixel; with feed=False the caller passes the returned record to feed() later.
+
+        With race the pixel is a shot start that may meet the empty-slot timeout of the shot
+        before it.
+        """
         assert self.ts_period
         self.sensor_words.append(
             op(PIXEL, (signal << 48) | (line_start << 41) | (shot_start << 40) | word))
@@ -136,16 +151,16 @@ class Case:
             self.shot_starts.append(self.sensor_time)
         if signal:
             self.event_times[signal] = self.sensor_time
-        record = (word, shot_start, line_start, overrun, self.sensor_time)
+        record = (word, shot_start, line_start, overrun, race, self.sensor_time)
         if feed:
             self.feed([record])
             return None
         return record
 
     def shot(self, words, count=SHOT_PIXELS, signals=None, line_errors=(), fed=None,
-             overrun_at=None):
+             overrun_at=None, race=False):
         """Pixels 0 .. count-1 of a shot. Only the first `fed` go to the model now, the rest are
-        returned unfed."""
+        returned unfed. With race the shot start may meet the timeout of the shot before."""
         signals = signals or {}
         fed = count if fed is None else fed
         records = []
@@ -153,23 +168,32 @@ class Case:
             column = index % COLUMNS
             records.append(self.pixel(words[index], index == 0, (column == 0) != (index in line_errors),
                                       signals.get(index, 0), feed=False,
-                                      overrun=index == overrun_at))
+                                      overrun=index == overrun_at, race=race and index == 0))
         self.feed(records[:fed])
         return records[fed:]
 
     def feed(self, records):
-        for word, shot_start, line_start, overrun, time in records:
+        for word, shot_start, line_start, overrun, race, time in records:
             # only a pixel that reaches the FIFO shows whether the shot timed out before it
             chip = self.chip
             written = not chip.sensor_held and not overrun and (
                 chip.capture == "capture" or (shot_start and not chip.refusing
                                               and not chip.settling))
             gap = (time - self.last_write) / CORE_PS
+            near = NO_TIMEOUT_CYCLES < gap < TIMEOUT_CYCLES
+            if race and not (written and chip.core_state == "run" and chip.shot_active and near):
+                raise ValueError(f"{self.name}: a shot start meant to meet the timeout comes "
+                                 f"{gap:.0f} core cycles after the last pixel")
             if written and chip.core_state == "run" and chip.shot_active and gap > NO_TIMEOUT_CYCLES:
-                if gap < TIMEOUT_CYCLES:
+                if gap >= TIMEOUT_CYCLES:
+                    self.fifo_dry()
+                elif not race:
                     raise ValueError(f"{self.name}: a pause of {gap:.0f} core cycles is too close "
                                      "to the empty-slot timeout")
-                self.fifo_dry()
+
+                # either order ends the shot early once, so every variant takes another
+                elif self.pick((True, False)):
+                    self.fifo_dry(time)
             pixels = self.chip.pixels
             frames = len(self.chip.frames)
             self.chip.sensor_pixel(word, shot_start, line_start, overrun)
@@ -177,11 +201,13 @@ class Case:
                 self.last_write = time
             self._note_frames(frames, time)
 
-    def fifo_dry(self):
+    def fifo_dry(self, time=None):
         """The sensor has stopped long enough for the empty-slot rule to end the shot."""
         frames = len(self.chip.frames)
         self.chip.fifo_idle(10 ** 9)
-        self._note_frames(frames, self.last_write + 2 * TIMEOUT_SLOTS * CORE_PS)
+        if time is None:
+            time = self.last_write + 2 * TIMEOUT_SLOTS * CORE_PS
+        self._note_frames(frames, time)
 
     def _note_frames(self, frames, time):
         for _ in range(frames, len(self.chip.frames)):
@@ -208,6 +234,7 @@ class Case:
             self.chip.ring_write(address, data)
 
     def read(self, address, mask=0xFFFF):
+        mask &= ~self.chip.uncertain_bits(address)
         expected = self.chip.ring_read(address) & mask
         self.host_words.append(op(RING_READ, (mask << 32) | (address << 16) | expected))
         self._ring_frame()
@@ -547,7 +574,11 @@ def core_hold_after_bist(case):
     # BIST starts behind: no false BIST or STATUS event while held or after release, DONE, FAIL
     # and BIST_FAIL cleared. The shot whose first beat is sampled at the sixth rising ts_clk edge
     # after the release, where a sensor-side reset alone would let it in, is refused because the
-    # core is still clearing its memories; the frame after it is exact.
+    # core is still clearing its memories. The frame after it opens with a shot of 708 pixels,
+    # whose last 8 fill the FIFO while the core clock is stretched to 2 us, so the next pixel,
+    # which carries the shot flag, meets a full FIFO: it is dropped with the 19 pixels after it
+    # (OVERRUN, DROPPED 620 with the refused shot), and the core ends the cut shot by the
+    # 128-slot timeout. The next shot start completes the frame, which is exact.
     rng = random.Random(15)
     case.start([(SHOTS, 2)])
     case.ts_clock(TS_150_PS)
@@ -565,7 +596,7 @@ def core_hold_after_bist(case):
     assert case.read(BIST_FAIL) == ALL_MACROS
     case.write(BIST, 0)
     case.read(BIST)
-    case.write(SHOTS, 1)
+    case.write(SHOTS, 2)
     case.write(STATUS, SHORT_SHOT | OVERRUN | LINE_ERROR)
     case.read(STATUS)
 
@@ -602,15 +633,41 @@ def core_hold_after_bist(case):
     case.read(STATUS)
     case.wait_core(600)
     assert case.read(BIST) == 0
-    case.read(STATUS)
+    assert case.read(STATUS) == 0
     case.chip.resume()
     go = case.event()
     case.host_signal(go)
     case.sensor_wait(go)
     case.ts_wait(100)
+
+    # the FIFO is empty when the core clock stretches, so it takes 8 pixels and the next overruns
+    extra = random.Random(24)
+    cut_shot = scene(extra, room(shift=-2, wall=430))
+    kept = 700
+    case.shot(cut_shot, count=kept)
+    case.ts_wait(50)
+    drained = case.event()
+    case.sensor_signal(drained)
+    case.host_wait(drained)
+    case.core_clock(STALL_PS)
+    stalled = case.event()
+    case.host_signal(stalled)
+    case.sensor_wait(stalled)
+    for index in range(kept, kept + FIFO_ENTRIES):
+        case.pixel(cut_shot[index], line_start=index % COLUMNS == 0)
+    lost_shot = scene(extra, room(wall=200))
+    case.pixel(lost_shot[0], shot_start=True, line_start=True, overrun=True)
+    for index in range(1, 20):
+        case.pixel(lost_shot[index], line_start=index % COLUMNS == 0)
+    overrun = case.event()
+    case.sensor_signal(overrun)
+    case.host_wait(overrun)
+    case.core_clock()
+    case.ts_wait(1000)
     case.shot(scene(rng, room(shift=7)))
     case.wait_frames(2)
-    assert case.read(STATUS) == 0
+    assert case.read(STATUS) == SHORT_SHOT | OVERRUN
+    assert case.read(DROPPED) == 620
     case.host_end()
     case.sensor_end()
 
@@ -665,7 +722,13 @@ def bist_mid_shot_and_after_shot_start(case):
     # (the shot-start pixel may still be in the FIFO): all 11 fail bits. A third BIST without
     # INJECT follows and must pass: while it runs, FAIL and BIST_FAIL still read the failed
     # result, and they clear when it ends. The next frame opens with the next real shot and is
-    # exact.
+    # exact. An injected START written during its readout waits (BUSY 0) until the frame is out
+    # in full, and a START written during that BIST runs one more right after it (BUSY still 1
+    # when the first has ended; FAIL is not compared between the two, because the ring may never
+    # see BUSY fall). SLOTS and PIXELS read 3,072 for that frame. Then CORE_HOLD in the middle of
+    # a BIST: BUSY falls and DONE, FAIL and BIST_FAIL clear. A START and a SNAPSHOT written while
+    # held are ignored (with an odd number of each behind, no BIST after the release and the
+    # snapshot still 3,072), and the frame after the clear is exact.
     rng = random.Random(17)
     case.start([(SHOTS, 2)])
     case.shot(scene(rng, room()))
@@ -719,12 +782,56 @@ def bist_mid_shot_and_after_shot_start(case):
     assert case.read(BIST) == BIST_DONE
     assert case.read(BIST_FAIL) == 0
     case.chip.resume()
+    case.write(SNAPSHOT, 1)
     go = case.event()
     case.host_signal(go)
     case.sensor_wait(go)
     case.ts_wait(100)
-    case.shot(scene(rng, room(shift=-4, wall=600)))
+    ended = case.event()
+    case.shot(scene(rng, room(shift=-4, wall=600)), signals={SHOT_PIXELS - 1: ended})
+
+    # a start during the readout, then one during the BIST that it runs
+    case.host_wait(ended)
+    case.wait_core(2000)
+    case.write(BIST, BIST_INJECT | BIST_START)
+    assert case.read(BIST) == BIST_DONE | BIST_INJECTED
     case.wait_frames(2)
+    case.wait_core(100)
+    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_INJECTED
+    case.write(BIST, BIST_INJECT | BIST_START)
+    case.wait_core(6000)
+    case.chip.finish_bist()
+    case.chip.resume()
+    assert case.read(BIST) & BIST_BUSY
+    case.wait_core(4500)
+    case.chip.finish_bist()
+    assert case.read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.chip.resume()
+    assert case.read(STATUS) == 0
+    case.write(SNAPSHOT, 1)
+    assert case.read(SLOTS_LO) == SHOT_PIXELS and case.read(PIXELS_LO) == SHOT_PIXELS
+
+    # core reset in the middle of a BIST, with a START and a SNAPSHOT written while held
+    case.write(BIST, 0)
+    case.write(BIST, BIST_START)
+    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_FAILED
+    case.write(CONTROL, CORE_HOLD)
+    assert case.read(BIST) == 0
+    assert case.read(BIST_FAIL) == 0
+    case.write(BIST, BIST_START)
+    case.write(SNAPSHOT, 1)
+    case.write(CONTROL, 0)
+    case.wait_core(600)
+    assert case.read(BIST) == 0
+    assert case.read(SLOTS_LO) == SHOT_PIXELS and case.read(PIXELS_LO) == SHOT_PIXELS
+    case.chip.resume()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    case.shot(scene(rng, room(shift=6, wall=420)))
+    case.wait_frames(3)
     assert case.read(STATUS) == 0
     case.host_end()
     case.sensor_end()
@@ -835,7 +942,12 @@ def early_end_cancellation(case):
     # centres, a shot cut after pixel (20,9) by the next shot start loses its pending centres
     # (18,8) to (20,9), and the next shot's pixel (0,0) votes again. In frame 1 the last shot is
     # ended by a shot start that belongs to no frame and is dropped with the rest of its shot;
-    # frame 2 opens with the next shot start. All frames exact.
+    # frame 2 opens with the next shot start. In frame 2 two 400-pixel shots are each followed
+    # by a pause that brings the next shot start to the slot of the 128-slot timeout (on the
+    # RTL the first start is popped in the slot after the timeout, the second in the timeout's
+    # own slot). The first cut shot is not the frame's last, so the next shot starts at that
+    # pixel, and the second is, so the frame ends and the shot start is lost with its shot.
+    # Each cut shot ends early once and counts once. All frames exact, whichever comes first.
     rng = random.Random(19)
     case.start([(SHOTS, 4)], idle=5, seed=0x1234)
     case.shot(scene(rng, room()))
@@ -853,14 +965,25 @@ def early_end_cancellation(case):
     case.shot(scene(rng, room(shift=-5, wall=450)), count=40 * COLUMNS)
     case.shot(scene(rng, room(wall=250)), count=500)
     case.wait_frames(2)
-    case.write(SHOTS, 1)
+    case.write(SHOTS, 3)
+    case.write(STATUS, SHORT_SHOT)
+    assert case.read(STATUS) == 0
+
+    # without idle beats the pauses are exact
+    extra = random.Random(23)
+    case.idle(0, 1)
     go = case.event()
     case.host_signal(go)
     case.sensor_wait(go)
     case.ts_wait(100)
-    case.shot(scene(rng, room(shift=11, wall=380)))
+    case.shot(scene(extra, room(shift=6, wall=330)), count=400)
+    case.ts_wait(RACE_PAUSES[0])
+    case.shot(scene(rng, room(shift=11, wall=380)), race=True)
+    case.shot(scene(extra, room(shift=-8, wall=280)), count=400)
+    case.ts_wait(RACE_PAUSES[1])
+    case.shot(scene(extra, room(wall=150)), count=200, race=True)
     case.wait_frames(3)
-    case.read(STATUS)
+    assert case.read(STATUS) == SHORT_SHOT
     case.host_end()
     case.sensor_end()
 
@@ -1120,7 +1243,8 @@ and refuses until clk_core edge 520.
 | CORE_HOLD | register ring | the read of STATUS and BIST after the write that clears the hold | no event and no BIST is reported |
 
 The cases rely on these testbench behaviours: WAIT_EVENT returns while ts_clk is stopped, RING_CUT
-sends a write frame, and a PIXEL with an event sets it after its beat 1.
+sends a write frame, a PIXEL with an event sets it after its beat 1, and CORE_PERIOD applies from
+the next clk_core cycle, so the cycle running when it is given ends at the old period.
 """
 
 

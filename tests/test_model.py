@@ -4,9 +4,10 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "model"))
 
 from binturong_model import (  # noqa: E402
-    ALL_MACROS, ALL_ONES, BIST, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT, BIST_INJECTED,
-    BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, LINE_ERROR, NO_HIT, SENSOR_HOLD, SHORT_SHOT,
-    SHOT_PIXELS, SHOTS, STATUS, THRESHOLD, WINDOW, BinturongChip, PixelPath, VoteMemory,
+    ALL_MACROS, ALL_ONES, BIST, BIST_BUSY, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT,
+    BIST_INJECTED, BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, LINE_ERROR, NO_HIT, OVERRUN,
+    SENSOR_HOLD, SHORT_SHOT, SHOT_PIXELS, SHOTS, SLOTS_LO, SNAPSHOT, STATUS, THRESHOLD, WINDOW,
+    BinturongChip, PixelPath, VoteMemory,
     leading_candidate, pack_candidates, pixel_word, strongest_hit, unpack_candidates,
     update_candidates, vote_bin,
 )
@@ -195,3 +196,93 @@ def test_shot_start_refused_while_the_sensor_side_settles():
     chip.sensor_settled()
     chip.sensor_pixel(DARK, shot_start=True, line_start=True)
     assert chip.pixels == 1 and chip.shot_active
+
+
+def send(chip, words, first=0, count=None):
+    count = len(words) - first if count is None else count
+    for index in range(first, first + count):
+        chip.sensor_pixel(words[index], index == 0, index % COLUMNS == 0)
+
+
+def test_bist_start_waits_for_readout_and_for_a_running_bist():
+    chip = BinturongChip()
+    chip.ring_write(SHOTS, 1)
+    chip.resume()
+    send(chip, image(lambda row, column: [400]))
+    assert chip.core_state == "readout" and len(chip.frames) == 1
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    assert chip.ring_read(BIST) == BIST_INJECTED
+    chip.resume()
+    assert chip.ring_read(BIST) == BIST_BUSY | BIST_INJECTED
+
+    # the held start runs next, and the first result may stay unseen until the second ends
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    chip.finish_bist()
+    chip.resume()
+    assert chip.core_state == "bist"
+    assert chip.uncertain_bits(BIST) == BIST_DONE | BIST_FAILED
+    assert chip.uncertain_bits(BIST_FAIL) == ALL_MACROS
+    chip.finish_bist()
+    assert chip.uncertain_bits(BIST) == 0
+    assert chip.ring_read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    chip.resume()
+    assert chip.core_state == "run"
+
+
+def test_core_hold_stops_a_bist_and_ignores_starts_and_snapshots():
+    chip = BinturongChip()
+    chip.ring_write(SHOTS, 1)
+    chip.resume()
+    send(chip, image(lambda row, column: [400]), count=100)
+    chip.ring_write(SNAPSHOT, 1)
+    assert chip.ring_read(SLOTS_LO) == 100
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    chip.finish_bist()
+    chip.resume()
+    chip.ring_write(BIST, 0)
+    chip.ring_write(BIST, BIST_START)
+    assert chip.ring_read(BIST) == BIST_BUSY | BIST_DONE | BIST_FAILED
+
+    chip.ring_write(CONTROL, CORE_HOLD)
+    assert chip.ring_read(BIST) == 0 and chip.ring_read(BIST_FAIL) == 0
+    chip.ring_write(BIST, BIST_START)
+    chip.ring_write(SNAPSHOT, 1)
+    chip.ring_write(CONTROL, 0)
+    chip.resume()
+    assert chip.core_state == "run" and chip.ring_read(BIST) == 0
+    assert chip.ring_read(SLOTS_LO) == 100
+
+
+def test_overrun_on_the_shot_start_pixel():
+    # the shot start is lost with the pixels after it, the running shot ends by the timeout,
+    # and the next shot start is taken
+    chip = BinturongChip()
+    chip.ring_write(SHOTS, 2)
+    chip.resume()
+    first = image(lambda row, column: [400])
+    send(chip, first, count=300)
+    chip.sensor_pixel(first[0], shot_start=True, line_start=True, overrun=True)
+    send(chip, first, first=1, count=9)
+    assert chip.ring_read(STATUS) == OVERRUN and chip.ring_read(DROPPED) == 10
+    assert chip.pixels == 300 and chip.shot_active
+    chip.fifo_idle(1000)
+    assert chip.ring_read(STATUS) == OVERRUN | SHORT_SHOT and not chip.shot_active
+    send(chip, image(lambda row, column: [600]))
+    frame = chip.frames[0]
+    assert frame[169] == (100, 1) and frame[170] == (150, 1)
+
+
+def test_shot_start_against_timeout_gives_one_result():
+    # the shot start may come in the slot before the timeout or after it
+    frames = []
+    for timeout_first in (False, True):
+        chip = BinturongChip()
+        chip.ring_write(SHOTS, 2)
+        chip.resume()
+        send(chip, image(lambda row, column: [400]), count=400)
+        if timeout_first:
+            chip.fifo_idle(1000)
+        send(chip, image(lambda row, column: [600]))
+        assert chip.ring_read(STATUS) == SHORT_SHOT
+        frames.append(chip.frames)
+    assert frames[0] == frames[1]
