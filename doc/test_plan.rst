@@ -72,9 +72,10 @@ lock, design and bench on the RTL              pass, 11 of 11 cases             
 ``core_cycles_per_pixel``                      2.000 (goal 2.0)                  ``workload_room_scene``
 mutants over all modules                       29 of 30 (bar 26)                 ``--only lock,design,bench,mutants``
 mutants in control logic                       20 of 20 (bar 14)                 same
-lines and branches covered                     99.8% and 98.6% (bar 90%)         first mutant run, cases at ``cadc4b1``
+lines and branches covered                     100% and 98.8% (bar 90%)          ``--only coverage``, cases at ``96d5899``
 sdc, constrained, exceptions                   22 of 22, 19 of 19, 3 of 3        ``--early`` on the placed database
-bench on the synthesized and final netlists    planned
+bench on the synthesized netlist               pass, 11 of 11 cases              ``--only gatesim``, cases at ``344a96d``
+bench on the final netlist                     planned
 sdc, constrained and exceptions after routing  planned
 every other check                              planned                           needs the clock tree, routing and GDS
 =============================================  ================================  ==============================================
