@@ -6,6 +6,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include scripts/checks.mk
+include flow/signoff.mk
 
 .PHONY: help cases model-test bench function early-check floorplan-check scan-check ci
 

@@ -35,4 +35,25 @@ With 0.5, 0.3 and 0.15 the design routed with no overflow, but ``repair_design``
 
 Cause: nets of the coincidence array (``neighbour_q``, ``bound_low_b``) run on 3 to 4.7 mm of route guides round the L1 line-buffer row, through the core ring. Array logic had been placed in the north band above L1, and L1 is a wall of two macros with one 40 um channel, over which no layer runs north to south. The long nets then stay unbuffered. This is a fault of the floorplan and placement, not of the routing settings: the array logic must stay in the array band, south of L1.
 
-Left open at the time of writing: the floorplan fix and the routed design.
+Lighter adjustments with repair
+-------------------------------
+
+With 0.3 on Metal2, 0.2 on Metal3, 0.1 on Metal4 and 0.05 on Metal5, fewer nets detour and the repair at global route finishes:
+
+.. code-block:: text
+
+   0 overflow after 24 iterations (236 s); repair_design 863 s
+   [INFO RSZ-0034] Found 63 slew violations.
+   [INFO RSZ-0036] Found 31 capacitance violations.
+   [INFO RSZ-0038] Inserted 112 buffers in 83 nets.
+   setup repair: WNS -1.093 -> +0.006 (both corners, global-route parasitics)
+
+==========================================  ===============  ===============
+figure                                      0.5, 0.3, 0.15   0.3, 0.2, 0.1
+==========================================  ===============  ===============
+slew and capacitance misses before repair   471              94
+repair at global route                      stalled          finished
+setup WNS after repair                      -                +0.006 ns
+==========================================  ===============  ===============
+
+The lighter set is kept. The floorplan fault itself is the subject of ``floorplan_l1_trial.rst``. Left open at the time of writing: hold repair after global route, detailed routing and everything after it.

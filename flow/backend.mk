@@ -1,0 +1,25 @@
+backend_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# clock tree
+# the cells' Liberty sets a fanout limit of 8, which binds the clock tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(backend_dir)/macro_clocks.tcl
+export POST_CTS_TCL = $(backend_dir)/cts.tcl
+
+# timing repair after the tree
+# the stock repair runs before the port budgets see the built tree, so cts.tcl
+# reads the constraints again and repairs there
+export SKIP_CTS_REPAIR_TIMING = 1
+export BACKEND_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.03
+
+# global route
+# the array band's hot spots clear only after some 25 rounds of rip-up
+export PRE_GLOBAL_ROUTE_TCL = $(backend_dir)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(backend_dir)/congestion_image.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
+# detailed route
+# decap cells break the kit's Metal1 spacing rule, so only plain fill is used
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

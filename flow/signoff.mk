@@ -1,0 +1,147 @@
+backend_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+backend_repo := $(abspath $(backend_dir)/..)
+
+# the flow after placement runs in build/flow, or in a copy given by BACKEND_WORK
+BACKEND_WORK ?= $(FLOW_WORK)
+BACKEND_VARIANT ?= base
+backend_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(BACKEND_VARIANT)
+backend_logs := $(BACKEND_WORK)/logs/ihp-sg13g2/binturong/$(BACKEND_VARIANT)
+backend_reports := $(BACKEND_WORK)/reports/ihp-sg13g2/binturong/$(BACKEND_VARIANT)
+stamps := $(BACKEND_WORK)/stamps
+backend_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(backend_dir)/config.mk \
+  WORK_HOME=$(BACKEND_WORK) FLOW_VARIANT=$(BACKEND_VARIANT) NUM_CORES=4 TMPDIR=/tmp
+
+CHIP_GDS = $(backend_results)/binturong_chip.gds
+SIGNOFF_OUT ?= $(backend_repo)/build/signoff/binturong
+GRT_MIN_SETUP_NS ?= -0.3
+klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+kit_scripts := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+.PHONY: cts grt route final gds eco signoff FORCE
+
+# content stamps
+# build/ outlives a checkout while the sources get new dates, so a stage runs
+# again only when the sha1 of its inputs, or the stamp of the stage before it,
+# changes. STAGE.sha1 is rewritten only then, and STAGE.done follows its date.
+# backend.mk counts from the clock tree on, whichever stage a change is for.
+define stage_stamp
+$(stamps)/$(1).sha1: $(if $(2),$(stamps)/$(2).sha1) FORCE
+	@mkdir -p $(stamps)
+	@{ $(if $(2),cat $(stamps)/$(2).sha1;) $(if $(3),cd $(backend_repo) && sha1sum $(3);) } | sha1sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
+  flow/config.mk flow/synth.mk flow/synth.tcl))
+$(eval $(call stage_stamp,floorplan,synth,flow/floorplan.py flow/pad.tcl flow/floorplan.tcl \
+  flow/macro_place.tcl flow/pdn.tcl flow/scan_replace.tcl))
+$(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl))
+$(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl))
+$(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl))
+$(eval $(call stage_stamp,route,grt,))
+$(eval $(call stage_stamp,final,route,flow/parasitics.tcl flow/layout_image.tcl))
+$(eval $(call stage_stamp,gds,final,flow/fill.py))
+
+# synthesis to placement
+# flow.mk runs these by file dates, so every earlier result is given one date
+# first and only the outputs of the stage that changed are removed
+define flow_stage
+$(stamps)/$(1).done: $(stamps)/$(1).sha1 $(if $(2),| $(stamps)/$(2).done)
+	if [ -d $(FLOW_WORK) ]; then \
+	  find $(FLOW_WORK) -path $(stamps) -prune -o -type f -exec touch -d @$$$$(date +%s) {} +; \
+	fi
+	rm -f $(3)
+	$$(MAKE) --no-print-directory $(1)
+	cp $$< $$@
+endef
+
+$(eval $(call flow_stage,synth,,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow_stage,floorplan,synth,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan/floorplan.mk))
+$(eval $(call flow_stage,place,floorplan,$(PLACED_ODB)))
+
+# clock tree
+cts: $(stamps)/cts.done
+$(stamps)/cts.done: $(stamps)/cts.sha1 | $(stamps)/place.done
+	$(backend_orfs) clean_cts
+	$(backend_orfs) do-4_1_cts do-4_cts
+	cp $< $@
+
+# global route
+# detailed routing starts only without overflow, on which the router fails,
+# and with setup no worse than GRT_MIN_SETUP_NS at the global-route estimate
+grt: $(stamps)/grt.done
+$(stamps)/grt.done: $(stamps)/grt.sha1 | $(stamps)/cts.done
+	$(backend_orfs) clean_route
+	$(backend_orfs) do-5_1_grt
+	python3 -c 'import json, sys; slack = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
+	  print(f"global route setup WNS {slack:.3f} ns"); sys.exit(slack < float(sys.argv[2]))' \
+	  $(backend_logs)/5_1_grt.json $(GRT_MIN_SETUP_NS)
+	cp $< $@
+
+# detailed route and fill cells
+route: $(stamps)/route.done
+$(stamps)/route.done: $(stamps)/route.sha1 | $(stamps)/grt.done
+	$(backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# final database, netlist and parasitics
+# flat timing reads one SPEF per corner, extracted as sign-off extracts them
+define final_steps
+	$(backend_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	FINAL_ODB=$(backend_results)/6_final.odb SPEF_PREFIX=$(backend_results)/6_final \
+	  openroad -exit -no_init -no_splash -threads 4 -log $(backend_logs)/6_parasitics.log $(backend_dir)/parasitics.tcl
+	FINAL_ODB=$(backend_results)/6_final.odb LAYOUT_IMAGE=$(backend_reports)/6_layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -log $(backend_logs)/6_layout_image.log $(backend_dir)/layout_image.tcl
+endef
+
+final: $(stamps)/final.done
+$(stamps)/final.done: $(stamps)/final.sha1 | $(stamps)/route.done
+	$(final_steps)
+	cp $< $@
+
+# layout with seal ring and fill
+# the kit's sealring.py hands its width to the ring's vertical side, so the
+# die's height goes in as the width. Its filler.py then fills the metals, and
+# fill.py the active and poly layers, which filler.py takes too long for.
+define gds_steps
+	$(backend_orfs) do-gds
+	die=($$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(backend_results)/6_final.def)); \
+	$(klayout_kit) -r $(kit_scripts)/sealring.py -rd input=$(backend_results)/6_final.gds \
+	  -rd width=$$(echo "$${die[1]} / 1000" | bc -l) -rd height=$$(echo "$${die[0]} / 1000" | bc -l) \
+	  -rd output=$(backend_results)/6_final_seal.gds
+	set -o pipefail; $(klayout_kit) -r $(kit_scripts)/filler.py -rd no_activ \
+	  -rd output_file=$(backend_results)/6_final_metal_fill.gds $(backend_results)/6_final_seal.gds \
+	  2>&1 | tee $(backend_logs)/6_metal_fill.log
+	set -o pipefail; python3 $(backend_dir)/fill.py $(backend_results)/6_final_metal_fill.gds $(CHIP_GDS) \
+	  2>&1 | tee $(backend_logs)/6_active_fill.log
+endef
+
+gds: $(stamps)/gds.done
+$(stamps)/gds.done: $(stamps)/gds.sha1 | $(stamps)/final.done
+	$(gds_steps)
+	cp $< $@
+
+# timing ECO
+# one round on the routed database against the extracted parasitics, written
+# as the variant eco, which is then finished like the base
+eco_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/eco
+eco: $(stamps)/gds.done
+	mkdir -p $(eco_results)
+	cp $(backend_results)/5_route.odb $(backend_results)/5_route.sdc $(eco_results)/
+	ECO_SPEF_PREFIX=$(backend_results)/6_final \
+	  $(backend_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(backend_dir)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(MAKE) --no-print-directory BACKEND_VARIANT=eco eco-finish
+
+.PHONY: eco-finish
+eco-finish:
+	$(final_steps)
+	$(gds_steps)
+
+# sign-off
+# both the command and the project's own checks run, and either failing
+# fails the target
+signoff: $(stamps)/gds.done
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
