@@ -56,4 +56,4 @@ repair at global route                      stalled          finished
 setup WNS after repair                      -                +0.006 ns
 ==========================================  ===============  ===============
 
-The lighter set is kept. The floorplan fault itself is the subject of ``floorplan_l1_trial.rst``. Left open at the time of writing: hold repair after global route, detailed routing and everything after it.
+The lighter set is kept. The floorplan fault itself is the subject of ``floorplan_l1_trial.rst``. To exercise the later steps early, the unrepaired database of the first route went on to detailed routing: 15,080 violations after the first pass and 6,342 after the second, in about 20 minutes a pass on 4 threads. That run was not taken further. Left open at the time of writing: hold repair after global route on the kept set, detailed routing to the end and everything after it.
