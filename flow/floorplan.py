@@ -23,6 +23,7 @@ STACK_GAP = 3 * ROW_HEIGHT
 ARRAY_BAND = 260.0
 NORTH_BAND = 80.0
 MIN_ARRAY_BAND = 200.0
+PAD_REGISTER_SLOT = 24.0
 
 LINE_BUFFER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 VOTE = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -214,6 +215,21 @@ def main():
     for column in columns:
         blockages.append({"kind": "gap", "region": [column, round(upper_vote_y + vote_height, 3),
                                                     round(column + macro_width, 3), round(lb0_y, 3)]})
+
+    # the band behind L1 takes no cells but the depth pad registers, which
+    # place.tcl puts in slots of the top row under their pads. Logic placed
+    # there reaches the array only through the one L1 channel, since no
+    # vertical layer crosses the memories.
+    core_y1 = round(core_y0 + core_height, 3)
+    top_row = round(core_y1 - ROW_HEIGHT, 3)
+    blockages.append({"kind": "behind", "region": [east_columns[0], round(lb1_y + line_buffer_height, 3),
+                                                   round(core_x1, 3), top_row]})
+    slots = sorted(snap(x + pad_width / 2 - PAD_REGISTER_SLOT / 2, SITE_WIDTH)
+                   for name, _, x in north if name.startswith("depth_"))
+    edge = east_columns[0]
+    for slot in slots + [round(core_x1, 3)]:
+        blockages.append({"kind": "behind", "region": [edge, top_row, slot, core_y1]})
+        edge = round(slot + PAD_REGISTER_SLOT, 3)
 
     # channels that carry only the crossing buses: soft, so that only their pipeline
     # registers and repair buffers land there

@@ -38,8 +38,9 @@ if {[array size found] > 0} {
 }
 
 # keep-outs
-# the halos in front of the pin edges stay clear of cells for pin access, and the
-# sliver between the upper vote row and L0 takes no cells at all
+# the halos in front of the pin edges stay clear of cells for pin access, the
+# sliver between the upper vote row and L0 takes no cells at all, and the band
+# behind L1 takes only the depth pad registers
 foreach blockage [dict get $plan blockages] {
   create_blockage -region [dict get $blockage region]
 }

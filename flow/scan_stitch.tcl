@@ -43,6 +43,13 @@ proc ::pad_pin {port pin} {
   utl::error FLW 2 "scan_stitch: no pad on $port"
 }
 
+proc ::drives_pad {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isPad]} { return 1 }
+  }
+  return 0
+}
+
 proc ::place_beside {inst other} {
   lassign [$other getLocation] x y
   $inst setLocation $x $y
@@ -152,7 +159,9 @@ set scan_enable [[[lindex $registers 0 0] findITerm SCE] getNet]
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set latches 0
+set branch_buffers 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [::pad_pin "scan_in\[$chain\]" p2c]
   if {[$scan_in getNet] eq "NULL"} {
@@ -196,6 +205,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_data disconnect
     $scan_data connect $previous
     set previous [::output_net $inst]
+    # a register that drives a pad keeps its output net short: the scan branch,
+    # which may run to the next register far away, starts from a buffer
+    # beside it
+    if {[::drives_pad $previous]} {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_branch_${chain}_$index"]
+      [$buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_branch_${chain}_${index}_net"]
+      [$buffer findITerm X] connect $previous
+      ::place_beside $buffer $inst
+      incr branch_buffers
+    }
     set previous_inst $inst
     set previous_domain $domain
     incr index
@@ -223,4 +243,4 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::info FLW 4 "scan_stitch: chain $chain has $index registers"
 }
 
-utl::info FLW 5 "scan_stitch: $total registers in $chain_count chains, $latches lockup latches, $moved synchronizer stages moved off segment ends"
+utl::info FLW 5 "scan_stitch: $total registers in $chain_count chains, $latches lockup latches, $moved synchronizer stages moved off segment ends, $branch_buffers scan branches from pad registers buffered"

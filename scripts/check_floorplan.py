@@ -240,6 +240,63 @@ def check_macros(block, unit, report, core, cells):
                + (f", farthest {distances[-1]:.0f} um" if distances else ""))
 
 
+def check_macro_backs(block, unit, report, core):
+    # logic in a shallow strip between a macro's back and the core edge or the
+    # next macro reaches the rest of the core only through the channels, since
+    # no vertical layer crosses a memory
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    outlines = [box(inst.getBBox(), unit) for inst in macros]
+    strips = []
+    for inst, outline in zip(macros, outlines):
+        edge = pin_edge(inst)
+        if edge == "south":
+            limit = min([core.y1] + [other.y0 for other in outlines
+                                     if other.y0 >= outline.y1 and other.x0 < outline.x1 and other.x1 > outline.x0])
+            strip = Box(outline.x0, outline.y1, outline.x1, limit)
+        elif edge == "north":
+            limit = max([core.y0] + [other.y1 for other in outlines
+                                     if other.y1 <= outline.y0 and other.x0 < outline.x1 and other.x1 > outline.x0])
+            strip = Box(outline.x0, limit, outline.x1, outline.y0)
+        else:
+            continue
+        if 0 < strip.y1 - strip.y0 <= HALO + LOGIC_DEPTH:
+            strips.append(strip)
+
+    # pad registers may sit there, under their pads, with the buffers that feed
+    # only them and the buffers that only they feed (their scan branches)
+    def loads(inst):
+        return [other.getInst() for iterm in inst.getITerms()
+                if iterm.isOutputSignal() and iterm.getNet() is not None
+                for other in iterm.getNet().getITerms() if other.isInputSignal()]
+
+    def drivers(inst):
+        return [other.getInst() for iterm in inst.getITerms()
+                if iterm.isInputSignal() and iterm.getNet() is not None
+                and iterm.getNet().getSigType() not in ("POWER", "GROUND", "CLOCK")
+                for other in iterm.getNet().getITerms() if other.isOutputSignal()]
+
+    pad_registers = {inst.getId() for inst in block.getInsts() if inst.getMaster().isSequential()
+                     and any(load.getMaster().isPad() for load in loads(inst))}
+    inside = []
+    for inst in block.getInsts():
+        if not inst.getMaster().getType().startswith("CORE") or not inst.isPlaced():
+            continue
+        x, y = box(inst.getBBox(), unit).centre()
+        if not any(strip.x0 < x < strip.x1 and strip.y0 < y < strip.y1 for strip in strips):
+            continue
+        fanout = loads(inst)
+        if inst.getId() in pad_registers or (fanout and all(
+                load.getId() in pad_registers or load.getMaster().isPad() for load in fanout)):
+            continue
+        sources = drivers(inst)
+        if sources and all(source.getId() in pad_registers for source in sources):
+            continue
+        inside.append(box(inst.getBBox(), unit))
+    report(not inside, "macro backs",
+           f"{len(inside)} cells ({sum(cell.area() for cell in inside):.0f} um2) besides pad registers"
+           f" in the {len(strips)} strips of at most {HALO + LOGIC_DEPTH:.0f} um behind macros")
+
+
 def check_utilization(block, unit, report, core, cells, settings):
     cell_area = sum(cell.area() for cell in cells)
     macro_area = sum(box(inst.getBBox(), unit).area() for inst in block.getInsts()
@@ -396,6 +453,7 @@ def main():
     report(unplaced == 0 and cells, "placement", f"{len(cells)} cells placed, {unplaced} unplaced")
     check_utilization(block, unit, report, core, cells, settings)
     check_macros(block, unit, report, core, cells)
+    check_macro_backs(block, unit, report, core)
     check_pads(block, unit, report)
     check_layers(block, report, settings)
     check_scan(block, report)
