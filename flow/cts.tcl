@@ -27,13 +27,15 @@ proc ::register_leaves {root} {
 }
 
 # memory clock pins onto the register tree
-# both pins of a memory join the leaf of their own gated clock that lies
-# nearest to them and still has room for two loads under the fanout limit of 8
+# each memory gets a clock buffer of its own beside its pins, a sibling of the
+# nearest leaf buffer of its gated clock, so that it is clocked at leaf level
+# without the pin capacitance slowing the clock of the registers on that leaf
 set pins_by_macro [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry macro pin net_name
   dict lappend pins_by_macro [list $macro $net_name] $pin
 }
+set index 0
 dict for {key pins} $pins_by_macro {
   lassign $key macro net_name
   set inst [$block findInst $macro]
@@ -47,81 +49,239 @@ dict for {key pins} $pins_by_macro {
   }
   set best ""
   foreach leaf [::register_leaves $root] {
-    set loads 0
+    set leaf_buffer ""
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      } elseif {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set leaf_buffer [$iterm getInst]
       }
     }
-    if {$loads + [llength $pins] > 8} continue
-    lassign [$driver getLocation] x y
+    if {$leaf_buffer eq "" || ![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} continue
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} continue
+    lassign [$leaf_buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
+      set best $leaf_buffer
       set best_distance $distance
     }
   }
   if {$best eq ""} {
-    utl::error FLW 42 "no leaf of $net_name has room for the clock pins of $macro"
+    utl::error FLW 42 "no leaf buffer of $net_name has room for a sibling at $macro"
   }
+  set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm X] connect $net
   foreach pin $pins {
-    [$inst findITerm $pin] connect $best
+    [$inst findITerm $pin] connect $net
   }
-  utl::info FLW 43 "$macro clock on [$best getName], [format %.0f [ord::dbu_to_microns $best_distance]] um from its pins"
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 43 "$macro clock from macro_clock_buffer_$index, a sibling of [$best getName],\
+    [format %.0f [ord::dbu_to_microns $best_distance]] um from its pins"
+  incr index
 }
+
+# clock buffers over the fanout limit
+# the tree builder can leave a root driving up to 16 clusters, so such a
+# driver's loads are split from west to east under new buffers of its kind
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set name [$inst getName]_split_$group
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
+    $split_net setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    foreach member $members {
+      set iterm [lindex $member 1]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split_net
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 47 "[$inst getName]: [llength $loads] loads split under $groups buffers"
+}
+global_connect
 
 # constraints with the tree built
 # SDC_FILE is no longer set at this stage, so the flow passes the path on
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC_FILE)
 
-# port registers onto the mean arrival
-# a delay cell goes ahead of each leaf buffer of the given registers, so that
-# the leaf keeps its drive and the clock pins their slew
-proc ::delay_leaves {registers delay_cell name} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set count 0
-  foreach register $registers {
-    set inst [sta::sta_to_db_inst $register]
-    if {![[$inst getMaster] isSequential]} continue
-    incr count
-    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict set leaves [[$iterm getInst] getName] 1
-      }
-    }
+# clock balancing
+# the tree builder balances the branches behind the clock gates against each
+# other only by its own estimate (CTS-0036 inserted no delay buffer), which
+# left the registers of clk_core between 1.8 and 3.8 ns (slow, placement
+# parasitics): a path from the late array load branch into an early branch
+# lost the difference. Every leaf, the last buffer or gate above a group of
+# registers, whose registers are early against the late end of their clock
+# gets delay cells ahead of it, one round at a time, until it is within the
+# tolerance. The registers at the ports are balanced with the rest, which
+# brings them near the clock's mean arrival. Each leaf keeps its drive, and
+# the clock pins their slew.
+set ::balance_tolerance 0.25
+set ::balance_percentile 0.8
+# delay cells by their slow-corner delay into a clock pin, longest first
+set ::balance_cells {{0.72 sg13g2_dlygate4sd3_1} {0.44 sg13g2_dlygate4sd2_1} {0.35 sg13g2_dlygate4sd1_1}}
+
+proc ::driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  set index 0
-  foreach leaf [dict keys $leaves] {
-    set buffer [$block findInst $leaf]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-      utl::error FLW 45 "$leaf drives port registers and is no clock buffer"
-    }
-    insert_buffer -load_pins [get_pins $leaf/A] -buffer_cell $delay_cell \
-      -buffer_name ${name}_$index -net_name ${name}_net_$index
-    set_dont_touch [get_cells ${name}_$index]
-    incr index
-  }
-  utl::info FLW 46 "$name: $index delay cells ahead of the leaves of $count port registers"
+  return ""
 }
 
-estimate_parasitics -placement
+# where delay goes in for a register: ahead of the first clock gate above it,
+# so that a gated branch moves as one, or else ahead of the buffer that drives
+# its clock pin
+proc ::insertion_point {inst} {
+  set leaf [::driver_inst [[$inst findITerm CLK] getNet]]
+  set current $leaf
+  for {set step 0} {$step < 32 && $current ne ""} {incr step} {
+    set master [[$current getMaster] getName]
+    if {[string match sg13g2_*lgcp_* $master]} {
+      return [list [$current getName] CLK]
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} break
+    set current [::driver_inst [[$current findITerm A] getNet]]
+  }
+  if {$leaf ne "" && ([string match sg13g2_buf_* [[$leaf getMaster] getName]]
+                      || [string match sg13g2_dlygate* [[$leaf getMaster] getName]])} {
+    return [list [$leaf getName] A]
+  }
+  return ""
+}
 
-# the depth output registers hang on a short gated branch that reaches them
-# about 0.7 ns (slow) ahead of the mean arrival of clk_core, beyond the 0.5 ns
-# allowed at port registers and 0.5 ns short of hold against depth_clk
-set depth_registers [get_fanin -to [get_ports {depth_data[*] depth_valid depth_frame_start}] \
-  -startpoints_only -only_cells]
-::delay_leaves $depth_registers sg13g2_dlygate4sd3_1 depth_clock_delay
+# rising-edge registers of one clock by their insertion point, as a dict of
+# {arrivals clock_pins}
+proc ::clock_groups {clock_name} {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$names ne [list $clock_name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$arrival eq "" || ($fall ne "" && $fall < $arrival)} continue
+    set point [::insertion_point $inst]
+    if {$point eq ""} continue
+    dict update groups $point group {
+      dict lappend group arrivals $arrival
+      dict lappend group pins $pin
+    }
+  }
+  return $groups
+}
 
-# the timestamp pad registers sit on the first leaves of ts_clk, 0.4 ns (slow)
-# ahead of its mean arrival, which the FIFO's gated entries set
-set timestamp_registers [get_fanout -from [get_ports {ts_data[*] ts_valid ts_line_start ts_shot_start}] \
-  -endpoints_only -only_cells]
-::delay_leaves $timestamp_registers sg13g2_dlygate4sd1_1 timestamp_clock_delay
+proc ::mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# a buffer that drives more than the registers of its group (other leaves or
+# clock gates as well) first gets a buffer of the group's own under it
+proc ::own_point {point pins name} {
+  lassign $point leaf input
+  if {$input ne "A"} {
+    return $point
+  }
+  set block [ord::get_db_block]
+  set loads 0
+  foreach iterm [[[[$block findInst $leaf] findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == [llength $pins]} {
+    return $point
+  }
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 -buffer_name ${name}_own -net_name ${name}_own_net
+  set first [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  set own [::driver_inst [[$first findITerm CLK] getNet]]
+  lappend ::balance_new $own
+  return [list [$own getName] A]
+}
+
+proc ::balance_clock {clock_name rounds} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set ::balance_new {}
+  estimate_parasitics -placement
+  set groups [::clock_groups $clock_name]
+  set all {}
+  dict for {point group} $groups { lappend all {*}[dict get $group arrivals] }
+  set all [lsort -real $all]
+  set target [lindex $all [expr {int($::balance_percentile * ([llength $all] - 1))}]]
+  utl::info FLW 48 [format "%s: %d registers from %.3f to %.3f ns, target %.3f ns" \
+    $clock_name [llength $all] [lindex $all 0] [lindex $all end] $target]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved 0
+    dict for {point group} $groups {
+      set need [expr {$target - [::mean [dict get $group arrivals]]}]
+      if {$need < $::balance_tolerance} continue
+      set cell ""
+      foreach entry $::balance_cells {
+        lassign $entry delay candidate
+        if {$delay <= $need + 0.1} {
+          set cell $candidate
+          break
+        }
+      }
+      if {$cell eq ""} continue
+      set name clock_balance_${clock_name}_$inserted
+      lassign [::own_point $point [dict get $group pins] $name] leaf input
+      insert_buffer -load_pins [get_pins $leaf/$input] -buffer_cell $cell \
+        -buffer_name $name -net_name ${name}_net
+      lappend ::balance_new [::driver_inst [[[$block findInst $leaf] findITerm $input] getNet]]
+      incr inserted
+      incr moved
+    }
+    estimate_parasitics -placement
+    set groups [::clock_groups $clock_name]
+    utl::info FLW 49 [format "%s balance round %d: %d branches delayed" $clock_name $round $moved]
+    if {$moved == 0} break
+  }
+  # the new cells are kept from later repair once every round is done
+  foreach cell $::balance_new {
+    $cell setDoNotTouch 1
+  }
+  set means {}
+  dict for {point group} $groups {
+    lappend means [::mean [dict get $group arrivals]]
+  }
+  utl::info FLW 50 [format "%s: %d delay cells, branch means %.3f to %.3f ns" $clock_name $inserted \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+set_propagated_clock [all_clocks]
+::balance_clock clk_core 6
+::balance_clock ts_clk 6
 
 # setup and hold repair
 estimate_parasitics -placement
