@@ -23,3 +23,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # detailed route
 # decap cells break the kit's Metal1 spacing rule, so only plain fill is used
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# antenna rounds after detailed routing
+# each round reruns pin access and the router's first passes (about 20 minutes
+# at four threads here); three rounds cleared every violation in the routes so far
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

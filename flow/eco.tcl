@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(BACKEND_SDC_FILE)
 set_propagated_clock [all_clocks]
+# nets that the repair changes fall back to placement estimates
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_PREFIX)_slow.spef
 read_spef -corner fast $::env(ECO_SPEF_PREFIX)_fast.spef
 report_worst_slack -max

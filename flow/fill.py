@@ -27,6 +27,22 @@ GATPOLY_BOX = (0.0, 0.0, 5.0, 1.4)
 GATPOLY_FOOTPRINT = (0.0, -1.0, 5.0, 2.4)
 GATPOLY_STEPS = ((10.0, 0.0), (5.0, 2.5))
 
+# metal fill in the gaps that the kit's filler.py leaves between wires, which
+# some 800 um windows need to reach 25% on Metal2 and Metal5 (MFil.h): squares
+# of 1.2 um, 0.42 um from drawn metal (MFil.c) and 0.6 um from other fill
+METALS = {"Metal2": ((10, 0), (10, 2), (10, 22), (10, 23)),
+          "Metal3": ((30, 0), (30, 2), (30, 22), (30, 23)),
+          "Metal4": ((50, 0), (50, 2), (50, 22), (50, 23)),
+          "Metal5": ((67, 0), (67, 2), (67, 22), (67, 23))}
+METAL_BOX = (0.0, 0.0, 1.2, 1.2)
+METAL_FOOTPRINT = (-0.3, -0.3, 1.5, 1.5)
+METAL_STEPS = ((1.8, 0.0), (0.0, 1.8))
+METAL_SPACE = 0.42
+FILL_SPACE = 0.6
+
+# memories and the pad ring are never filled inside
+NO_METAL_FILL = ("RM_IHPSG13_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
+
 TILE = 400.0
 
 
@@ -38,6 +54,32 @@ def pattern_cell(layout, name, layer, box):
     cell = layout.create_cell(name)
     cell.shapes(layout.layer(*layer)).insert(db.Box(*[to_dbu(layout, value) for value in box]))
     return cell
+
+
+def metal_gaps(layout, top, inside, hard_blocks, skipped, layers):
+    """The area of one metal that is free for fill, tile by tile."""
+    drawn, pin, filler, nofill = [layout.layer(*layer) for layer in layers]
+    tile = to_dbu(layout, TILE)
+    margin = to_dbu(layout, 2.0)
+    bounds = inside.bbox()
+    free = db.Region()
+    for x in range(bounds.left - bounds.left % tile, bounds.right, tile):
+        for y in range(bounds.bottom - bounds.bottom % tile, bounds.top, tile):
+            box = db.Box(x, y, x + tile, y + tile)
+            area = (inside & db.Region(box)) - hard_blocks
+            if area.is_empty():
+                continue
+            search = box.enlarged(margin, margin)
+            shapes = {}
+            for name, index in (("metal", [drawn, pin]), ("filler", [filler]), ("nofill", [nofill])):
+                iterator = db.RecursiveShapeIterator(layout, top, index, search)
+                iterator.unselect_cells(skipped)
+                shapes[name] = db.Region(iterator)
+            area -= shapes["metal"].sized(to_dbu(layout, METAL_SPACE))
+            area -= shapes["filler"].sized(to_dbu(layout, FILL_SPACE))
+            area -= shapes["nofill"]
+            free += area
+    return free
 
 
 def fill(top, region, cell, footprint, steps, layout):
@@ -101,6 +143,19 @@ def main():
     activ_count = fill(top, free, activ, ACTIV_FOOTPRINT, ACTIV_STEPS, layout)
     gatpoly_count = fill(top, free, gatpoly, GATPOLY_FOOTPRINT, GATPOLY_STEPS, layout)
     print(f"fill: {activ_count} active and {gatpoly_count} poly fill instances")
+
+    # metal fill in the gaps
+    skipped = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith(NO_METAL_FILL)]
+    hard_blocks = db.Region()
+    for inst in top.each_inst():
+        if inst.cell_index in skipped:
+            hard_blocks.insert(inst.bbox())
+    hard_blocks = hard_blocks.merged().sized(to_dbu(layout, 1.0))
+    for name, layers in METALS.items():
+        free = metal_gaps(layout, top, inside, hard_blocks, skipped, layers)
+        square = pattern_cell(layout, f"binturong_{name.lower()}_fill", layers[2], METAL_BOX)
+        count = fill(top, free, square, METAL_FOOTPRINT, METAL_STEPS, layout)
+        print(f"fill: {name}, {free.area() * layout.dbu ** 2 / 1e6:.3f} mm2 free in the gaps, {count} fill instances")
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False

@@ -19,10 +19,11 @@ close $lef
 
 # extraction
 # the kit's rules are nominal only, so the corners take the spread of its other
-# rule sets on capacitance, 12% up at the slow corner and down at the fast one
+# rule sets on capacitance, 12% up at the slow corner and down at the fast one.
+# adjust_rc scales the extracted values, not the last adjusted ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(SPEF_PREFIX)_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(SPEF_PREFIX)_fast.spef

@@ -34,7 +34,7 @@ endef
 $(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
   flow/config.mk flow/synth.mk flow/synth.tcl))
 $(eval $(call stage_stamp,floorplan,synth,flow/floorplan.py flow/pad.tcl flow/floorplan.tcl \
-  flow/macro_place.tcl flow/pdn.tcl flow/scan_replace.tcl))
+  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl))
 $(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl))
 $(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl))
 $(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl))
@@ -79,9 +79,11 @@ $(stamps)/grt.done: $(stamps)/grt.sha1 | $(stamps)/cts.done
 	cp $< $@
 
 # detailed route and fill cells
+# pinned at eight threads, since detailed routing is most of the run
+ROUTE_CORES ?= 8
 route: $(stamps)/route.done
 $(stamps)/route.done: $(stamps)/route.sha1 | $(stamps)/grt.done
-	$(backend_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(backend_orfs) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # final database, netlist and parasitics

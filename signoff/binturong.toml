@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/flow/results/ihp-sg13g2/binturong/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/binturong/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/binturong/base/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/binturong/base/binturong_chip.gds"
 
 # pad cells' timing views, by corner
 [[corner]]
@@ -100,3 +100,8 @@ scheme = "qualified"
 from = ["u_core.u_reg_ring.ring_window", "u_core.u_reg_ring.ring_threshold", "u_core.u_reg_ring.ring_shots"]
 to = ["u_core.u_frame_control.cfg_window", "u_core.u_frame_control.cfg_threshold", "u_core.u_frame_control.cfg_shots"]
 reason = "settings held in the ring, copied by the core only while the synchronized cfg_busy level is low"
+
+# output pads into the board
+[[timing.macro_pin]]
+name = ["u_pad_depth_*/pad"]
+reason = "each depth pad drives the 10 pF board load of the interface specification, above the pad's Liberty max_capacitance of 2.6 pF but inside its delay tables"
