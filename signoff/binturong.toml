@@ -2,10 +2,15 @@ include = "signoff/binturong.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results folder; a copy of the flow elsewhere (BACKEND_WORK of
+# make) is read with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/binturong/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/binturong/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/binturong/base/binturong_chip.gds"
+synth = "$work/results/ihp-sg13g2/binturong/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/binturong/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/binturong/base/binturong_chip.gds"
 
 # pad cells' timing views, by corner
 [[corner]]
