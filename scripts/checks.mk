@@ -14,7 +14,7 @@ FLAT_SPEF_slow ?= $(FLOW_RESULTS)/6_final_slow.spef
 FLAT_SPEF_fast ?= $(FLOW_RESULTS)/6_final_fast.spef
 FLAT_PLACED ?=
 
-own_checks := reset-x-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast
+own_checks := reset-x-check scan-shift-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast
 
 .PHONY: own-checks flat-timing $(own_checks)
 
@@ -29,6 +29,10 @@ own-checks:
 
 reset-x-check:
 	python3 $(checks_repo)/scripts/check_reset_x.py --out $(CHECKS_WORK)/reset_x
+
+# scan shift through every chain of the routed netlist
+scan-shift-check:
+	python3 $(checks_repo)/scripts/scan_shift_sim.py $(FLAT_NETLIST) --folder $(CHECKS_WORK)/scan_shift
 
 pad-order-check:
 	python3 $(checks_repo)/scripts/check_pad_order.py $(FINAL_ODB)
