@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
 
 # repair
 # buffers added here are timed on placement estimates until they are routed
+# the cells' Liberty allows a fanout of 8, which repair_design enforces only
+# when the constraints state it; hold buffers added at global route had put
+# two nets over it (11 and 9 loads)
+set_max_fanout 8 [current_design]
 remove_fillers
 global_route -start_incremental
 repair_design_helper
@@ -69,7 +73,7 @@ foreach net_name [dict keys $touched] {
     incr destroyed
   }
 }
-utl::info FLW 50 "ECO: wires of $destroyed nets removed for rerouting"
+utl::info FLW 60 "ECO: wires of $destroyed nets removed for rerouting"
 
 # routing
 global_route -end_incremental

@@ -108,5 +108,5 @@ reason = "settings held in the ring, copied by the core only while the synchroni
 
 # output pads into the board
 [[timing.macro_pin]]
-name = ["u_pad_depth_*/pad"]
-reason = "each depth pad drives the 10 pF board load of the interface specification, above the pad's Liberty max_capacitance of 2.6 pF but inside its delay tables"
+name = ["u_pad_depth_*/pad", "u_pad_ring_out/pad", "u_pad_scan_out*/pad"]
+reason = "each output pad drives the 10 pF board load of the interface specification (taken for the ring and scan outputs as well), above the pads' Liberty max_capacitance of 2.1 to 6.5 pF but inside their delay tables"
