@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults they could show. The fixes are part of the specification. The bench cases named below are those of the test plan, and all eleven pass on the RTL at commit ``cadc4b1``. Their runs on the synthesized and final netlists are planned, as is every run marked planned below.
+The plan was reviewed before design work from the requirements and the plan alone: concrete cases were worked through it, and each fault that a case could show is listed. The fixes are part of the specification. The bench cases named below are those of the test plan, and all eleven pass on the RTL at commit ``cadc4b1``. Their runs on the synthesized and final netlists are planned, as is every run marked planned below.
 
 Review of the plan
 ------------------

@@ -93,7 +93,7 @@ Each domain has a ``reset_sync`` with asynchronous assertion and synchronous rel
 
 The chip has two modes. In ``func`` (BIST included) ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1, the tester drives one 25 MHz clock on all three clock pads, the reset synchronizers are bypassed and all clock gates are opened through their test enable. Four chains run from ``scan_in[i]`` to ``scan_out[i]`` and must be balanced within 5%. The SRAMs are tested by the BIST and not by scan. Clock gates (``sg13g2_slgcp_1``) stop the window and array registers between pixels, each vote lane outside its requests, the line-buffer macros, the BIST and the ring's frame logic when idle.
 
-The flow replaces the registers by scan flops after synthesis and stitches the chains in placement order, one clock domain after another. A chain never ends on the first stage of a synchronizer. A lockup latch is placed only where a chain changes clock or goes from a rising-edge register to a falling-edge one. It is open while the clock of the register before it is low, so it holds that register's value through the launch edge. From a falling-edge register to a rising-edge one no latch is placed, because the rising edge comes half a period after the launch, and a latch there would add a stage. A falling-edge domain therefore follows the rising-edge registers of its own clock, and no chain starts on a falling-edge register, because the tester changes ``scan_in`` after the rising edge.
+The flow replaces the registers by scan flops after synthesis and stitches the chains in placement order, one clock domain after another. Where a register also drives a pad (the depth outputs, ``depth_clk``'s divider and ``ring_out``), its scan branch starts from a buffer beside it, so that the net from the register to its pad stays short. A chain never ends on the first stage of a synchronizer. A lockup latch is placed only where a chain changes clock or goes from a rising-edge register to a falling-edge one. It is open while the clock of the register before it is low, so it holds that register's value through the launch edge. From a falling-edge register to a rising-edge one no latch is placed, because the rising edge comes half a period after the launch, and a latch there would add a stage. A falling-edge domain therefore follows the rising-edge registers of its own clock, and no chain starts on a falling-edge register, because the tester changes ``scan_in`` after the rising edge.
 
 The first placement, stitched this way at commit ``4deee3a``, gives these chains:
 
@@ -147,8 +147,10 @@ gap                                11.34        backs of the vote and line-buffe
 line-buffer row L0                 64.36        line-buffer macros 0 to 2, mirrored to face north
 array band                         309.96       window, coincidence array and scorer, with the halos of L0 and L1
 line-buffer row L1                 64.36        line-buffer macros 3 and 4 facing south, placed toward the east
-north band                         95.94        capture and FIFO under the timestamp pads, deeper to the west where L1 is absent, depth output stage under the depth pads
+north band                         95.94        capture and FIFO under the timestamp pads, deeper to the west where L1 is absent; behind L1 only the depth output registers, under their pads
 =================================  ===========  ===================================================================
+
+No routing layer crosses a memory north to south, so logic behind L1 reaches the array band only through the one 40 um channel between the two L1 macros. The first placement put about 4,000 array cells there, and their nets detoured round L1. From the second placement (commit ``eb88563``) the band behind L1 is a hard placement blockage, except a 24 um slot under each depth pad in its top row, where that pad's register is fixed. A memory's NWell reaches its outline on every side, so the cell rows end 3 um short of each memory, which keeps the kit's 1.8 um between NWells of different nets (``NW.b1``).
 
 The first placement put the timestamp capture and the FIFO in the array band, about 350 um from their pads, with 2.86 ns of slack on the timestamp inputs. Moving them into the north band is still open.
 
@@ -166,6 +168,8 @@ read registers from their DOUT pins      up to 100 um       median 55 to 68 um
 =======================================  =================  ==========================================
 
 The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. The figures after the clock tree and routing are planned.
+
+The tree builder balances the branches behind the clock gates only by its own estimate, which left the registers of ``clk_core`` between 1.6 and 4.0 ns after the first tree (slow corner). The flow therefore puts delay cells ahead of each branch (a clock gate, or a leaf buffer of its own) that is more than 0.25 ns early against the 80th percentile of its clock's arrivals. After the second tree the registers of ``clk_core`` lie between 2.93 and 3.64 ns at the slow corner and 1.47 and 1.95 ns at the fast corner, with parasitics estimated from placement. Each memory takes its clock from a buffer of its own, a sibling of the nearest leaf of its gated clock, so that it is clocked with the registers at its pins.
 
 ``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival.
 

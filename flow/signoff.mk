@@ -127,12 +127,17 @@ $(stamps)/gds.done: $(stamps)/gds.sha1 | $(stamps)/final.done
 # one round on the routed database against the extracted parasitics, written
 # as the variant eco, which is then finished like the base
 eco_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/eco
-eco: $(stamps)/gds.done
+$(eval $(call stage_stamp,eco,gds,flow/eco.tcl))
+
+eco: $(stamps)/eco.done
+$(stamps)/eco.done: $(stamps)/eco.sha1 | $(stamps)/gds.done
+	rm -rf $(eco_results)
 	mkdir -p $(eco_results)
 	cp $(backend_results)/5_route.odb $(backend_results)/5_route.sdc $(eco_results)/
 	ECO_SPEF_PREFIX=$(backend_results)/6_final \
-	  $(backend_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(backend_dir)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	  $(backend_orfs) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(backend_dir)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(MAKE) --no-print-directory BACKEND_VARIANT=eco eco-finish
+	cp $< $@
 
 .PHONY: eco-finish
 eco-finish:
@@ -140,10 +145,16 @@ eco-finish:
 	$(gds_steps)
 
 # sign-off
-# both the command and the project's own checks run, and either failing
-# fails the target
-signoff: $(stamps)/gds.done
+# the ECO's layout is the one signed off (SIGNOFF_VARIANT = base reads the
+# layout before it). Both the command and the project's own checks run, and
+# either failing fails the target.
+SIGNOFF_VARIANT ?= eco
+signoff_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(SIGNOFF_VARIANT)
+signoff: $(stamps)/$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds).done
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(BACKEND_WORK) -D variant=$(SIGNOFF_VARIANT) \
+	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory FINAL_ODB=$(signoff_results)/6_final.odb FLAT_NETLIST=$(signoff_results)/6_final.v \
+	  FLAT_SPEF_slow=$(signoff_results)/6_final_slow.spef FLAT_SPEF_fast=$(signoff_results)/6_final_fast.spef \
+	  PLACED_ODB=$(backend_results)/3_place.odb SIGNOFF_IR=$(SIGNOFF_OUT)/ir own-checks || status=1; \
 	exit $$status

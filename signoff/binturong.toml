@@ -2,15 +2,17 @@ include = "signoff/binturong.limits.toml"
 design = "design.json"
 patience = 4
 
-# the flow's results folder; a copy of the flow elsewhere (BACKEND_WORK of
-# make) is read with -D work=FOLDER
+# the flow's folder and the variant signed off: make signoff reads the ECO's
+# layout (-D variant=eco); a copy of the flow elsewhere is read with
+# -D work=FOLDER
 [vars]
 work = "build/flow"
+variant = "base"
 
 [files]
 synth = "$work/results/ihp-sg13g2/binturong/base/1_2_yosys.v"
-odb = "$work/results/ihp-sg13g2/binturong/base/6_final.odb"
-gds = "$work/results/ihp-sg13g2/binturong/base/binturong_chip.gds"
+odb = "$work/results/ihp-sg13g2/binturong/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/binturong/$variant/binturong_chip.gds"
 
 # pad cells' timing views, by corner
 [[corner]]
