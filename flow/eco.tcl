@@ -31,12 +31,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [::placement_of $inst] $nets]
 }
 
+# clock buffers of the balancing
+# each branch's own buffer went in beside one of its registers, and a branch
+# whose registers lie 400 um apart got 232 ps of clock slew (typical corner,
+# 150 allowed): the buffer moves to the middle of its loads at the tree's size
+set tree_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clock_balance_*_own* [$inst getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} continue
+  $inst setDoNotTouch 0
+  $inst swapMaster $tree_buffer
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  incr moved
+}
+utl::info FLW 61 "ECO: $moved branch buffers moved to their loads and sized as the tree's"
+
 # repair
 # buffers added here are timed on placement estimates until they are routed
 # the cells' Liberty allows a fanout of 8, which repair_design enforces only
 # when the constraints state it; hold buffers added at global route had put
 # two nets over it (11 and 9 loads)
 set_max_fanout 8 [current_design]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 global_route -start_incremental
 repair_design_helper
@@ -77,9 +106,35 @@ utl::info FLW 60 "ECO: wires of $destroyed nets removed for rerouting"
 
 # routing
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# ports on Metal5
+# the specification keeps every signal, ports included, on Metal1 to Metal5.
+# Each signal port sits on its bond pad, whose pin reaches every metal, so the
+# port's pin is drawn on that pad's Metal5 in place of TopMetal2
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$boxes eq {}} continue
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $pin $metal5 {*}$box
+    }
+    $pin setPlacementStatus FIRM
+    incr ports
+  }
+}
+utl::info FLW 62 "ECO: $ports port pins moved from TopMetal2 to Metal5 on their bond pads"
 
 # fill cells and supplies
 filler_placement $::env(FILL_CELLS)
