@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um in the first placement. Its width is fixed by the north pads, and its height follows the synthesized cell area until RTL freeze.
+Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``). Its width is set by the north pads, and its height by the synthesized cell area at 52% starting utilization.
 
 Supplies
 --------

@@ -5,6 +5,11 @@ Binturong-DPU turns the timestamp stream of a 64 x 48 SPAD sensor into a depth i
 
 The chip is one flat level in IHP SG13G2. The top module ``binturong_chip`` places 71 pads around the core ``binturong_core``, which holds 11 SRAM macros and, in the first synthesis (commit ``0d85375``), 31,559 standard cells without buffers and ties, against the plan's estimate of 30,000. Ports, registers, protocols and the rules that decide every output are given in the interface specification. This document describes how the design produces them and how it is laid out.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0d85375``, where ``rtl/`` last changed; no run after the first synthesis called for an RTL change. The die is fixed at 3,762 x 1,812 um (6.817 mm2): its width is that of the 39 north pads with the two 1 um fillers that the pad-ring DRC needs, and the core's 3,041.76 x 1,088.64 um (3.311 mm2, 288 rows) follows from 52% starting utilization. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+
 Block diagram
 -------------
 
@@ -133,7 +138,7 @@ die                     3,760 x 1,770 um                  3,762 x 1,812 um (6.81
 starting utilization    51.8%                             51.8% planned, 52.9% placed without repair buffers
 ======================  ================================  ===========================================
 
-With the flow's repair buffers the placed utilization is 54.2%. The die height follows the synthesized cell area until RTL freeze.
+With the flow's repair buffers the placed utilization is 54.2%. The die is fixed at RTL freeze (see above).
 
 The core is stacked from south to north. The macro rows, the lane channel and the gap have fixed heights, and the rest of the core is shared between the array band and the north band in the ratio 260 to 80 on the row grid. The heights are those of the first placement:
 

@@ -147,13 +147,14 @@ eco-finish:
 # sign-off
 # the ECO's layout is the one signed off (SIGNOFF_VARIANT = base reads the
 # layout before it). Both the command and the project's own checks run, and
-# either failing fails the target.
+# either failing fails the target. SIGNOFF_ARGS = --record renews
+# runs/signoff.csv.
 SIGNOFF_VARIANT ?= eco
 signoff_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(SIGNOFF_VARIANT)
 signoff: $(stamps)/$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds).done
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D work=$(BACKEND_WORK) -D variant=$(SIGNOFF_VARIANT) \
-	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory FINAL_ODB=$(signoff_results)/6_final.odb FLAT_NETLIST=$(signoff_results)/6_final.v \
 	  FLAT_SPEF_slow=$(signoff_results)/6_final_slow.spef FLAT_SPEF_fast=$(signoff_results)/6_final_fast.spef \
 	  PLACED_ODB=$(backend_results)/3_place.odb SIGNOFF_IR=$(SIGNOFF_OUT)/ir own-checks || status=1; \
