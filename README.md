@@ -2,41 +2,50 @@
 
 Binturong-DPU is the depth processor of a short-range SPAD flash lidar, a standalone IHP SG13G2 chip. It takes the photon timestamps of a 64 x 48 SPAD sensor, compares every hit with the hits of its 5 x 5 neighbourhood, keeps the strongest coincident hit of each pixel and accumulates one vote per pixel and shot in a four-candidate histogram held in six SRAMs. After a programmed number of shots it sends each pixel's leading 1 ns bin and count on a forwarded-clock depth bus. The core runs at 115 MHz, the sensor interface at 100 MHz and a serial register ring at 10 MHz. The chip has about 31,600 cells, 11 SRAM macros and 71 pads.
 
-![Placed chip, first placement run](runs/place_first.png)
+![Routed chip, second route with its ECO](runs/route_second.png)
 
 The specification is in [doc/](doc/index.rst): the specification with floorplan and clocking, the interface, integration notes, the pad table, the board timing sheet, the design review and the test plan.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, reference model, constraints and the flow through global placement are complete and run in continuous integration. The clock tree and global routing have run on the first placement; detailed routing, the GDS with seal ring and fill, and the whole sign-off run have not yet run to the end. The RTL is not frozen.
+The design is not signed off. The whole chip is routed, filled and sealed (run "route, second" with its second ECO round, scripts of commit `6598087`), and `make signoff` has judged it in both modes at the slow, typical and fast corners. When this was written the run had reported every check but two: the LVS comparison and one of the DRC deck's extra rule sets were still running after 90 minutes, so the run has no verdict line yet and `runs/signoff.csv` is not recorded. Every miss reported so far stands in [signoff/pending](signoff/pending): setup, hold and recovery on routed long nets, slew and capacitance on the same nets, four clock pins over the clock slew limit, and the kit's DRC deck on the bond pads' recommended exit length and one Metal2 density window. The LVS of the same layout before its ECO (ports on TopMetal2) passed, 26 of 26.
+
+**RTL freeze** is at commit `0d85375`, where `rtl/` last changed. The die is fixed at 3,762 x 1,812 um (6.817 mm2), its width set by the 39 north pads with two 1 um fillers for the pad-ring DRC; the core is 3,041.76 x 1,088.64 um (3.311 mm2, 288 rows) from 52% starting utilization. From here an RTL change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | at most 2.0 core cycles per pixel | 2.000 | bench workload run, `96d5899` |
 | no overrun at 57.5 Mpixel/s | none | none | bench capacity run, `96d5899` |
 | bench on the RTL | every run passes | 11 of 11 | bench, `96d5899` |
-| bench on the synthesized netlist | every run passes | 11 of 11 | gatesim, `344a96d` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | mutants, `96d5899` |
-| coverage | 90% lines and branches | 100% lines, 98.8% branches | coverage, `96d5899` |
+| bench on the synthesized and final netlists | every run passes | 22 of 22, on both netlists | sign-off, first (`6598087`) |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, first |
+| coverage | 90% lines and branches | passes, 3 of 3 items (100% lines and 98.8% branches at `96d5899`) | sign-off, first |
 | cells | about 30,000 (ceiling 60,000) | 31,559 without buffers and ties | synthesis, first (`0d85375`) |
 | starting utilization | 52% | 51.8% planned, 52.9% placed without repair buffers | placement, first (`949ac0a`) |
-| die | width set by the north pads | 3,762 x 1,812 um (6.817 mm2), core 3,041.76 x 1,088.64 um | pad ring DRC and placement, first (`949ac0a`) |
-| setup at slow, placed | within about 5% of 8.695 ns | +0.55 ns (ideal clocks) | placement, first (`949ac0a`) |
-| setup and hold after the clock tree | met | setup +0.34 ns, hold +0.03 ns at slow, -0.04 ns at fast (one corner at a time, estimated parasitics) | clock tree, first (`949ac0a` database, scripts of `91a8a6b`) |
-| setup at global route | met | +0.006 ns after repair, both corners, global-route parasitics | global route, lighter adjustments (same) |
-| setup and hold, routed, both corners | met | not run yet | open |
-| pad order | north exactly as specified | pass | `scripts/check_pad_order.py`, placement, first |
-| static IR drop | 3% of 1.2 V per rail | not run yet | open |
-| supply pad current | within the LEF's DC limits | not run yet | open |
-| DRC, LVS, GDS with seal ring and fill | clean | not run yet | open |
+| die | width set by the north pads | 3,762 x 1,812 um (6.817 mm2), core 3,041.76 x 1,088.64 um | pad ring DRC, first (`949ac0a`) |
+| setup and hold after the clock tree | met | setup +0.06 ns, hold +0.04 ns at slow, +0.01 ns at fast (one corner at a time, estimated parasitics) | clock tree, second (`4641e7f`) |
+| setup at global route | met | +0.08 ns slow, hold +0.03 ns (one corner at a time, global-route parasitics) | global route, second (`80e6953`) |
+| detailed route | no violation, no antenna | 0 and 0 | route, second |
+| setup and hold, routed, all corners | met | setup -1.764 ns at slow (42 endpoints), recovery -0.167 ns; hold -0.150, -0.093 and -0.081 ns at slow, typical and fast; setup met at typical and fast | sign-off, first |
+| electrical (slew, capacitance, fanout) | within Liberty's limits | slew 129 pins over at slow, 5 at typical, 3 at fast; capacitance 50, 29 and 18 pins over; fanout met | sign-off, first |
+| DRC on the sealed, filled GDS | clean | all rule sets but one extra set reported: 899 markers of the recommended `Pad.fR` rule (7 um exit length) where the bond pads abut the I/O pads, and 1 Metal2 density window at 24.48% (25% needed); the other rule sets find nothing | sign-off, first |
+| LVS | clean | not reported yet in this run; 26 of 26 on the layout before the ECO | sign-off on the base layout |
+| static IR drop | 3% of 1.2 V per rail | 0.29% on VDD, 0.24% on VSS | sign-off, first |
+| supply pad current | within the LEF's DC limits | 26.32 mA per rail; worst pad 6.77 mA against 1,120 mA | `check_pad_current.py`, sign-off, first |
+| flat timing through the pads | met | setup -1.846 ns and hold -0.208 ns at slow, hold -0.118 ns at fast; every port group met | `flat_timing.tcl`, sign-off, first |
+| scan shift through every chain | passes | passes on the routed netlist, chains of 1,443 to 1,444 | `scan_shift_sim.py`, sign-off, first |
+| pad order | north exactly as specified | pass | `check_pad_order.py`, sign-off, first |
 
 Run records are in [runs/](runs/runs.rst).
 
 ## Open items
 
-- Detailed routing, GDS with seal ring and fill, and the whole `signoff run` in both modes at both corners. `make signoff` is written but has not run to the end.
-- The upper line-buffer row (L1) is a wall for vertical routing with one 40 um channel, and global placement puts array logic behind it. A placement blockage cures the detours but costs the depth outputs setup through their scan branches until the stitcher chains those registers together (run record `runs/floorplan_l1_trial.rst`).
-- Static IR drop, supply pad current and flat timing through the pads from extracted parasitics (the scripts exist; their inputs come from the routed design).
+Every item that `signoff run` fails stands in `signoff/pending` with its figure and cause. Beyond those:
+
+- Timing repair on the routed layout. The first ECO round (repair on extracted parasitics, rerouting) made setup and hold worse, because it moved the clock balancing's branch buffers away from their delay cells, and it had no antenna round (`runs/route_second.rst`). The flow's ECO stage now makes only database fixes. The next round moves each branch buffer with its delay cells and repairs antennas after the reroute.
+- The worst setup paths are long nets driven by small cells (0.42 pF on a `sdfrbpq_1` output), which the global-route estimate put well under their extracted load. Repair at global route had met setup by +0.08 ns.
+- The kit's DRC deck flags the recommended exit length (`Pad.fR`, 7 um) where each bond pad abuts its I/O pad, and one 800 um window at 24.48% Metal2 density (25% needed).
+- Flat timing reads the routed Verilog netlist, which leaves out the antenna diodes (physical cells), so their pin capacitance is missing from it; `signoff`'s own timing includes them.
 - One mutant survives because it cannot be seen at the pins (the test plan gives the reason).
 - The kit's SRAM Liberty gives a `max_capacitance` of 6.4e-14 in pF units, which stops every repair step; the flow reads run-time copies with 0.064 pF.
 
@@ -53,6 +62,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan and global placement under `build/flow` |
 | `make own-checks` | the project's own sign-off scripts |
-| `make signoff` | the whole chip from a clean checkout to the GDS with seal ring and fill, then `signoff run signoff/binturong.toml` and the own checks |
+| `make signoff` | the whole chip from a clean checkout to the GDS with seal ring and fill and its ECO, then `signoff run signoff/binturong.toml` on that layout and the own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make route`, `make gds`, `make eco` | the back-end stages alone, each restarted only when its inputs' content changes |
 
 `build/` holds every result and is never committed.
