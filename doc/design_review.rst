@@ -57,7 +57,7 @@ Review of the plan
      - serious
      - The die widens by the fillers that the first pad-ring DRC run shows are needed, before RTL freeze.
      - first pad-ring DRC run (commit ``949ac0a``): a 1 um ``sg13g2_Filler200`` after each north IOVDD clears all 82 ``Cnt.b`` markers, and the die is 3,762 um wide
-     - done on the first floorplan. The kit's DRC deck on the final sealed and filled GDS (sign-off run at ``6598087``) finds no ``Cnt.b`` or other rule at the supply-pad abutments; it flags the recommended exit length ``Pad.fR`` where each bond pad abuts its I/O pad, which is open
+     - done on the first floorplan. The kit's DRC deck on the final sealed and filled GDS (sign-off run at ``6598087``) finds no ``Cnt.b`` or other rule at the supply-pad abutments; it marks the recommended exit length ``Pad.fR`` where each bond pad abuts its I/O pad, inside the kit's cells, which sign-off does not count
    * - 8
      - With threshold 0 a dark pixel scores 0, passes 0 >= 0 and votes bin 255 in each shot.
      - minor

@@ -23,7 +23,7 @@ clock tree, second                 4641e7f    clock tree          +0.06     0   
 global route, second               80e6953    global route        +0.08     0         +0.03, fast +0.03  0         -                57.4%           grt_second.rst
 route, second                      80e6953    GDS, sign-off read  -1.764    -40.45    -0.150             0         0 routed         57%             route_second.rst
 ECO round 1 (discarded)            4f0d0ad    ECO                 -1.96     -146.4    -1.08              0         18 antenna       57%             route_second.rst
-ECO round 2, sign-off first        6598087    sign-off            -1.764    -40.45    -0.150             0         900 by the deck  57%             signoff_first.rst
+ECO round 2, sign-off first        6598087    sign-off            -1.764    -40.45    -0.150             0         1 (M2Fil.h)      57%             signoff_first.rst
 =================================  =========  ==================  ========  ========  =================  ========  ===============  ==============  ======================
 
 ``*`` on the database of that commit, with clock-tree, routing or floorplan scripts in development and not committed. The clock-tree figures are from one corner at a time with estimated parasitics. The first global-route figures are the flow's own report with both corners loaded, after repair where the record says so, and "(mixed)" marks a hold figure that the flow's mixed-corner view gives and one corner at a time does not. The second global route's figures are from one corner at a time. The L1 trial's figures are from a scratch global route without pin access. From the second route on, TNS is sign-off's sum over the failing endpoints, and ECO round 1's figures are from one corner with the flow's extracted parasitics. Run 5x's timing is sign-off's timing group alone on its GDS.

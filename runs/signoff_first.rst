@@ -1,12 +1,18 @@
 First whole sign-off run
 ========================
 
-``make signoff SIGNOFF_ARGS=--record`` at commit ``6598087`` on the layout of the second route with its second ECO round (``route_second.rst``): ``signoff run signoff/binturong.toml -D variant=eco -j 14 --record``, then the project's own checks. Both modes (``func``, ``shift``) at the slow, typical and fast corners, every check run. The run started at 03:12; at 04:45 every check had reported but two, the LVS comparison and one of the DRC deck's extra rule sets (``extra0``, still running after 75 minutes), so it has no verdict line yet and ``runs/signoff.csv`` was not written.
+``make signoff SIGNOFF_ARGS=--record`` at commit ``6598087`` on the layout of the second route with its second ECO round (``route_second.rst``): ``signoff run signoff/binturong.toml -D variant=eco -j 14 --record``, then the project's own checks. Both modes (``func``, ``shift``) at the slow, typical and fast corners, every check run. The run took 98 minutes, of which the DRC deck took 5,855 s and LVS 1,846 s, and wrote ``runs/signoff.csv``.
 
-Results
+Verdict
 -------
 
-Checks that failed, each with a row in ``signoff/pending``:
+.. code-block:: text
+
+   SIGNOFF FAIL binturong (not signed off): 25 passed; failed: drc, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, faults, record
+   figures: ... power_mw=44.696 period_ns=8.695 setup_slack_ns=-1.7637 hold_slack_ns=-0.14958 ...
+
+The run started before ``signoff/pending`` existed, so it judged every miss as unlisted. The list was written from these results; a whole run with it in place has not been made. Checks that failed, each with a row in ``signoff/pending``:
 
 .. code-block:: text
 
@@ -21,15 +27,17 @@ Checks that failed, each with a row in ``signoff/pending``:
    fail capacitance/func/slow_1p08V_125C: 50 pins over; worst u_core.u_depth_vote.pipe_bank[0]$_DFF_PN0_/Q 527.4 fF (at most 300)
    fail slew/func/typ_1p20V_25C: 5 pins over; worst ...g_bank[2].u_lb_ram.u_macro/A_BIST_ADDR[2] 0.566 ns (at most 0.476)
    fail slew/func/typ_1p20V_25C (clocks): 231.81 ps (at most 150), u_core.u_depth_vote.result_valid$_DFF_PN0_/CLK; 4 of 5776 pins over
-   drc, BEOL rules: Pad.fR_M2 514, Pad.fR_M3 71, Pad.fR_M4 71, Pad.fR_M5 71, Pad.fR_TM1 71, Pad.fR_TM2 101
-   drc, density: M2Fil.h 1, window (2400,400)-(3200,1200), ratio_percent 24.482, limit 25.000 (min)
+   fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any
+        800.0 x 800.0 um2 chip area [%]: 25.00' at (2800.00, 800.00); ratio_percent 24.482
+   note: not counted: 899 markers inside black boxes, where a bond pad meets its I/O cell
+        (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
-Checks that passed with figures worth keeping: ``grid``, ``routing`` (the ports now on Metal5, no signal or clock above it), ``antenna``, ``crossings`` (9 of 9, with ``dropped[15]`` listed), ``equiv`` and ``rtl`` (the final netlist against the synthesized netlist and the RTL, with ``scan_en`` at 0), ``gatesim`` (22 of 22 on both netlists), ``coverage``, ``mutants`` (survivor 16, the unobservable ``compare_last``), ``power``, and ``ir``: the static drop is 3.47 mV (0.29%) on VDD and 2.88 mV (0.24%) on VSS against 36 mV, fed at the six core supply pads of each rail. LVS had not reported when this record was written; on the base layout (the same cells and wires, ports on TopMetal2) it passed, 26 of 26 items, in 2,220 s.
+Checks that passed with figures worth keeping: ``grid``, ``routing`` (the ports now on Metal5, no signal or clock above it), ``antenna``, ``crossings`` (9 of 9, with ``dropped[15]`` listed), ``equiv`` and ``rtl`` (the final netlist against the synthesized netlist and the RTL, with ``scan_en`` at 0), ``gatesim`` (22 of 22 on both netlists), ``coverage``, ``mutants`` (survivor 16, the unobservable ``compare_last``), ``power``, and ``ir``: the static drop is 3.47 mV (0.29%) on VDD and 2.88 mV (0.24%) on VSS against 36 mV, fed at the six core supply pads of each rail. ``lvs`` passes, 26 of 26 items, with the memories, pads and bond pads as the kit's black boxes.
 
 Own checks
 ----------
 
-Run on the same layout with the same inputs as ``make signoff`` passes them (``make -f scripts/checks.mk`` with the ECO's database, netlist and SPEF), while the sign-off run was going; the pad-current check read this run's IR results.
+Run by ``make signoff`` after the sign-off command, on the ECO's database, netlist and SPEF, with this run's IR results for the pad current. The target fails, as it must, on flat timing.
 
 ================================  ============================================================================
 script                            result
@@ -54,5 +62,5 @@ Diagnosis
 - Setup, recovery and the electrical misses share one cause: long routed nets on small drivers (0.42 to 0.53 pF on ``sdfrbpq_1`` outputs and ``buf_1``), well above what the global-route estimate gave them. The repair at global route had met setup by +0.08 ns. A repair on the routed layout was tried (ECO round 1 of ``route_second.rst``) and made timing worse through the clock balancing's moved buffers; it is the next step, with the buffers moved together with their delay cells and an antenna round after the reroute.
 - Hold misses are small (-0.15 ns at most) and come with the same extraction.
 - The clock slew miss is one branch buffer of the balancing, beside one of two registers 405 um apart.
-- ``Pad.fR`` is a recommended rule of the kit's deck: metal leaving a pad opening should run 7 um before it narrows. The pad flow abuts each bond pad to its I/O pad, so every one of the 71 pads has a short exit on each metal; one marker per pad on Metal3 to TopMetal1 shows that. It needs a change to the pad ring (a gap or another bond-pad connection), which is a floorplan change. The wells table has no ``NW.b1`` marker any more (three on the first GDS), and the front-end and the deck's extra rule sets find nothing.
+- ``Pad.fR`` is a recommended rule of the kit's deck (7 um of exit length from a pad opening). Its 899 markers, one per pad on Metal3 to TopMetal1, lie where each bond pad abuts its I/O pad, inside the kit's cells, and sign-off does not count them. A gap between bond pad and I/O pad would clear them; that is a change to the pad ring, not made. The wells table has no ``NW.b1`` marker any more (three on the first GDS), and the front-end and the deck's extra rule sets find nothing.
 - One 800 um window, the same as on the first GDS, stays below 25% of Metal2 after the second fill pass; why that pass does not reach it there was not analysed.

@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the specification with floorplan 
 
 ## Status
 
-The design is not signed off. The whole chip is routed, filled and sealed (run "route, second" with its second ECO round, scripts of commit `6598087`), and `make signoff` has judged it in both modes at the slow, typical and fast corners. When this was written the run had reported every check but two: the LVS comparison and one of the DRC deck's extra rule sets were still running after 90 minutes, so the run has no verdict line yet and `runs/signoff.csv` is not recorded. Every miss reported so far stands in [signoff/pending](signoff/pending): setup, hold and recovery on routed long nets, slew and capacitance on the same nets, four clock pins over the clock slew limit, and the kit's DRC deck on the bond pads' recommended exit length and one Metal2 density window. The LVS of the same layout before its ECO (ports on TopMetal2) passed, 26 of 26.
+The design is not signed off. The whole chip is routed, filled and sealed (run "route, second" with its second ECO round, scripts of commit `6598087`), and `make signoff` ran every check on it in both modes at the slow, typical and fast corners, to the verdict `SIGNOFF FAIL binturong (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. That run started before [signoff/pending](signoff/pending) existed; the list was then written from its results and holds every miss: setup, hold and recovery on routed long nets, slew and capacitance on the same nets, four clock pins over the clock slew limit, and one Metal2 density window. A whole run with the list in place has not been made. LVS passes, 26 of 26. Power on the workload is 44.7 mW.
 
 **RTL freeze** is at commit `0d85375`, where `rtl/` last changed. The die is fixed at 3,762 x 1,812 um (6.817 mm2), its width set by the 39 north pads with two 1 um fillers for the pad-ring DRC; the core is 3,041.76 x 1,088.64 um (3.311 mm2, 288 rows) from 52% starting utilization. From here an RTL change needs a reason from a report, a review or a failing test.
 
@@ -28,15 +28,15 @@ The design is not signed off. The whole chip is routed, filled and sealed (run "
 | detailed route | no violation, no antenna | 0 and 0 | route, second |
 | setup and hold, routed, all corners | met | setup -1.764 ns at slow (42 endpoints), recovery -0.167 ns; hold -0.150, -0.093 and -0.081 ns at slow, typical and fast; setup met at typical and fast | sign-off, first |
 | electrical (slew, capacitance, fanout) | within Liberty's limits | slew 129 pins over at slow, 5 at typical, 3 at fast; capacitance 50, 29 and 18 pins over; fanout met | sign-off, first |
-| DRC on the sealed, filled GDS | clean | all rule sets but one extra set reported: 899 markers of the recommended `Pad.fR` rule (7 um exit length) where the bond pads abut the I/O pads, and 1 Metal2 density window at 24.48% (25% needed); the other rule sets find nothing | sign-off, first |
-| LVS | clean | not reported yet in this run; 26 of 26 on the layout before the ECO | sign-off on the base layout |
+| DRC on the sealed, filled GDS | clean | 1 Metal2 density window at 24.48% (25% needed); the deck's 899 markers of the recommended `Pad.fR` rule where each bond pad meets its I/O cell lie inside the kit's black boxes and are not counted | sign-off, first |
+| LVS | clean | 26 of 26 | sign-off, first |
 | static IR drop | 3% of 1.2 V per rail | 0.29% on VDD, 0.24% on VSS | sign-off, first |
 | supply pad current | within the LEF's DC limits | 26.32 mA per rail; worst pad 6.77 mA against 1,120 mA | `check_pad_current.py`, sign-off, first |
 | flat timing through the pads | met | setup -1.846 ns and hold -0.208 ns at slow, hold -0.118 ns at fast; every port group met | `flat_timing.tcl`, sign-off, first |
 | scan shift through every chain | passes | passes on the routed netlist, chains of 1,443 to 1,444 | `scan_shift_sim.py`, sign-off, first |
 | pad order | north exactly as specified | pass | `check_pad_order.py`, sign-off, first |
 
-Run records are in [runs/](runs/runs.rst).
+Run records are in [runs/](runs/runs.rst); `runs/signoff.csv` holds the main figures of that run, written by `make signoff SIGNOFF_ARGS=--record`.
 
 ## Open items
 
@@ -44,7 +44,7 @@ Every item that `signoff run` fails stands in `signoff/pending` with its figure 
 
 - Timing repair on the routed layout. The first ECO round (repair on extracted parasitics, rerouting) made setup and hold worse, because it moved the clock balancing's branch buffers away from their delay cells, and it had no antenna round (`runs/route_second.rst`). The flow's ECO stage now makes only database fixes. The next round moves each branch buffer with its delay cells and repairs antennas after the reroute.
 - The worst setup paths are long nets driven by small cells (0.42 pF on a `sdfrbpq_1` output), which the global-route estimate put well under their extracted load. Repair at global route had met setup by +0.08 ns.
-- The kit's DRC deck flags the recommended exit length (`Pad.fR`, 7 um) where each bond pad abuts its I/O pad, and one 800 um window at 24.48% Metal2 density (25% needed).
+- The kit's DRC deck finds one 800 um window at 24.48% Metal2 density (25% needed). It also marks the recommended exit length (`Pad.fR`, 7 um) at each of the 71 places where a bond pad abuts its I/O pad; sign-off does not count these, since they lie inside the kit's cells.
 - Flat timing reads the routed Verilog netlist, which leaves out the antenna diodes (physical cells), so their pin capacitance is missing from it; `signoff`'s own timing includes them.
 - One mutant survives because it cannot be seen at the pins (the test plan gives the reason).
 - The kit's SRAM Liberty gives a `max_capacitance` of 6.4e-14 in pF units, which stops every repair step; the flow reads run-time copies with 0.064 pF.
