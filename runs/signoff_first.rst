@@ -12,7 +12,7 @@ Verdict
    not applicable: frozen, rebuilt, levels, faults, record
    figures: ... power_mw=44.696 period_ns=8.695 setup_slack_ns=-1.7637 hold_slack_ns=-0.14958 ...
 
-The run started before ``signoff/pending`` existed, so it judged every miss as unlisted. The list was written from these results; a whole run with it in place has not been made. Checks that failed, each with a row in ``signoff/pending``:
+The run started before ``signoff/pending`` existed, so it judged every miss as unlisted. The list was written from these results. A whole run with it in place has not been made; ``signoff run --only slack,clocks,electrical`` with it gave ``OPEN`` for all three (``SIGNOFF PARTIAL ... open: slack, clocks, electrical``). Checks that failed, each with a row in ``signoff/pending``:
 
 .. code-block:: text
 

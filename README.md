@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the specification with floorplan 
 
 ## Status
 
-The design is not signed off. The whole chip is routed, filled and sealed (run "route, second" with its second ECO round, scripts of commit `6598087`), and `make signoff` ran every check on it in both modes at the slow, typical and fast corners, to the verdict `SIGNOFF FAIL binturong (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. That run started before [signoff/pending](signoff/pending) existed; the list was then written from its results and holds every miss: setup, hold and recovery on routed long nets, slew and capacitance on the same nets, four clock pins over the clock slew limit, and one Metal2 density window. A whole run with the list in place has not been made. LVS passes, 26 of 26. Power on the workload is 44.7 mW.
+The design is not signed off. The whole chip is routed, filled and sealed (run "route, second" with its second ECO round, scripts of commit `6598087`), and `make signoff` ran every check on it in both modes at the slow, typical and fast corners, to the verdict `SIGNOFF FAIL binturong (not signed off): 25 passed; failed: drc, slack, clocks, electrical`. That run started before [signoff/pending](signoff/pending) existed; the list was then written from its results and holds every miss: setup, hold and recovery on routed long nets, slew and capacitance on the same nets, four clock pins over the clock slew limit, and one Metal2 density window. A whole run with the list in place has not been made; a run of `slack`, `clocks` and `electrical` alone with it reads OPEN for all three (SIGNOFF PARTIAL), and the DRC row names the item `rule/M2Fil.h` as the run printed it. LVS passes, 26 of 26. Power on the workload is 44.7 mW.
 
 **RTL freeze** is at commit `0d85375`, where `rtl/` last changed. The die is fixed at 3,762 x 1,812 um (6.817 mm2), its width set by the 39 north pads with two 1 um fillers for the pad-ring DRC; the core is 3,041.76 x 1,088.64 um (3.311 mm2, 288 rows) from 52% starting utilization. From here an RTL change needs a reason from a report, a review or a failing test.
 
