@@ -123,9 +123,9 @@ $(stamps)/gds.done: $(stamps)/gds.sha1 | $(stamps)/final.done
 	$(gds_steps)
 	cp $< $@
 
-# timing ECO
-# one round on the routed database against the extracted parasitics, written
-# as the variant eco, which is then finished like the base
+# ECO
+# database fixes on the routed layout (eco.tcl says which), written as the
+# variant eco, which is then finished like the base
 eco_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/eco
 $(eval $(call stage_stamp,eco,gds,flow/eco.tcl))
 
@@ -134,8 +134,7 @@ $(stamps)/eco.done: $(stamps)/eco.sha1 | $(stamps)/gds.done
 	rm -rf $(eco_results)
 	mkdir -p $(eco_results)
 	cp $(backend_results)/5_route.odb $(backend_results)/5_route.sdc $(eco_results)/
-	ECO_SPEF_PREFIX=$(backend_results)/6_final \
-	  $(backend_orfs) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(backend_dir)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(backend_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(backend_dir)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(MAKE) --no-print-directory BACKEND_VARIANT=eco eco-finish
 	cp $< $@
 
