@@ -26,3 +26,14 @@ foreach clock {clk_core ts_clk ring_clk} {
 }
 set_max_delay 30.0 -from [get_ports {scan_en scan_in[*]}]
 set_max_delay 30.0 -to [get_ports {scan_out[*]}]
+
+# scan inputs' hold allowance
+# the chains' first registers lie far from the scan pads, on long wires whose
+# delay the global-route estimate put 0.23 ns above sign-off's extraction at
+# the fast corner (scan_in[3] into chain 3 on the second sign-off run's
+# layout: +0.206 ns at global route, -0.023 ns at sign-off). The flow repairs
+# these hold paths against an input 0.3 ns earlier than the tester's edge;
+# sign-off's shift mode times them from the edge itself.
+foreach clock {clk_core ts_clk ring_clk} {
+  set_input_delay -clock $clock -min -0.3 -add_delay [get_ports {scan_in[*]}]
+}

@@ -56,7 +56,7 @@ export PLACE_DENSITY = 0.62
 export DONT_BUFFER_PORTS = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place.tcl
 
 # clock tree, routing and finishing

@@ -129,6 +129,70 @@ foreach inst [$block getInsts] {
   }
   utl::info FLW 47 "[$inst getName]: [llength $loads] loads split under $groups buffers"
 }
+
+# tree buffers far from their loads
+# the tree builder left the leaf buffers of vote lane 2's register clock 400
+# to 740 um east of their registers, which broke the clock slew limit at five
+# of them on the second sign-off run's layout (161.3 ps at typical against
+# 150). A tree buffer above registers whose loads' middle lies more than
+# 250 um away moves to that middle, and the tree buffer above it is then
+# measured the same way, up to the root of the tree. The repair of clock nets
+# then buffers any clock wire that has grown too long.
+set ::tree_move_limit [ord::microns_to_dbu 250]
+proc ::loads_middle {inst} {
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} { return "" }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set pending {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend pending $inst
+      break
+    }
+  }
+}
+set tree_moved 0
+set seen [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending inst]
+  if {[dict exists $seen [$inst getName]]} continue
+  dict set seen [$inst getName] 1
+  set middle [::loads_middle $inst]
+  if {$middle eq ""} continue
+  lassign $middle x y
+  set box [$inst getBBox]
+  set distance [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  if {$distance <= $::tree_move_limit} continue
+  $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  $inst setPlacementStatus PLACED
+  incr tree_moved
+  utl::info FLW 72 "[$inst getName] moved [format %.0f [ord::dbu_to_microns $distance]] um to the middle of its loads"
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend pending [$iterm getInst]
+    }
+  }
+}
+if {$tree_moved} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 global_connect
 
 # constraints with the tree built

@@ -42,7 +42,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan/floorplan.mk $(flow_dir)
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(flow_dir)/place.tcl $(flow_dir)/scan_stitch.tcl $(flow_dir)/detail_place.tcl
+$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(flow_dir)/place.tcl $(flow_dir)/scan_stitch.tcl $(flow_dir)/detail_place.tcl \
+    $(flow_dir)/global_place_post.tcl $(flow_dir)/macro_inputs.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(ORFS) vars
