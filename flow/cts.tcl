@@ -136,8 +136,11 @@ foreach inst [$block getInsts] {
 # of them on the second sign-off run's layout (161.3 ps at typical against
 # 150). A tree buffer above registers whose loads' middle lies more than
 # 250 um away moves to that middle, and the tree buffer above it is then
-# measured the same way, up to the root of the tree. The repair of clock nets
-# then buffers any clock wire that has grown too long.
+# measured the same way, up to the root of the tree. Repeaters (one load)
+# stay where the tree builder spaced them, and so do the trees at the clock
+# pads (names ending in _p2c), whose insertion the interface budgets at the
+# pads were closed with. The repair of clock nets then buffers any clock wire
+# that has grown too long.
 set ::tree_move_limit [ord::microns_to_dbu 250]
 proc ::loads_middle {inst} {
   set net [[$inst findITerm X] getNet]
@@ -173,6 +176,12 @@ while {[llength $pending]} {
   set pending [lassign $pending inst]
   if {[dict exists $seen [$inst getName]]} continue
   dict set seen [$inst getName] 1
+  if {[string match *_p2c [$inst getName]]} continue
+  set loads 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads < 2} continue
   set middle [::loads_middle $inst]
   if {$middle eq ""} continue
   lassign $middle x y
