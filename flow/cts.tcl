@@ -137,10 +137,11 @@ foreach inst [$block getInsts] {
 # 150). A tree buffer above registers whose loads' middle lies more than
 # 250 um away moves to that middle, and the tree buffer above it is then
 # measured the same way, up to the root of the tree. Repeaters (one load)
-# stay where the tree builder spaced them, and so do the trees at the clock
-# pads (names ending in _p2c), whose insertion the interface budgets at the
-# pads were closed with. The repair of clock nets then buffers any clock wire
-# that has grown too long.
+# stay where the tree builder spaced them, and so do the buffers of the trees
+# at the clock pads (named after clk_core_p2c and ts_clk_p2c, the register
+# branches included), whose insertion the interface budgets at the pads were
+# closed with: the gated trees move. The repair of clock nets then buffers
+# any clock wire that has grown too long.
 set ::tree_move_limit [ord::microns_to_dbu 250]
 proc ::loads_middle {inst} {
   set net [[$inst findITerm X] getNet]
@@ -176,7 +177,7 @@ while {[llength $pending]} {
   set pending [lassign $pending inst]
   if {[dict exists $seen [$inst getName]]} continue
   dict set seen [$inst getName] 1
-  if {[string match *_p2c [$inst getName]]} continue
+  if {[string match *_p2c* [$inst getName]]} continue
   set loads 0
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} { incr loads }
@@ -201,6 +202,80 @@ while {[llength $pending]} {
 if {$tree_moved} {
   estimate_parasitics -placement
   repair_clock_nets
+}
+
+# clock drivers of the fixed registers in the top row
+# the depth pads' registers are fixed in the top row behind L1, whose free
+# sites placement blocks. The inverter that the tree stage clones for the
+# falling-edge register of the forwarded depth_clk was then legalized 208 um
+# below that register (0.28 ns of clock slew at slow, placement estimate),
+# where the earlier layouts, without the blockage, had it beside it. A cell
+# that alone drives the clock pin of such a register is fixed in the site
+# beside it, and the blockage gives way there.
+set top_row {}
+foreach row [$block getRows] {
+  if {$top_row eq {} || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} {
+    set top_row $row
+  }
+}
+set row_box [$top_row getBBox]
+set site_width [[$top_row getSite] getWidth]
+set fixed_drivers 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || ![[$inst getMaster] isSequential]} continue
+  if {[[$inst getBBox] yMin] != [$row_box yMin]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} continue
+  set driver ""
+  set loads 0
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$driver eq "" || $loads != 1 || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} continue
+  set width [[$driver getMaster] getWidth]
+  set box [$inst getBBox]
+  set placed 0
+  foreach x [list [$box xMax] [expr {[$box xMin] - $width}]] {
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+    set free 1
+    foreach other [$block getInsts] {
+      if {$other eq $driver || ![$other isPlaced]} continue
+      set obox [$other getBBox]
+      if {[$obox yMax] > [$row_box yMin] && [$obox yMin] < [$row_box yMax] && [$obox xMax] > $x && [$obox xMin] < $x + $width} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      # the blockage over the free sites of the row gives way to the driver
+      foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        if {[$bbox yMax] <= [$row_box yMin] || [$bbox yMin] >= [$row_box yMax]
+            || [$bbox xMax] <= $x || [$bbox xMin] >= $x + $width} continue
+        set rest {}
+        if {[$bbox xMin] < $x} { lappend rest [list [$bbox xMin] $x] }
+        if {[$bbox xMax] > $x + $width} { lappend rest [list [expr {$x + $width}] [$bbox xMax]] }
+        set soft [$blockage isSoft]
+        set y0 [$bbox yMin]
+        set y1 [$bbox yMax]
+        odb::dbBlockage_destroy $blockage
+        foreach span $rest {
+          set piece [odb::dbBlockage_create $block [lindex $span 0] $y0 [lindex $span 1] $y1]
+          if {$soft} { $piece setSoft }
+        }
+      }
+      $driver setOrient [$top_row getOrient]
+      $driver setLocation $x [$row_box yMin]
+      $driver setPlacementStatus FIRM
+      utl::info FLW 73 "[$driver getName] fixed beside [$inst getName], whose clock pin it alone drives"
+      incr fixed_drivers
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    utl::warn FLW 74 "no free site beside [$inst getName] for its clock driver [$driver getName]"
+  }
 }
 global_connect
 
