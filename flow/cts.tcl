@@ -235,7 +235,9 @@ foreach inst [$block getInsts] {
   set width [[$driver getMaster] getWidth]
   set box [$inst getBBox]
   set placed 0
-  foreach x [list [$box xMax] [expr {[$box xMin] - $width}]] {
+  # east of the two sites that placement leaves the register to grow into,
+  # or else west of it
+  foreach x [list [expr {[$box xMax] + 2 * $site_width}] [expr {[$box xMin] - $width}]] {
     set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
     set free 1
     foreach other [$block getInsts] {

@@ -73,7 +73,11 @@ foreach bterm [$block getBTerms] {
 # rest of the slots
 # repair buffers of the memories' BIST address nets were legalized into the
 # free sites beside these registers, behind L1, so the top row of the band is
-# blocked up to the registers' edges
+# blocked up to the registers' edges, all but two sites east of each
+# register, into which the repair may size it up (sdfrbpq_2 is one site
+# wider than sdfrbpq_1) and in which no buffer fits. A placement of the flow
+# at cf17019, blocked flush with the registers, stopped at global route when
+# the repair had sized depth_valid's register up into the blockage.
 set band_x0 {}
 set band_x1 {}
 foreach blockage [dict get $plan blockages] {
@@ -86,7 +90,7 @@ set edges {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$inst getPlacementStatus] eq "FIRM" && [$box yMin] == [$row_box yMin]} {
-    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box xMax] + 2 * $site_width}]]]
   }
 }
 set row_y0 [ord::dbu_to_microns [$row_box yMin]]
