@@ -36,3 +36,8 @@ Next
 ORFS's own antenna rounds reroute in the session of the first detailed route, where the router keeps its own copy of the routes, and they work. The repair round will therefore run in that session (a hook after detailed routing in the route stage), on parasitics extracted there, with the clock tree fixed and antenna repair after the reroute. Until then, timing repair on the routed layout is not part of the flow, and the misses that it would close stand in ``signoff/pending``.
 
 Not checked: whether the router reads a database written by a detailed route that never had an extension point; whether clearing the stubs before the incremental global route would have given those nets new guides.
+
+Later observation
+-----------------
+
+A detailed route was started in a new session, with no change, on the routed database before its filler cells (``5_2_route.odb`` of the third route, flow ``4e65c35``), at four threads. The reader raised no DRT-1010. Its first two passes counted 376 violations on routes that had ended with none, and it was stopped after about 25 minutes. So the DRT-1010 of the trial above comes with the later database (after filler cells and the ECO stage's fixes), not with every routed database, and an ECO on the database before filler cells may be possible; the 376 violations of a plain re-read were not analysed. This is not part of the flow.
