@@ -1,0 +1,111 @@
+# Board timing margins: the worst slack of each row of the board timing
+# sheet, from flat timing of the final netlist and its extracted SPEF through
+# the pad cells, at one corner and in one mode. A report generator for the
+# sheet, not a check: flat_timing.tcl is the check.
+#
+#   BOARD_CORNER  slow | fast
+#   BOARD_MODE    func | shift
+#   BOARD_HIGH    optional clk_core high phase as a fraction of its period
+#                 (the constraints time 0.5)
+#   BOARD_NETLIST, BOARD_SPEF  the final netlist and the corner's SPEF
+#
+# sta -no_init -exit scripts/board_margins.tcl
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+proc fail {message} {
+  puts "FAIL board margins: $message"
+  exit 1
+}
+
+set corner [setting BOARD_CORNER none]
+set mode [setting BOARD_MODE func]
+set high [setting BOARD_HIGH ""]
+set netlist [setting BOARD_NETLIST ""]
+set spef [setting BOARD_SPEF ""]
+switch $corner {
+  slow { set cells slow_1p08V_125C; set pads slow_1p08V_3p0V_125C; set memories slow_1p08V_125C }
+  fast { set cells fast_1p32V_m40C; set pads fast_1p32V_3p6V_m40C; set memories fast_1p32V_m55C }
+  default { fail "BOARD_CORNER must be slow or fast" }
+}
+if {$mode ni {func shift}} {
+  fail "BOARD_MODE must be func or shift"
+}
+set sdc $root/constraints/binturong_$mode.sdc
+# the same Liberty as flat_timing.tcl: the flow's cells, the kit's pads and memories
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
+set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
+set libraries [list \
+  $platform/lib/sg13g2_stdcell_$cells.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_$pads.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memories.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memories.lib]
+foreach input [concat $libraries [list $netlist $spef $sdc]] {
+  if {$input eq "" || ![file readable $input]} {
+    fail "missing input '$input'"
+  }
+}
+
+define_corners $corner
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $netlist
+link_design binturong_chip
+set clock_tree_built 1
+read_sdc $sdc
+if {$high ne ""} {
+  set period [get_property [get_clocks clk_core] period]
+  create_clock -name clk_core -period $period -waveform [list 0 [expr {$period * $high}]] [get_ports clk_core]
+  set_propagated_clock [get_clocks clk_core]
+}
+read_spef $spef
+
+if {$mode eq "func"} {
+  set rows {
+    ts_data {ts_data[*]} {max min}
+    timestamp_controls {ts_valid ts_line_start ts_shot_start} {max min}
+    depth_bus {depth_data[*] depth_valid depth_frame_start} {max min}
+    ring_inputs {ring_in ring_strobe} {max min}
+    ring_out {ring_out} {max min}
+    rst_n {rst_n} {max}
+  }
+} else {
+  set rows {
+    scan_in {scan_in[*]} {max min}
+    scan_out {scan_out[*]} {max min}
+    rst_n {rst_n} {max}
+  }
+}
+puts [format "board margins, %s, %s corner%s, %s" $mode $corner \
+  [expr {$high eq "" ? "" : ", clk_core high phase $high"}] [file tail $spef]]
+# inside the chip: into the falling-edge register that divides depth_clk
+# from clk_core (its own toggle path)
+set divider {u_core.u_depth_out.depth_clk$_DFF_NN0_/D}
+foreach {row names senses} $rows {
+  foreach sense $senses {
+    set paths [find_timing_paths -path_delay $sense -through [get_ports $names] -sort_by_slack]
+    if {[llength $paths] == 0} {
+      fail "$row $sense: no constrained path"
+    }
+    set worst [lindex $paths 0]
+    puts [format "%-20s %-5s %8.3f ns  %s -> %s" $row [expr {$sense eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [$worst slack]] [get_full_name [lindex [[$worst path] pins] end]] [get_full_name [lindex [[$worst path] pins] 0]]]
+  }
+}
+if {$mode eq "func"} {
+  foreach sense {max min} {
+    set paths [find_timing_paths -path_delay $sense -to [get_pins $divider] -sort_by_slack]
+    if {[llength $paths] == 0} {
+      fail "depth_clk divider $sense: no constrained path"
+    }
+    set worst [lindex $paths 0]
+    puts [format "%-20s %-5s %8.3f ns  %s -> %s" depth_clk_divider [expr {$sense eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [$worst slack]] [get_full_name [lindex [[$worst path] pins] end]] [get_full_name [lindex [[$worst path] pins] 0]]]
+  }
+}
