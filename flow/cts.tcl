@@ -235,9 +235,9 @@ foreach inst [$block getInsts] {
   set width [[$driver getMaster] getWidth]
   set box [$inst getBBox]
   set placed 0
-  # east of the two sites that placement leaves the register to grow into,
+  # east of the three sites that placement leaves the register to grow into,
   # or else west of it
-  foreach x [list [expr {[$box xMax] + 2 * $site_width}] [expr {[$box xMin] - $width}]] {
+  foreach x [list [expr {[$box xMax] + 3 * $site_width}] [expr {[$box xMin] - $width}]] {
     set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
     set free 1
     foreach other [$block getInsts] {
@@ -269,6 +269,11 @@ foreach inst [$block getInsts] {
       $driver setOrient [$top_row getOrient]
       $driver setLocation $x [$row_box yMin]
       $driver setPlacementStatus FIRM
+      # kept from resizing, which would widen it into the blockage; its
+      # supplies are connected first, since global_connect passes over it
+      # once it is marked
+      global_connect
+      $driver setDoNotTouch 1
       utl::info FLW 73 "[$driver getName] fixed beside [$inst getName], whose clock pin it alone drives"
       incr fixed_drivers
       set placed 1

@@ -73,11 +73,15 @@ foreach bterm [$block getBTerms] {
 # rest of the slots
 # repair buffers of the memories' BIST address nets were legalized into the
 # free sites beside these registers, behind L1, so the top row of the band is
-# blocked up to the registers' edges, all but two sites east of each
+# blocked up to the registers' edges, all but three sites east of each
 # register, into which the repair may size it up (sdfrbpq_2 is one site
-# wider than sdfrbpq_1) and in which no buffer fits. A placement of the flow
-# at cf17019, blocked flush with the registers, stopped at global route when
-# the repair had sized depth_valid's register up into the blockage.
+# wider than sdfrbpq_1) or the antenna repair put a diode (three sites), and
+# in which no buffer fits (the narrowest is four). A placement of the flow at
+# cf17019, blocked flush with the registers, stopped at global route when the
+# repair had sized depth_valid's register up into the blockage, and on the
+# fourth route, with two free sites, the antenna repair's diodes for the
+# depth_clk register's reset pin went 200 um away and its Metal3 ratio stayed
+# at 322 against 200.
 set band_x0 {}
 set band_x1 {}
 foreach blockage [dict get $plan blockages] {
@@ -90,7 +94,7 @@ set edges {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$inst getPlacementStatus] eq "FIRM" && [$box yMin] == [$row_box yMin]} {
-    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box xMax] + 2 * $site_width}]]]
+    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box xMax] + 3 * $site_width}]]]
   }
 }
 set row_y0 [ord::dbu_to_microns [$row_box yMin]]
