@@ -3,7 +3,7 @@ Integration notes
 
 Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``).
 
-The layout handed over is that of the third route (flow of commit ``4e65c35``, database fixes and finishing of commit ``d7616cb``), which the second sign-off run reads, called the third route's layout below. It does not pass sign-off. Its open items are listed under Limitations, and every figure in these notes names the run that made it. Figures not yet taken again on the third route's layout name the layout of commit ``6598087``, the second route with its second ECO round, which the first sign-off run read.
+The layout described is that of the fourth route, built by a clean ``make signoff`` at commit ``a7bb8fc`` and read by the third sign-off run, called the fourth route's layout below. It does not pass sign-off, and no release has been made from it. Its open items are listed under Limitations, and every figure in these notes names the run that made it. Figures not taken again on the fourth route's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). The flow has changed since the fourth route (commit ``4affa2d``), so a clean build now gives a slightly different layout.
 
 Supplies
 --------
@@ -124,12 +124,12 @@ Hand-off views
      - the constraints of both modes
      - copy
 
-The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.052 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the third route's layout, commit ``d7616cb``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
+The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.052 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the fourth route's layout, commit ``a7bb8fc``: 0.015 to 0.052 ns). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
 
 Tools and kit
 -------------
 
-The third route's layout and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there.
+The fourth route's layout, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there.
 
 ======================================  ===========================================  ========================================
 Tool or library                         Version                                      Use
@@ -163,8 +163,8 @@ Limitations
      - Effect
      - State
    * - Sign-off verdict
-     - Sign-off's timing, clock and electrical checks on the third route's layout (commit ``d7616cb``) meet setup, recovery and capacitance at every corner in both modes (setup +0.019 ns at slow). They miss the shift-mode hold at the fast corner by 0.023 ns on one endpoint (``scan_in[3]`` into the first register of chain 3), the slew on 12 memory input pins at slow (worst 1.265 ns against 0.595 ns, on the memory BIST controller's nets), and the clock slew on 5 registers of vote lane 2 at typical (161.3 ps against 150 ps). Every functional port budget is met. The first sign-off run, on the layout of commit ``6598087``, ended ``SIGNOFF FAIL``.
-     - each miss listed as pending in the sign-off configuration, where it reads OPEN. The second run's verdict over all checks is not recorded here
+     - The third sign-off run, a clean ``make signoff`` at commit ``a7bb8fc``, ended ``SIGNOFF FAIL binturong (not signed off): 24 passed; failed: antenna, slack, clocks; open: electrical`` (two of its rows were stale). On the fourth route's layout it misses setup at slow by 0.059 ns on one vote lane 1 path, the depth bus hold at the pads by 0.139 ns at slow (2 of 11 outputs; met without OCV, +0.678 ns), the slew on 2 memory input pins at slow (0.613 and 0.600 ns against 0.595 ns), and one antenna ratio (322 against 200 at the ``depth_clk`` register's reset pin). Clock slew (124.0 ps), capacitance, DRC, LVS and IR pass, and every other port budget is met.
+     - each miss listed as pending in the sign-off configuration, where ``slack``, ``electrical`` and ``antenna`` read OPEN on the same layout. The flow at ``4affa2d`` addresses the depth bus hold and the antenna, judged at global route only
    * - ``Pad.fR`` markers
      - The kit's deck marks its recommended 7 um exit length at each place where a bond pad abuts its I/O pad, 899 markers inside the kit's cells. A gap between bond pad and I/O pad would clear them.
      - not counted by sign-off. The pad ring is unchanged
@@ -181,7 +181,7 @@ Limitations
      - Late-only clock-to-output arcs and no OCV, as given under Hand-off views.
      - open
    * - ``clk_core`` duty cycle
-     - The SDC times ``clk_core`` at 50%. A high phase above 51.3% of the period fails the depth bus hold at slow on the third route's layout, as the board timing sheet shows.
+     - The SDC times ``clk_core`` at 50%. On the third route's layout a high phase above 51.3% of the period failed the depth bus hold at slow; on the fourth route's layout one above 48.4% fails it, as the board timing sheet shows.
      - board requirement, not in the SDC
    * - I/O ring rails
      - The supply rails inside the pad cells are not checked by the IR run or the pad current check, which covers each supply pad's own pin only.

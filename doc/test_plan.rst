@@ -106,31 +106,31 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - Fails on
    * - ``scan_shift_sim.py``
      - Traces the four chains of a netlist and shifts a random pattern through each in Icarus. Each pattern must emerge after exactly the chain's length, and the chains must be balanced within 5%.
-     - passes on the placed netlist at ``4deee3a`` and on the routed netlist of the second route's ECO (commit ``6598087``), chains of 1,443 to 1,444 registers
+     - passes on the placed netlist at ``4deee3a``, on the routed netlist of the second route's ECO (commit ``6598087``) and on the fourth route's netlist (commit ``a7bb8fc``), chains of 1,443 to 1,444 registers
      - the same netlist with its remaining lockup latch removed, which shifts one stage short
    * - ``check_reset_x.py``
      - An Icarus four-state simulation of the RTL, or of a netlist, with the kit's cell, pad and SRAM models. From 400 ns into reset to the end of the run ``depth_clk``, ``depth_valid``, ``depth_frame_start``, ``depth_data``, ``ring_out`` and ``scan_out`` are never unknown, ``depth_clk`` toggles, ID reads 0xB1D0 and no design assertion fails.
-     - passes on the RTL and on the synthesized netlist; run again at ``6598087`` on the RTL, passes
+     - passes on the RTL and on the synthesized netlist; run again at ``6598087`` and in the third sign-off run (commit ``a7bb8fc``) on the RTL, passes
      - ``--skip-reset``, which holds ``rst_n`` high
    * - ``check_pad_order.py``
      - The pad table lists each edge in the specification's order, which the script keeps. Each pad of the database sits on its edge in the order of the pad table, with its cell and port, facing outward. The corners sit 140 um in from the die edges, the north row abuts up to pad 35 with fillers only east of it, and the die width is that of the north row.
-     - passes on the placed database, on the routed database at ``6598087`` and on the third route's layout (commit ``d7616cb``)
+     - passes on the placed database, on the routed database at ``6598087``, on the third route's layout (commit ``d7616cb``) and on the fourth route's layout (clean ``make signoff`` at commit ``a7bb8fc``)
      - ``--swap`` of two pads; ``tests/cases/pad_table_swapped.rst``, a pad table with two pads exchanged
    * - ``check_utilization.py``
      - The starting utilization of the placed design, cells without the flow's repair buffers and macros over the core area, lies within 3 points of 52%.
-     - passes, 52.9% on the first placement, 53.0% on the second
+     - passes, 52.9% on the first placement, 53.0% on the second, 53.1% on the fourth route's placement (commit ``a7bb8fc``)
      - ``--scale-cells``, which inflates the cell area
    * - ``check_floorplan.py``
      - Every cell placed, utilization between 50% and 60%, the die and core of the flow's settings, 11 macros inside the core with a 40 um keep-out in front of their pins and logic beyond it, read registers within a median 100 um of the DOUT pins, no logic in the strips behind the memories but the pad registers and their own buffers, the pad order and a closed pad ring, signals on Metal1 to Metal5, and every scan flop on one of four chains balanced within 5%.
-     - passes on a placement at commit ``71d1232`` with the top-row blockage, 64 of 64. Failed "macro backs" (3 cells, 44 um2) on the placement of the third route
+     - passes on a placement at commit ``71d1232`` with the top-row blockage, 64 of 64, and in continuous integration on the placements of commits ``c14c41c`` (the flow of the fourth route) and ``4affa2d``, 64 of 64. Failed "macro backs" (3 cells, 44 um2) on the placement of the third route
      - ``tests/cases/floorplan_mirrored_macro.tcl``, which turns vote macro 3 to face the core's south edge; the first placement's database, with 3,956 cells behind the L1 memories
    * - ``check_pad_current.py``
      - Each of the 20 supply pads carries a current within the technology LEF's DC limit on TopMetal2 times the width of the pad's pin. VDD and VSS pads are summed from the segment currents of the IR run, IOVDD and IOVSS pads from the outputs switching into 10 pF at the workload's toggle rates and the pad cells' own current.
-     - passes on the ECO layout of commit ``6598087``
+     - passes on the ECO layout of commit ``6598087`` and on the fourth route's layout (commit ``a7bb8fc``): worst core pad 8.76 mA, worst I/O supply pad 1.98 mA
      - ``tests/cases/pad_current_over.csv``, one pad over its limit; ``pad_current_io_over.tcl``, an over-limit activity; ``pad_current_no_depth_clk.tcl``, a missing port
    * - ``flat_timing.tcl``
      - Setup and hold of the flat layout through the pad cells at the slow and fast corners, from the flow's cell Liberty, the final netlist with its antenna diodes and its SPEF, and the worst slack through the pads of the timestamp bus, the depth bus, the register ring and ``rst_n``.
-     - passes on the third route's layout (commit ``d7616cb``) at both corners: setup +0.019 ns and hold +0.085 ns at slow, setup +2.867 ns and hold +0.112 ns at fast
+     - passed on the third route's layout (commit ``d7616cb``) at both corners: setup +0.019 ns and hold +0.085 ns at slow, setup +2.867 ns and hold +0.112 ns at fast. On the fourth route's layout (commit ``a7bb8fc``) it fails at slow, as it should where sign-off fails: setup -0.059 ns and hold -0.139 ns (the depth bus, through ``u_pad_depth_data[4]``), the same endpoints as sign-off; it passes at fast, setup +2.792 ns and hold +0.086 ns
      - a missing SPEF
 
 Mutant survivors
