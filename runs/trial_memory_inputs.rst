@@ -1,5 +1,5 @@
 Memory input buffers and tree moves, trial (stopped at global route)
-===================================================================
+====================================================================
 
 A trial of the flow at commit ``bfa9a66`` (memory input buffers after global placement, the scan inputs' hold allowance), with the tree stage of ``cf17019`` (far tree buffers moved to their loads), from synthesis to global route in a scratch work folder, four threads. It was made to judge the three fixes for the misses of the second sign-off run before a whole run. It stopped at global route and decided two further fixes (``2e9e1db``, ``a7bb8fc``).
 
