@@ -159,7 +159,7 @@ No routing layer crosses a memory north to south, so logic behind L1 reaches the
 
 The first placement put the timestamp capture and the FIFO in the array band, about 350 um from their pads, with 2.86 ns of slack on the timestamp inputs. Moving them into the north band is still open.
 
-The vote block starts at the west edge of the core and is 2,433.28 um wide, three macros with two channels of about 40 um between them. The register ring and the BIST controller use the 608.48 um east of it, beside the ring pads. Macros keep halos of at least 40 um where their pins face logic. Narrow buses cross the macro rows through the channels between macros, each with pipeline registers: the vote request (about 20 bits) from the scorer to the lanes and the readout data (about 18 bits) from the lanes to the depth output stage. Wide buses (the line-buffer words and the window) stay inside the array band.
+The vote block starts at the west edge of the core and is 2,433.28 um wide, three macros with two channels of about 40 um between them. The register ring and the BIST controller use the 608.48 um east of it, beside the ring pads. Macros keep halos of at least 40 um where their pins face logic. Narrow buses cross the macro rows through the channels between macros, each with pipeline registers: the vote request (about 20 bits) from the scorer to the lanes and the readout data (about 18 bits) from the lanes to the depth output stage. Wide buses (the line-buffer words and the window) stay inside the array band. Each net that reaches several memories (the BIST controller's address, data and enables, and the line buffer's shared write data) gets a buffer at each memory, beside its pins, after global placement.
 
 The lane channel has 80 um of rows over the 2,433 um of the vote block, about 194,700 um2. The six lanes need about 125,000 um2 with their hold padding and clock-tree growth (about 1,000 flops, the plan's estimate), so the channel starts at 64% and each lane sits at its macro's pins. The 512x64 read is the tightest path on the die. At the slow corner it leaves 8.695 - 0.26 (uncertainty) - 1.05 x 6.48 (clock to DOUT with 5% derate) - 0.19 (setup of ``sg13g2_dfrbp_1``) - 0.05 (at most 100 um of wire) = 1.39 ns. The 64x64 read leaves 2.71 ns in the same way. Both figures rest on the kit's abstract SRAM model and are estimates until the sign-off timing settles them. The first placement measured the lanes and the 512x64 read as follows, with ideal clocks:
 
@@ -174,9 +174,9 @@ read registers from their DOUT pins      up to 100 um       median 55 to 68 um
 
 The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. The figures after the clock tree and routing are planned.
 
-The tree builder balances the branches behind the clock gates only by its own estimate, which left the registers of ``clk_core`` between 1.6 and 4.0 ns after the first tree (slow corner). The flow therefore puts delay cells ahead of each branch (a clock gate, or a leaf buffer of its own) that is more than 0.25 ns early against the 80th percentile of its clock's arrivals. After the second tree the registers of ``clk_core`` lie between 2.93 and 3.64 ns at the slow corner and 1.47 and 1.95 ns at the fast corner, with parasitics estimated from placement. Each memory takes its clock from a buffer of its own, a sibling of the nearest leaf of its gated clock, so that it is clocked with the registers at its pins.
+The tree builder balances the branches behind the clock gates only by its own estimate, which left the registers of ``clk_core`` between 1.6 and 4.0 ns after the first tree (slow corner). The flow therefore puts delay cells ahead of each branch (a clock gate, or a leaf buffer of its own) that is more than 0.25 ns early against the 80th percentile of its clock's arrivals. After the second tree the registers of ``clk_core`` lie between 2.93 and 3.64 ns at the slow corner and 1.47 and 1.95 ns at the fast corner, with parasitics estimated from placement. Each memory takes its clock from a buffer of its own, a sibling of the nearest leaf of its gated clock, so that it is clocked with the registers at its pins. A buffer of the gated trees whose loads' middle lies more than 250 um from it is moved there after the tree is built (the tree builder had left vote lane 2's leaf buffers up to 740 um from their registers, over the clock slew limit); the trees at the clock pads keep their places.
 
-``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival.
+``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival. The divider register and the depth output registers are fixed in the top row under their pads. The divider's clock inverter is fixed beside it, and since commit ``4affa2d`` its other loads hang on a buffer of their own beside it, so that the register drives only the ``depth_clk`` pad (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow).
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
 
