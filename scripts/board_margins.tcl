@@ -12,12 +12,7 @@
 # sta -no_init -exit scripts/board_margins.tcl
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $root scripts timing_libraries.tcl]
 proc fail {message} {
   puts "FAIL board margins: $message"
   exit 1
@@ -28,23 +23,14 @@ set mode [setting BOARD_MODE func]
 set high [setting BOARD_HIGH ""]
 set netlist [setting BOARD_NETLIST ""]
 set spef [setting BOARD_SPEF ""]
-switch $corner {
-  slow { set cells slow_1p08V_125C; set pads slow_1p08V_3p0V_125C; set memories slow_1p08V_125C }
-  fast { set cells fast_1p32V_m40C; set pads fast_1p32V_3p6V_m40C; set memories fast_1p32V_m55C }
-  default { fail "BOARD_CORNER must be slow or fast" }
+set libraries [timing_libraries $corner]
+if {$libraries eq {}} {
+  fail "BOARD_CORNER must be slow or fast"
 }
 if {$mode ni {func shift}} {
   fail "BOARD_MODE must be func or shift"
 }
 set sdc $root/constraints/binturong_$mode.sdc
-# the same Liberty as flat_timing.tcl: the flow's cells, the kit's pads and memories
-set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
-set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set libraries [list \
-  $platform/lib/sg13g2_stdcell_$cells.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_$pads.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memories.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memories.lib]
 foreach input [concat $libraries [list $netlist $spef $sdc]] {
   if {$input eq "" || ![file readable $input]} {
     fail "missing input '$input'"
@@ -84,28 +70,26 @@ if {$mode eq "func"} {
 }
 puts [format "board margins, %s, %s corner%s, %s" $mode $corner \
   [expr {$high eq "" ? "" : ", clk_core high phase $high"}] [file tail $spef]]
-# inside the chip: into the falling-edge register that divides depth_clk
-# from clk_core (its own toggle path)
-set divider {u_core.u_depth_out.depth_clk$_DFF_NN0_/D}
+# the worst path of one row and sense, given as find_timing_paths arguments
+proc report_worst {row sense args} {
+  set paths [find_timing_paths -path_delay $sense {*}$args -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "$row $sense: no constrained path"
+  }
+  set worst [lindex $paths 0]
+  set pins [[$worst path] pins]
+  puts [format "%-20s %-5s %8.3f ns  %s -> %s" $row [expr {$sense eq "max" ? "setup" : "hold"}] \
+    [sta::time_sta_ui [$worst slack]] [get_full_name [lindex $pins end]] [get_full_name [lindex $pins 0]]]
+}
 foreach {row names senses} $rows {
   foreach sense $senses {
-    set paths [find_timing_paths -path_delay $sense -through [get_ports $names] -sort_by_slack]
-    if {[llength $paths] == 0} {
-      fail "$row $sense: no constrained path"
-    }
-    set worst [lindex $paths 0]
-    puts [format "%-20s %-5s %8.3f ns  %s -> %s" $row [expr {$sense eq "max" ? "setup" : "hold"}] \
-      [sta::time_sta_ui [$worst slack]] [get_full_name [lindex [[$worst path] pins] end]] [get_full_name [lindex [[$worst path] pins] 0]]]
+    report_worst $row $sense -through [get_ports $names]
   }
 }
+# inside the chip: into the falling-edge register that divides depth_clk
+# from clk_core (its own toggle path)
 if {$mode eq "func"} {
   foreach sense {max min} {
-    set paths [find_timing_paths -path_delay $sense -to [get_pins $divider] -sort_by_slack]
-    if {[llength $paths] == 0} {
-      fail "depth_clk divider $sense: no constrained path"
-    }
-    set worst [lindex $paths 0]
-    puts [format "%-20s %-5s %8.3f ns  %s -> %s" depth_clk_divider [expr {$sense eq "max" ? "setup" : "hold"}] \
-      [sta::time_sta_ui [$worst slack]] [get_full_name [lindex [[$worst path] pins] end]] [get_full_name [lindex [[$worst path] pins] 0]]]
+    report_worst depth_clk_divider $sense -to [get_pins {u_core.u_depth_out.depth_clk$_DFF_NN0_/D}]
   }
 }

@@ -1,11 +1,6 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join $root scripts timing_libraries.tcl]
 
 proc fail {message} {
   puts "FAIL flat timing $::corner: $message"
@@ -20,34 +15,11 @@ set spef [setting FLAT_SPEF $results/6_final_$corner.spef]
 set reports [setting FLAT_REPORTS $root/build/checks/flat_timing/$corner]
 set sdc $root/constraints/binturong_func.sdc
 
-# libraries by corner
-# the kit's memory Liberty exists at -55 C only, so the fast corner reads it
-# with the cells and pads at -40 C
-switch $corner {
-  slow {
-    set cells slow_1p08V_125C
-    set pads slow_1p08V_3p0V_125C
-    set memories slow_1p08V_125C
-  }
-  fast {
-    set cells fast_1p32V_m40C
-    set pads fast_1p32V_3p6V_m40C
-    set memories fast_1p32V_m55C
-  }
-  default {
-    fail "FLAT_CORNER must be slow or fast"
-  }
+# libraries by corner, as timing_libraries.tcl gives them
+set libraries [timing_libraries $corner]
+if {$libraries eq {}} {
+  fail "FLAT_CORNER must be slow or fast"
 }
-# the cells' Liberty is the flow's own copy, with which the layout was built
-# and is signed off. The kit's later release has other delay tables and pin
-# capacitances in 81 cells.
-set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
-set kit [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref
-set libraries [list \
-  $platform/lib/sg13g2_stdcell_$cells.lib \
-  $kit/sg13g2_io/lib/sg13g2_io_$pads.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$memories.lib \
-  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memories.lib]
 
 # inputs
 if {$placed ne ""} {
