@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+source [file join [file dirname [file normalize [info script]]] row_blockage.tcl]
 
 # nets under a gated clock, through the tree's buffers, that drive registers
 proc ::register_leaves {root} {
@@ -250,22 +251,7 @@ foreach inst [$block getInsts] {
     }
     if {$free} {
       # the blockage over the free sites of the row gives way to the driver
-      foreach blockage [$block getBlockages] {
-        set bbox [$blockage getBBox]
-        if {[$bbox yMax] <= [$row_box yMin] || [$bbox yMin] >= [$row_box yMax]
-            || [$bbox xMax] <= $x || [$bbox xMin] >= $x + $width} continue
-        set rest {}
-        if {[$bbox xMin] < $x} { lappend rest [list [$bbox xMin] $x] }
-        if {[$bbox xMax] > $x + $width} { lappend rest [list [expr {$x + $width}] [$bbox xMax]] }
-        set soft [$blockage isSoft]
-        set y0 [$bbox yMin]
-        set y1 [$bbox yMax]
-        odb::dbBlockage_destroy $blockage
-        foreach span $rest {
-          set piece [odb::dbBlockage_create $block [lindex $span 0] $y0 [lindex $span 1] $y1]
-          if {$soft} { $piece setSoft }
-        }
-      }
+      ::open_row_blockage $block $x [expr {$x + $width}] [$row_box yMin] [$row_box yMax]
       $driver setOrient [$top_row getOrient]
       $driver setLocation $x [$row_box yMin]
       $driver setPlacementStatus FIRM

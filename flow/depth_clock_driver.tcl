@@ -59,22 +59,8 @@ foreach inst [$block getInsts] {
   }
 }
 # the blockage over the row's free sites gives way to the buffer
-foreach blockage [$block getBlockages] {
-  set bbox [$blockage getBBox]
-  if {[$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]
-      || [$bbox xMax] <= $x || [$bbox xMin] >= $x + [$master getWidth]} continue
-  set rest {}
-  if {[$bbox xMin] < $x} { lappend rest [list [$bbox xMin] $x] }
-  if {[$bbox xMax] > $x + [$master getWidth]} { lappend rest [list [expr {$x + [$master getWidth]}] [$bbox xMax]] }
-  set soft [$blockage isSoft]
-  set y0 [$bbox yMin]
-  set y1 [$bbox yMax]
-  odb::dbBlockage_destroy $blockage
-  foreach span $rest {
-    set piece [odb::dbBlockage_create $block [lindex $span 0] $y0 [lindex $span 1] $y1]
-    if {$soft} { $piece setSoft }
-  }
-}
+source [file join [file dirname [file normalize [info script]]] row_blockage.tcl]
+::open_row_blockage $block $x [expr {$x + [$master getWidth]}] [$box yMin] [$box yMax]
 
 set buffer [odb::dbInst_create $block $master depth_clk_internal_buffer]
 set internal [odb::dbNet_create $block depth_clk_internal]
