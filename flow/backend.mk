@@ -13,9 +13,11 @@ export POST_CTS_TCL = $(backend_dir)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BACKEND_SDC_FILE = $(SDC_FILE)
 # The margins cover the drift from the global-route estimate to sign-off that
-# remains with the fitted wire parasitics (0.16 ns of setup on the routed
-# layout of the first sign-off), and the clock tree's hold drift of 0.18 ns
-export SETUP_SLACK_MARGIN = 0.1
+# remains with the fitted wire parasitics, and the clock tree's hold drift of
+# 0.18 ns. Setup drifted 0.16 ns on the first sign-off's layout and 0.39 ns on
+# the third's (vote lane 1, +0.330 ns at global route, -0.059 ns signed, on
+# single-drive cells into 80 to 150 fF of routed wire), hence 0.5 ns
+export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.15
 
 # global route

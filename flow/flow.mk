@@ -12,13 +12,23 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(flo
 
 # memory views
 # the platform's copy of the memory Liberty gives max_capacitance 6.4e-14 under a pF unit, which
-# stops every repair (RSZ-0169), so the flow reads copies that give 0.064 pF
+# stops every repair (RSZ-0169), so the flow reads copies that give 0.064 pF.
+# The copies also lower the input pins' max_transition to three quarters
+# (0.5952, 0.476 and 0.38 ns at slow, typical and fast become 0.45, 0.36 and
+# 0.29 ns): on the third sign-off run two memory input pins ended 0.600 and
+# 0.613 ns against 0.5952 after the global-route estimate had kept them under
+# the limit; the hold repair, which runs after the last slew repair, has no
+# slew margin. Sign-off and the project's checks read the kit's own views.
 sram_libs := $(foreach m,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
   $(foreach c,typ_1p20V_25C slow_1p08V_125C fast_1p32V_m55C,$(FLOW_WORK)/lib/$(m)_$(c).lib))
 
 $(FLOW_WORK)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
-	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	sed -e 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' \
+	  -e 's/max_transition\( *\): "0.5952"/max_transition\1: "0.45"/' \
+	  -e 's/max_transition\( *\): "0.476"/max_transition\1: "0.36"/' \
+	  -e 's/max_transition\( *\): "0.38"/max_transition\1: "0.29"/' $< > $@
+	! grep -q 'max_transition *: "\(0.5952\|0.476\|0.38\)"' $@
 
 .PHONY: synth floorplan place place-checks
 
