@@ -132,7 +132,7 @@ $(stamps)/gds.done: $(stamps)/gds.sha1 | $(stamps)/final.done
 # database fixes on the routed layout (eco.tcl says which), written as the
 # variant eco, which is then finished like the base
 eco_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/eco
-$(eval $(call stage_stamp,eco,route,flow/eco.tcl flow/parasitics.tcl flow/layout_image.tcl \
+$(eval $(call stage_stamp,eco,route,flow/eco.tcl flow/parasitics.tcl flow/extraction.tcl flow/layout_image.tcl \
   scripts/write_netlist.tcl flow/fill.py))
 
 eco: $(stamps)/eco.done
