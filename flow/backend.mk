@@ -35,7 +35,14 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # at four threads here); three rounds cleared every violation in the routes so far
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# ECO on the routed layout
+# timing repair on the routed layout
+# route_repair.tcl runs in the detailed router's session after its first route:
+# repair on sign-off-equivalent extracted parasitics, incremental route, then
+# the antenna rounds, which ORFS would otherwise run before the hook
+export POST_DETAIL_ROUTE_TCL = $(backend_dir)/route_repair.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# repair on the routed layout (route_repair.tcl)
 # repair runs on extracted parasitics, which sign-off's timing agrees with, so
 # the margins cover only the spread between the two extractions
 export ECO_SLEW_MARGIN = 10

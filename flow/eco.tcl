@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # that need no routing. A later trial read the routed database back into the
 # detailed router to reroute the nets of a repair, and the router saw 480,821
 # violations (shorts and minimum areas on the untouched routes) at its first
-# pass, so timing repair on the routed layout is left open.
+# pass. Timing repair on the routed layout therefore runs inside the detailed
+# router's own session (route_repair.tcl, a hook of the route stage).
 
 # supplies
 # the repair steps after the clock tree insert cells whose supply pins stay on
