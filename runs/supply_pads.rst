@@ -30,3 +30,9 @@ Not checked
 -----------
 
 The figures are averages over the workload run at the typical corner, and estimates. At 3.6 V the load part grows by 9%. While a frame is sent the north pairs carry about 6.5 mA together, worked out by hand from the check's figures and not tested by it. The I/O rails inside the pad cells (the IOVSS rail of ``sg13g2_IOPadIOVss`` is 5 um wide on TopMetal2) are not checked. The south core supply pads carry only 0.02 to 0.06 mA in the IR run, against 5.5 to 8.7 mA at the east and west pads, which was not analysed.
+
+Later analysis: the south pads
+------------------------------
+
+On the final database of the third sign-off run (commit ``a7bb8fc``), the special wires of VDD and VSS were counted where they cross the gap between the core ring and the pad ring. The ring joins the pad ring's supply rails only on the east and west edges: 10 VDD and 10 VSS straps on TopMetal2 to the east pads, 8 VDD and 18 VSS to the west pads, and none on the south or north edge. A scratch run of the flow's grid script on that run's floorplan gave the same straps, with and without ``-connect_to_pad_layers {TopMetal1 TopMetal2}`` on the ring. The south VDD and VSS pads therefore reach the core only through the pad ring's own rails around the corners, which explains their 0.02 to 0.06 mA. Static drop stays at 0.28% with the four east and west pairs, but the south pairs add almost nothing to the supply. This is not fixed; a fix would add straps from the ring's south and north edges to the pad rails (TopMetal1, which runs upright) and needs a new floorplan stage and a DRC check of the pad ring gap.
+
