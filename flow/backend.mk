@@ -41,6 +41,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # the antenna rounds, which ORFS would otherwise run before the hook
 export POST_DETAIL_ROUTE_TCL = $(backend_dir)/route_repair.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# an input that the diode rounds leave in violation is sized up until its
+# worst ratio is at most this share of the limit (route_repair.tcl)
+export ANTENNA_GATE_TARGET = 0.9
 
 # repair on the routed layout (route_repair.tcl)
 # repair runs on extracted parasitics, which sign-off's timing agrees with, so

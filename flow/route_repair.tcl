@@ -35,6 +35,140 @@ proc ::route_repair_slacks {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# antenna violations that the diode rounds leave
+# A diode that the router joins above the violating layer does not count on
+# that layer: in the fourth and fifth runs one net, from a hold delay cell to a
+# buf_1 input 181 um away over Metal2, kept a ratio of 209.99 against 200 after
+# three rounds. The gate's own area counts: each input still in violation gets
+# the smallest cell of its family (same name up to the drive suffix) whose
+# gate area brings the worst ratio to ANTENNA_GATE_TARGET of the limit, and its
+# nets are routed again.
+
+# gate area of each input pin, from the cells' LEF: dict master pin area
+proc ::lef_gate_areas {lef} {
+  set areas [dict create]
+  set macro ""
+  set pin ""
+  set f [open $lef]
+  while {[gets $f line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    } elseif {$macro ne "" && $pin ne "" && [regexp {^\s*ANTENNAGATEAREA\s+([0-9.eE+-]+)} $line -> area]} {
+      if {![dict exists $areas $macro $pin] || [dict get $areas $macro $pin] < $area} {
+        dict set areas $macro $pin $area
+      }
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name]} {
+      if {$name eq $pin} { set pin "" }
+      if {$name eq $macro} { set macro ""; set pin "" }
+    }
+  }
+  close $f
+  return $areas
+}
+
+# violating pins of a check_antennas report: dict inst/pin {master worst-ratio-over-limit}
+proc ::antenna_report_pins {report} {
+  set pins [dict create]
+  set pin ""
+  set ratio ""
+  set f [open $report]
+  while {[gets $f line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
+      set ratio ""
+    } elseif {[regexp {area ratio:\s+([0-9.eE+-]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.eE+-]+).*\(VIOLATED\)} $line -> limit]} {
+      if {$pin eq "" || $ratio eq "" || $limit <= 0} {
+        close $f
+        utl::error FLW 96 "antenna report $report: a violation without its pin or ratio: $line"
+      }
+      set over [expr {$ratio / $limit}]
+      if {![dict exists $pins $pin] || [lindex [dict get $pins $pin] 1] < $over} {
+        dict set pins $pin [list $master $over]
+      }
+    }
+  }
+  close $f
+  return $pins
+}
+
+proc ::antenna_gates {} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_2_antenna_gates.log
+  if {[check_antennas -report_file $report] == 0} {
+    utl::info FLW 95 "route repair: no antenna violation left for gate sizing"
+    return
+  }
+  set areas [::lef_gate_areas $::env(SC_LEF)]
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] { lappend masters [$master getName] }
+  }
+  set dont_use {}
+  foreach pattern $::env(DONT_USE_CELLS) { lappend dont_use $pattern }
+
+  global_route -start_incremental
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  set sized 0
+  dict for {pin entry} [::antenna_report_pins $report] {
+    lassign $entry master over
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} {
+      utl::error FLW 97 "antenna report: pin name $pin without an instance"
+    }
+    if {![dict exists $areas $master $term] || ![regexp {^(.*_)[0-9]+$} $master -> family]} {
+      utl::warn FLW 98 "antenna: $pin ($master) has no larger cell of its family; left as it is"
+      continue
+    }
+    set need [expr {[dict get $areas $master $term] * $over / $::env(ANTENNA_GATE_TARGET)}]
+    set best ""
+    foreach name $masters {
+      set suffix [string range $name [string length $family] end]
+      if {[string first $family $name] != 0 || ![string is digit -strict $suffix]} continue
+      if {![dict exists $areas $name $term] || [dict get $areas $name $term] < $need} continue
+      set barred 0
+      foreach pattern $dont_use { if {[string match $pattern $name]} { set barred 1 } }
+      if {$barred} continue
+      set width [[[ord::get_db] findMaster $name] getWidth]
+      if {$best eq "" || $width < $best_width} {
+        set best $name
+        set best_width $width
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 98 "antenna: $pin ($master) has no cell of its family with $need um2 of gate; left as it is"
+      continue
+    }
+    replace_cell [get_cells $inst_name] [get_lib_cells $best]
+    utl::info FLW 99 [format "antenna: %s %s to %s, ratio %.3f of the limit" $pin $master $best $over]
+    incr sized
+  }
+  if {$sized == 0} {
+    global_route -end_incremental
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+  utl::info FLW 95 "route repair: $sized cells sized for antenna, [check_antennas] nets still in violation"
+}
+
 proc ::route_repair {} {
   set block [ord::get_db_block]
   set prefix $::env(RESULTS_DIR)/5_2_repair
@@ -118,6 +252,7 @@ proc ::route_repair {} {
     incr rounds
   }
   utl::info FLW 94 "route repair: $rounds antenna rounds after the repair"
+  ::antenna_gates
   ::route_repair_slacks "after, on estimates for the rerouted nets"
 }
 
