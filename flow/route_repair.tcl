@@ -141,7 +141,8 @@ proc ::antenna_gates {} {
       utl::warn FLW 98 "antenna: $pin ($master) has no cell of its family with $need um2 of gate; left as it is"
       continue
     }
-    replace_cell [get_cells $inst_name] [get_lib_cells $best]
+    # with both corners loaded, each cell has one Liberty cell per corner
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells $best] 0]
     utl::info FLW 99 [format "antenna: %s %s to %s, ratio %.3f of the limit" $pin $master $best $over]
     incr sized
   }
