@@ -1,7 +1,7 @@
 Fifth whole sign-off run: repair on the routed layout
 =====================================================
 
-``make signoff ROUTE_CORES=11 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on a fresh clone of commit ``e079f53`` with ``build/`` empty. New against the third run: the setup margin of 0.5 ns and the tightened memory Liberty copies (``63ae981``), the ``depth_clk`` register's own driver and free sites beside the top-row registers (``4affa2d``), and the repair on the routed layout in the detailed router's session (``d3e1c05``). It read the pending list of the third run (four rows). It took 2 h 11 min in all; DRC took 2,633 s of the ``signoff run``. The run's ``runs/signoff.csv`` was not committed, since the sixth run followed at once.
+``make signoff ROUTE_CORES=11 SIGNOFF_CORES=12 SIGNOFF_ARGS=--record`` on a fresh clone of commit ``e079f53`` with ``build/`` empty. New against the third run: the setup margin of 0.5 ns and the tightened memory Liberty copies (``63ae981``), the ``depth_clk`` register's own driver and free sites beside the top-row registers (``4affa2d``), and the repair on the routed layout in the detailed router's session (``d3e1c05``). It read the pending list of the third run (four rows). It took 2 h 11 min in all; DRC took 2,633 s of the ``signoff run``. Its figures, written by ``--record``, are in ``runs/signoff.csv`` until a later run renews them.
 
 .. code-block:: text
 
