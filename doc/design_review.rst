@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone: concrete cases were worked through it, and each fault that a case could show is listed. The fixes are part of the specification. The bench cases named below are those of the test plan, and all eleven pass on the RTL at commit ``cadc4b1``. Their runs on the synthesized and final netlists are planned, as is every run marked planned below.
+The plan was reviewed before design work from the requirements and the plan alone: concrete cases were worked through it, and each fault that a case could show is listed. The fixes are part of the specification. The bench cases named below are those of the test plan, and all eleven pass on the RTL at commit ``cadc4b1``. In the fifth sign-off run (commit ``e079f53``) the twelve cases of the test plan pass on the RTL and on the synthesized and final netlists.
 
 Review of the plan
 ------------------
@@ -50,14 +50,14 @@ Review of the plan
      - Two 40 um halos leave 20 um of a 100 um lane channel, about 48,600 um2 for lanes that need about 125,000 um2, so lanes spill far from the DOUT pins where the 512x64 read has little slack.
      - serious
      - The lane channel is 160 um, which gives 194,400 um2 of rows.
-     - first placement (commit ``949ac0a``): 94.4% of the lane cells inside the channel, the farthest 38 um outside, and +0.96 ns on the vote read path at the slow corner with ideal clocks. Routed layout of the second route with its ECO (commit ``6598087``): 1,229 of 1,308 lane registers and clock gates (94.0%) inside the channel, the farthest 327 um outside; the vote read path from the 512x64 DOUT to its register has +1.175 ns at the slow corner (one corner, propagated clocks, the flow's extracted parasitics) and the line-buffer read +1.896 ns. On the layout of the third route (second sign-off run, commit ``d7616cb``) the two read paths have +1.005 ns and +1.856 ns at slow, from the same kind of timing with sign-off's extraction; the lane placement was not counted again. Both rest on the kit's abstract SRAM timing model and are estimates.
+     - first placement (commit ``949ac0a``): 94.4% of the lane cells inside the channel, the farthest 38 um outside, and +0.96 ns on the vote read path at the slow corner with ideal clocks. Routed layout of the second route with its ECO (commit ``6598087``): 1,229 of 1,308 lane registers and clock gates (94.0%) inside the channel, the farthest 327 um outside; the vote read path from the 512x64 DOUT to its register has +1.175 ns at the slow corner (one corner, propagated clocks, the flow's extracted parasitics) and the line-buffer read +1.896 ns. On the layout of the third route (second sign-off run, commit ``d7616cb``) the two read paths have +1.005 ns and +1.856 ns at slow, from the same kind of timing with sign-off's extraction; the lane placement was not counted again. Both rest on the kit's abstract SRAM timing model and are estimates. On the layout of the fifth sign-off run (commit ``e079f53``) every setup path meets timing at slow (worst +0.113 ns, on the update path of vote lane 1), so the read paths do too. They were not reported on their own.
      - done at the routed stage; the read paths meet timing
    * - 7
      - 39 abutted pads fill the north row exactly, so no filler fits where the kit's supply pads break DRC when abutted, and sign-off allows no waiver.
      - serious
      - The die widens by the fillers that the first pad-ring DRC run shows are needed, before RTL freeze.
      - first pad-ring DRC run (commit ``949ac0a``): a 1 um ``sg13g2_Filler200`` after each north IOVDD clears all 82 ``Cnt.b`` markers, and the die is 3,762 um wide
-     - done on the first floorplan. The kit's DRC deck on the sealed and filled GDS (sign-off runs at ``6598087`` and ``d7616cb``) finds no ``Cnt.b`` or other rule at the supply-pad abutments; it marks the recommended exit length ``Pad.fR`` where each bond pad abuts its I/O pad, inside the kit's cells, which sign-off does not count
+     - done on the first floorplan. The kit's DRC deck on the sealed and filled GDS (the sign-off runs at ``6598087`` and ``d7616cb`` and the fifth sign-off run at ``e079f53``) finds no ``Cnt.b`` or other rule at the supply-pad abutments; it marks the recommended exit length ``Pad.fR`` where each bond pad abuts its I/O pad, inside the kit's cells, which sign-off does not count
    * - 8
      - With threshold 0 a dark pixel scores 0, passes 0 >= 0 and votes bin 255 in each shot.
      - minor
@@ -92,14 +92,14 @@ Review of the plan
      - ``scan_en`` held by case analysis in both modes fails the rule against a port held at one value in all modes.
      - none
      - No fault. ``scan_en`` is 0 in ``func`` and 1 in ``shift``, and the flow's SDC leaves it free so that shift paths get hold repair.
-     - sign-off ``constrained`` check. ``signoff run --early`` on the placed database passes it, 19 of 19
-     - early run passes, run after routing planned
+     - sign-off ``constrained`` check. ``signoff run --early`` on the placed database passes it, 19 of 19, and so does the fifth sign-off run on the routed layout (commit ``e079f53``)
+     - passes in the early run and after routing
    * - 14
      - The locked divided-clock entry could miss an internal divided clock.
      - none
      - No fault. The entries match ``depth_clk*``.
-     - sign-off ``sdc`` check. ``signoff run --early`` on the placed database passes it, 22 of 22, and ``exceptions``, 3 of 3
-     - early run passes, run after routing planned
+     - sign-off ``sdc`` check. ``signoff run --early`` on the placed database passes it, 22 of 22, and ``exceptions``, 3 of 3, and so does the fifth sign-off run on the routed layout (commit ``e079f53``)
+     - passes in the early run and after routing
    * - 15
      - Restarting the line-buffer rotation at each shot start overwrites row 45 of the previous shot while rows 46 and 47 still need it.
      - minor

@@ -3,7 +3,7 @@ Integration notes
 
 Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``).
 
-The layout described is that of the fourth route, built by a clean ``make signoff`` at commit ``a7bb8fc`` and read by the third sign-off run, called the fourth route's layout below. It does not pass sign-off, and no release has been made from it. Its open items are listed under Limitations, and every figure in these notes names the run that made it. Figures not taken again on the fourth route's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). The flow has changed since the fourth route (commit ``4affa2d``), so a clean build now gives a slightly different layout.
+The layout described is that of the fifth sign-off run, a clean ``make signoff`` at commit ``e079f53``, called the fifth run's layout below. It does not pass sign-off, and no release has been made from it. Its open items are listed under Limitations, and every figure in these notes names the run that made it. Figures not taken again on the fifth run's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). The flow has one more step since the fifth run (commits ``4069a3e`` and ``20e5476``), in which an input that the antenna diode rounds leave in violation is sized up within its cell family. The seventh sign-off run (commit ``20e5476``) is therefore expected to differ from the fifth run's layout only around one memory input buffer.
 
 Supplies
 --------
@@ -22,13 +22,13 @@ The core supply pads carry the currents of the sign-off IR run, at the typical c
 =======  ====  ========  ======================  ==============  ===============================================
 Rail     Pads  Total     Largest pad             Share of limit  Run
 =======  ====  ========  ======================  ==============  ===============================================
-VDD      6     26.32 mA  8.66 mA, east 11        0.8%            pad current check, layout of ``6598087``
-VSS      6     26.32 mA  7.11 mA, east 2         0.6%            pad current check, layout of ``6598087``
-IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, layout of ``6598087``
-IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, layout of ``6598087``
+VDD      6     26.56 mA  8.74 mA, east 11        0.8%            pad current check, ``e079f53``
+VSS      6     26.56 mA  7.17 mA, east 2         0.6%            pad current check, ``e079f53``
+IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, ``e079f53``
+IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, ``e079f53``
 =======  ====  ========  ======================  ==============  ===============================================
 
-The core current is that of 31.6 mW at 1.2 V. Sign-off's power figure of 44.7 mW on the same run adds 13.1 mW in the pad cells, which matches the I/O supply current below at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together. If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
+The core current is that of 31.9 mW at 1.2 V. Sign-off's power figure of 44.96 mW on the same run adds 13.09 mW in the pad cells, which matches the I/O supply current in the table at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together. If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
 
 Pads and clocks
 ---------------
@@ -80,12 +80,12 @@ Test mode and scan
 
 On the board ``test_mode``, ``scan_en`` and ``scan_in`` are tied low, and ``scan_out`` is left open. For the scan test the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` high and drives one 25 MHz clock on ``clk_core``, ``ts_clk`` and ``ring_clk``. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` reaches the registers directly, and all clock gates are open. The tester changes ``test_mode`` and ``scan_en`` only while the clocks are stopped, holds the functional inputs and masks the functional outputs while it shifts.
 
-Four chains run from ``scan_in[i]`` to ``scan_out[i]``. In the layout of commit ``6598087`` they hold 1,443, 1,444, 1,443 and 1,444 registers, with one lockup latch each in chains 0 and 3, and the scan shift simulation passes on all four. The shift budgets at the pads are in the board timing sheet. On the third route's layout the ``scan_in`` hold misses its budget at the fast corner, and the sheet gives the hold time that the tester must then keep. The project makes no test patterns and has measured no fault coverage.
+Four chains run from ``scan_in[i]`` to ``scan_out[i]``. In the fifth run's layout they hold 1,443, 1,444, 1,443 and 1,444 registers, with one lockup latch each in chains 0 and 3, and the scan shift simulation passes on all four. The shift budgets at the pads are in the board timing sheet, and all of them are met on that layout. The project makes no test patterns and has measured no fault coverage.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the signed layout (the results of ``SIGNOFF_VARIANT``, by default the ECO's layout) into ``build/views``, and ``make signoff`` builds them after the sign-off run. Each input can be given on its own with the ``VIEWS_*`` variables. The target fails when a timing model differs from flat timing of its corner by more than 0.010 ns at any compared port figure. ``make pad-table`` writes the pad table from the same database and checks the pad order. The views below were built from the third route's layout (commit ``d7616cb``).
+``make views`` builds the views from the signed layout (the results of ``SIGNOFF_VARIANT``, by default the ECO's layout) into ``build/views``, and ``make signoff`` builds them after the sign-off run. Each input can be given on its own with the ``VIEWS_*`` variables. The target fails when a timing model differs from flat timing of its corner by more than 0.010 ns at any compared port figure. ``make pad-table`` writes the pad table from the same database and checks the pad order. The views below were built from the fifth run's layout (commit ``e079f53``).
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ Hand-off views
      - not simulated as a view
    * - Physical netlist
      - ``binturong_chip_physical.v``
-     - every instance with its supply pins (121,779 instances)
+     - every instance with its supply pins (121,684 instances)
      - not simulated
    * - Parasitics
      - ``binturong_chip_slow.spef``, ``_fast.spef``
@@ -124,12 +124,12 @@ Hand-off views
      - the constraints of both modes
      - copy
 
-The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.052 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the fourth route's layout, commit ``a7bb8fc``: 0.015 to 0.052 ns). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
+The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.049 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the fifth run's layout, commit ``e079f53``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
 
 Tools and kit
 -------------
 
-The fourth route's layout, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there.
+The fifth run's layout, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there. The fifth run's log reports the same Yosys, OpenROAD, KLayout and ``signoff`` versions as the table.
 
 ======================================  ===========================================  ========================================
 Tool or library                         Version                                      Use
@@ -163,8 +163,11 @@ Limitations
      - Effect
      - State
    * - Sign-off verdict
-     - The third sign-off run, a clean ``make signoff`` at commit ``a7bb8fc``, ended ``SIGNOFF FAIL binturong (not signed off): 24 passed; failed: antenna, slack, clocks; open: electrical`` (two of its rows were stale). On the fourth route's layout it misses setup at slow by 0.059 ns on one vote lane 1 path, the depth bus hold at the pads by 0.139 ns at slow (2 of 11 outputs; met without OCV, +0.678 ns), the slew on 2 memory input pins at slow (0.613 and 0.600 ns against 0.595 ns), and one antenna ratio (322 against 200 at the ``depth_clk`` register's reset pin). Clock slew (124.0 ps), capacitance, DRC, LVS and IR pass, and every other port budget is met.
-     - each miss listed as pending in the sign-off configuration, where ``slack``, ``electrical`` and ``antenna`` read OPEN on the same layout. The flow at ``4affa2d`` addresses the depth bus hold and the antenna, judged at global route only
+     - The fifth sign-off run, a clean ``make signoff`` at commit ``e079f53``, ended ``SIGNOFF FAIL binturong (not signed off): 25 passed; failed: slack, electrical; open: antenna``. ``slack`` and ``electrical`` failed only on pending rows of the third run's setup, depth bus hold and memory slew misses, under which nothing fails any more. On the fifth run's layout setup is met at every corner (+0.113 ns at slow), hold is met (+0.121 ns slow, +0.218 ns typical, +0.093 ns fast), the depth bus hold at the pads is +1.784 ns at slow, and no pin is over its slew or capacitance limit. Clock slew (120.5 ps), DRC, LVS and IR pass, and every port budget is met. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds.
+     - the stale pending rows are removed from the sign-off configuration. The antenna net below is open
+   * - Antenna net at a memory input buffer
+     - One net of the fifth run's layout breaks the antenna rule: from the hold delay cell ``hold18637`` to the memory input buffer ``place12376`` (``sg13g2_buf_1``) at the BIST address of a line-buffer memory, 181 um of Metal2 at ratio 209.99 against 200. The diode rounds placed diodes beside the gate, but the router joined them above Metal2, where they do not count for that layer.
+     - open on the fifth run's layout. The flow since sizes such an input up within its cell family and routes its nets again (here ``sg13g2_buf_2``, ratio 178 on the fifth run's routed database). The seventh sign-off run (commit ``20e5476``; the sixth stopped in its route stage) is to confirm the fix
    * - ``Pad.fR`` markers
      - The kit's deck marks its recommended 7 um exit length at each place where a bond pad abuts its I/O pad, 899 markers inside the kit's cells. A gap between bond pad and I/O pad would clear them.
      - not counted by sign-off. The pad ring is unchanged
@@ -175,20 +178,20 @@ Limitations
      - The kit's SRAM Liberty is an abstract model, so the memory read paths (+1.005 ns on the vote read and +1.856 ns on the line-buffer read at slow, flat timing of the third route's layout, commit ``d7616cb``) are estimates.
      - open
    * - Mutant on ``compare_last``
-     - The mutant that removes the reset of ``compare_last`` in ``vote_ram`` survives, because the test plan (section Mutant survivors) shows it cannot be seen at the pins.
+     - The mutant that removes the reset of ``compare_last`` in ``vote_ram`` cannot be seen at the pins, as the test plan (section Mutant survivors) shows. The mutant check of the fifth sign-off run proves it equivalent and does not count it.
      - accepted
    * - Timing model arcs
      - Late-only clock-to-output arcs and no OCV, as given under Hand-off views.
      - open
    * - ``clk_core`` duty cycle
-     - The SDC times ``clk_core`` at 50%. On the third route's layout a high phase above 51.3% of the period failed the depth bus hold at slow; on the fourth route's layout one above 48.4% fails it, as the board timing sheet shows.
+     - The SDC times ``clk_core`` at 50%. On the fifth run's layout the depth bus hold is met up to a high phase of 70.5% of the period at slow and 70.4% at fast, as the board timing sheet shows, against the board's range of 45% to 51%.
      - board requirement, not in the SDC
    * - I/O ring rails
      - The supply rails inside the pad cells are not checked by the IR run or the pad current check, which covers each supply pad's own pin only.
      - not checked
    * - South core supply pads
-     - The south VDD and VSS pads carry only 0.02 to 0.06 mA in the IR run of the layout of commit ``6598087``, against 5.5 to 8.7 mA at the east and west pads.
-     - not analysed
+     - The south VDD and VSS pads carry only 0.02 to 0.06 mA in the IR run of the fifth run's layout, against 5.6 to 8.7 mA at the east and west pads. The core ring joins the pad ring's supply rails only on the east and west edges, so the south pads reach the core only through the pad ring's own rails around the corners.
+     - cause known, not fixed
    * - I/O supply currents
      - Averages at the typical corner from the workload's toggle rates, estimates.
      - open

@@ -172,11 +172,11 @@ lane cells inside the channel            all                1,229 (94.4%), the f
 read registers from their DOUT pins      up to 100 um       median 55 to 68 um
 =======================================  =================  ==========================================
 
-The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. The figures after the clock tree and routing are planned.
+The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. After the clock tree, routing and the repair on the routed layout, the fifth sign-off run (commit ``e079f53``) gives +0.113 ns of setup and +0.121 ns of hold at the slow corner, with propagated clocks and sign-off's extraction.
 
 The tree builder balances the branches behind the clock gates only by its own estimate, which left the registers of ``clk_core`` between 1.6 and 4.0 ns after the first tree (slow corner). The flow therefore puts delay cells ahead of each branch (a clock gate, or a leaf buffer of its own) that is more than 0.25 ns early against the 80th percentile of its clock's arrivals. After the second tree the registers of ``clk_core`` lie between 2.93 and 3.64 ns at the slow corner and 1.47 and 1.95 ns at the fast corner, with parasitics estimated from placement. Each memory takes its clock from a buffer of its own, a sibling of the nearest leaf of its gated clock, so that it is clocked with the registers at its pins. A buffer of the gated trees whose loads' middle lies more than 250 um from it is moved there after the tree is built (the tree builder had left vote lane 2's leaf buffers up to 740 um from their registers, over the clock slew limit); the trees at the clock pads keep their places.
 
-``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival. The divider register and the depth output registers are fixed in the top row under their pads. The divider's clock inverter is fixed beside it, and since commit ``4affa2d`` its other loads hang on a buffer of their own beside it, so that the register drives only the ``depth_clk`` pad (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow).
+``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival. The divider register and the depth output registers are fixed in the top row under their pads. The divider's clock inverter is fixed beside it, and since commit ``4affa2d`` its other loads hang on a buffer of their own beside it, so that the register drives only the ``depth_clk`` pad (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow, and the fifth sign-off run's layout, with it, meets it by 1.784 ns).
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
 
@@ -185,7 +185,7 @@ Power grid
 
 Signals route on Metal1 to Metal5. The grid has a core ring of 10 um per net on TopMetal1 and TopMetal2, fed by the six VDD and VSS pairs of the west, east and south edges. TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) of 5 um per net run at a 75.6 um pitch. Metal1 follow-pins on the cell rows connect to TopMetal1 by via stacks, and Metal5 straps cross the SRAMs' Metal4 supply pins. The GDS carries the seal ring and fill.
 
-The power that the grid carries is estimated from the kit's SRAM datasheets (typical figures) and the plan's cell count. The first synthesis has 31,559 cells and 5,774 registers, against the 4,000 flops assumed here, and the table keeps the estimate until the power of the workload case replaces it:
+The power that the grid carries is estimated from the kit's SRAM datasheets (typical figures) and the plan's cell count. The first synthesis has 31,559 cells and 5,774 registers, against the 4,000 flops assumed here. The table keeps the plan's estimate, and the measured power follows it:
 
 ============  ========================================================  ===========
 Part          Basis                                                     Power
@@ -196,7 +196,7 @@ cells         30,000 cells, about 4,000 flops, at 115 MHz               about 20
 total                                                                   about 43 mW
 ============  ========================================================  ===========
 
-That is about 36 mA at 1.2 V, and the grid is sized for 80 mA. The chip is one level, so its static IR drop limit of 36 mV (3% of 1.2 V) per rail is shared out only between the parts of the grid:
+That is about 36 mA at 1.2 V, and the grid is sized for 80 mA. In the fifth sign-off run (commit ``e079f53``) the ``workload_room_scene`` case takes 44.96 mW at the typical corner, 13.09 mW of it in the pad cells, which leaves about 31.9 mW (26.6 mA) for the core. This figure is an estimate too, since it rests on typical parasitics and leaves out glitch power. The chip is one level, so its static IR drop limit of 36 mV (3% of 1.2 V) per rail is shared out only between the parts of the grid:
 
 =============================================  =======  ===================
 Part                                           Budget   Estimate at 80 mA
@@ -206,6 +206,6 @@ TopMetal1 and TopMetal2 straps                 18 mV    3 mV
 via stacks, Metal1 rails, Metal5 SRAM straps   8 mV     1 mV
 =============================================  =======  ===================
 
-The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case settles the figures in both tables. It needs the routed design and is planned.
+The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case gives a static drop of 3.36 mV (0.28%) on VDD and 2.95 mV (0.25%) on VSS in the fifth sign-off run. It reports the whole drop only and does not split it between the parts of the grid.
 
-Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads should therefore stay far within their limits, which the project's own check is to confirm per pad from the currents of the IR run.
+Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads therefore stay far within their limits. The project's own check confirms this per pad from the currents of the IR run, and in the fifth sign-off run the largest core pad carries 8.74 mA (east 11).

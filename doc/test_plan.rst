@@ -62,7 +62,7 @@ No case yet covers these outcomes of the interface specification: a shot start t
 
 Every reset alone is applied in mid-shot: ``rst_n`` in ``reset_pin_mid_shot``, SENSOR_HOLD in ``sensor_hold_mid_shot`` and CORE_HOLD in ``core_hold_after_bist``. The first transfers after each reset are tabled with their cases under "Access in the first cycle after a reset" in the generated list of cases.
 
-The cases must pass on the RTL, on the synthesized netlist and on the final netlist, and together they must finish within 40 seconds under Verilator. The sign-off tool allows at most twelve bench runs, which the twelve cases now fill. They pass on the RTL (see Results). Their runs on the two netlists are planned.
+The cases must pass on the RTL, on the synthesized netlist and on the final netlist, and together they must finish within 40 seconds under Verilator. The sign-off tool allows at most twelve bench runs, which the twelve cases now fill. They pass on the RTL and, in the fifth sign-off run, on both netlists (see Results).
 
 Sign-off
 --------
@@ -74,22 +74,26 @@ CI runs ``make ci`` on every landing: the model's own tests, ``signoff run --onl
 Results
 -------
 
-=============================================  ================================  ==============================================
-Check                                          Result                            Run
-=============================================  ================================  ==============================================
-lock, design and bench on the RTL              pass, 12 of 12 cases              ``--only lock,design,bench``, 20 to 21 s
-``core_cycles_per_pixel``                      2.000 (goal 2.0)                  ``workload_room_scene``
-mutants over all modules                       29 of 30 (bar 26)                 ``--only lock,design,bench,mutants``
-mutants in control logic                       20 of 20 (bar 14)                 same
-lines and branches covered                     100% and 98.8% (bar 90%)          ``--only coverage``, cases at ``96d5899``
-sdc, constrained, exceptions                   22 of 22, 19 of 19, 3 of 3        ``--early`` on the placed database
-bench on the synthesized netlist               pass, 11 of 11 cases              ``--only gatesim``, cases at ``344a96d``
-bench on the final netlist                     planned
-sdc, constrained and exceptions after routing  planned
-every other check                              planned                           needs the clock tree, routing and GDS
-=============================================  ================================  ==============================================
+====================================================  ==================================================  ==========================================
+Check                                                 Result                                              Run
+====================================================  ==================================================  ==========================================
+lock, design and bench on the RTL                     pass, 12 of 12 cases                                ``--only lock,design,bench``, 20 to 21 s
+``core_cycles_per_pixel``                             2.000 (goal 2.0)                                    ``workload_room_scene``
+mutants over all modules                              30 of 30 (bar 26), one more proved equivalent       fifth sign-off run, ``e079f53``
+mutants in control logic                              20 of 20 (bar 14), one more proved equivalent       same
+lines and branches covered                            100% and 98.8% (bar 90%)                            same
+sdc, constrained, exceptions                          22 of 22, 19 of 19, 3 of 3                          ``--early`` on the placed database
+bench on the synthesized netlist                      pass, 12 of 12 cases, four initial states each      fifth sign-off run, ``e079f53``
+bench on the final netlist                            pass, 12 of 12 cases, four initial states each      same
+sdc, constrained and exceptions after routing         22 of 22, 19 of 19, 3 of 3                          same
+setup and hold, both modes, three corners             met, worst setup +0.113 ns, worst hold +0.093 ns    same
+electrical limits and clock slew                      no pin over, clock slew 120.5 ps (limit 150)        same
+antenna                                               one net at ratio 209.99 against 200, open           same
+DRC and LVS                                           0 counted, 26 of 26                                 same
+IR drop and power                                     0.28% on VDD, 0.25% on VSS, 44.96 mW                same
+====================================================  ==================================================  ==========================================
 
-The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
+The fifth sign-off run ended ``SIGNOFF FAIL``. ``slack`` and ``electrical`` failed only on pending rows written for the third run's misses, under which nothing failed, and ``antenna`` read OPEN for the net above (integration notes, section Limitations). The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
 
 Own scripts
 -----------
@@ -106,19 +110,19 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - Fails on
    * - ``scan_shift_sim.py``
      - Traces the four chains of a netlist and shifts a random pattern through each in Icarus. Each pattern must emerge after exactly the chain's length, and the chains must be balanced within 5%.
-     - passes on the placed netlist at ``4deee3a``, on the routed netlist of the second route's ECO (commit ``6598087``) and on the fourth route's netlist (commit ``a7bb8fc``), chains of 1,443 to 1,444 registers
+     - passes on the placed netlist at ``4deee3a``, on the routed netlist of the second route's ECO (commit ``6598087``) and on the final netlist of the fifth sign-off run (commit ``e079f53``), chains of 1,443 to 1,444 registers
      - the same netlist with its remaining lockup latch removed, which shifts one stage short
    * - ``check_reset_x.py``
      - An Icarus four-state simulation of the RTL, or of a netlist, with the kit's cell, pad and SRAM models. From 400 ns into reset to the end of the run ``depth_clk``, ``depth_valid``, ``depth_frame_start``, ``depth_data``, ``ring_out`` and ``scan_out`` are never unknown, ``depth_clk`` toggles, ID reads 0xB1D0 and no design assertion fails.
-     - passes on the RTL and on the synthesized netlist; run again at ``6598087`` and in the third sign-off run (commit ``a7bb8fc``) on the RTL, passes
+     - passes on the RTL and on the synthesized netlist; run again at ``6598087`` and in the fifth sign-off run (commit ``e079f53``) on the RTL, passes
      - ``--skip-reset``, which holds ``rst_n`` high
    * - ``check_pad_order.py``
      - The pad table lists each edge in the specification's order, which the script keeps. Each pad of the database sits on its edge in the order of the pad table, with its cell and port, facing outward. The corners sit 140 um in from the die edges, the north row abuts up to pad 35 with fillers only east of it, and the die width is that of the north row.
-     - passes on the placed database, on the routed database at ``6598087``, on the third route's layout (commit ``d7616cb``) and on the fourth route's layout (clean ``make signoff`` at commit ``a7bb8fc``)
+     - passes on the placed database, on the routed database at ``6598087``, on the third route's layout (commit ``d7616cb``) and on the fifth sign-off run's layout (clean ``make signoff`` at commit ``e079f53``)
      - ``--swap`` of two pads; ``tests/cases/pad_table_swapped.rst``, a pad table with two pads exchanged
    * - ``check_utilization.py``
      - The starting utilization of the placed design, cells without the flow's repair buffers and macros over the core area, lies within 3 points of 52%.
-     - passes, 52.9% on the first placement, 53.0% on the second, 53.1% on the fourth route's placement (commit ``a7bb8fc``)
+     - passes, 52.9% on the first placement, and 53.0% on the second and on the placement of the fifth sign-off run (commit ``e079f53``)
      - ``--scale-cells``, which inflates the cell area
    * - ``check_floorplan.py``
      - Every cell placed, utilization between 50% and 60%, the die and core of the flow's settings, 11 macros inside the core with a 40 um keep-out in front of their pins and logic beyond it, read registers within a median 100 um of the DOUT pins, no logic in the strips behind the memories but the pad registers and their own buffers, the pad order and a closed pad ring, signals on Metal1 to Metal5, and every scan flop on one of four chains balanced within 5%.
@@ -126,17 +130,17 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - ``tests/cases/floorplan_mirrored_macro.tcl``, which turns vote macro 3 to face the core's south edge; the first placement's database, with 3,956 cells behind the L1 memories
    * - ``check_pad_current.py``
      - Each of the 20 supply pads carries a current within the technology LEF's DC limit on TopMetal2 times the width of the pad's pin. VDD and VSS pads are summed from the segment currents of the IR run, IOVDD and IOVSS pads from the outputs switching into 10 pF at the workload's toggle rates and the pad cells' own current.
-     - passes on the ECO layout of commit ``6598087`` and on the fourth route's layout (commit ``a7bb8fc``): worst core pad 8.76 mA, worst I/O supply pad 1.98 mA
+     - passes on the ECO layout of commit ``6598087`` and on the fifth sign-off run's layout (commit ``e079f53``): worst core pad 8.74 mA, worst I/O supply pad 1.98 mA
      - ``tests/cases/pad_current_over.csv``, one pad over its limit; ``pad_current_io_over.tcl``, an over-limit activity; ``pad_current_no_depth_clk.tcl``, a missing port
    * - ``flat_timing.tcl``
      - Setup and hold of the flat layout through the pad cells at the slow and fast corners, from the flow's cell Liberty, the final netlist with its antenna diodes and its SPEF, and the worst slack through the pads of the timestamp bus, the depth bus, the register ring and ``rst_n``.
-     - passed on the third route's layout (commit ``d7616cb``) at both corners: setup +0.019 ns and hold +0.085 ns at slow, setup +2.867 ns and hold +0.112 ns at fast. On the fourth route's layout (commit ``a7bb8fc``) it fails at slow, as it should where sign-off fails: setup -0.059 ns and hold -0.139 ns (the depth bus, through ``u_pad_depth_data[4]``), the same endpoints as sign-off; it passes at fast, setup +2.792 ns and hold +0.086 ns
+     - passes on the fifth sign-off run's layout (commit ``e079f53``) at both corners, with sign-off's figures: setup +0.113 ns and hold +0.121 ns at slow, setup +3.013 ns and hold +0.093 ns at fast. Every port group is met, with the depth bus hold at +1.784 ns at slow
      - a missing SPEF
 
 Mutant survivors
 ----------------
 
-The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven cases, and the check was run again with the results above (one more control mutant was proved equivalent and replaced). The twelve cases now take 20 to 21 s of simulation together, depending on the load of the machine.
+The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive. The cases named below were extended for them, within the same eleven cases, and the check was run again, with 29 of 30 and 20 of 20 caught (one more control mutant was proved equivalent and replaced). The mutant figures above are those of the fifth sign-off run. The twelve cases now take 20 to 21 s of simulation together, depending on the load of the machine.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +154,7 @@ The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive.
      - ``capacity_ts_115mhz``, frame 1. Each pixel of every vote bank votes one of 22 bin orders, or a random one, over 11 shots at threshold 0. In the order 1, 1, 2, 3, 4, 2, 2 the fourth bin must replace the empty candidate 3 while candidate 1 holds a larger count than it, and a lane that also replaces candidate 1 ends with the first bin of the order leading at count 2 instead of the second at count 3. The orders hold such a case for each comparison of the weakest and the leading choice, forced either way.
    * - ``vote_ram.sv`` line 58, lane 2: ``compare_last`` without reset
      - not observable
-     - ``compare_last`` is read only by the BIST mismatch register, ANDed with the comparison of ``dout`` against ``expect_last``. A reset clears both of these to 0, and the lane clock does not run until the reset has ended, so at the first edge after any reset the comparison is false whatever ``compare_last`` holds. From that edge on it follows ``bist_compare`` again, so ``bist_mismatch`` is the same in every cycle.
+     - ``compare_last`` is read only by the BIST mismatch register, ANDed with the comparison of ``dout`` against ``expect_last``. A reset clears both of these to 0, and the lane clock does not run until the reset has ended, so at the first edge after any reset the comparison is false whatever ``compare_last`` holds. From that edge on it follows ``bist_compare`` again, so ``bist_mismatch`` is the same in every cycle. The mutant check of the fifth sign-off run proves the mutant equivalent and does not count it.
    * - ``vote_lane.sv`` line 179, lane 2: count bit 7 of candidate 2 stuck at 0 in the leading-candidate result
      - caught
      - ``vote_count_255``. Its first 131 shots run to pixel (18,17), so pixels up to (16,15) vote in them. Pixels (0,13), (8,13) and (16,13) end with the leading candidate at index 2 and count 129, and columns 12 and 14 do the same for index 1 and 3. Banks 3 to 5 do not reach counts of 128, because that takes 128 shots of at least 2,700 pixels, which would more than double the run's 6 s.
