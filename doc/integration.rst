@@ -3,7 +3,7 @@ Integration notes
 
 Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``).
 
-The layout described is that of the fifth sign-off run, a clean ``make signoff`` at commit ``e079f53``, called the fifth run's layout below. It does not pass sign-off, and no release has been made from it. Its open items are listed under Limitations, and every figure in these notes names the run that made it. Figures not taken again on the fifth run's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). The flow has one more step since the fifth run (commits ``4069a3e`` and ``20e5476``), in which an input that the antenna diode rounds leave in violation is sized up within its cell family. The seventh sign-off run (commit ``20e5476``) is therefore expected to differ from the fifth run's layout only around one memory input buffer.
+The released layout is that of the seventh sign-off run, a clean ``make signoff`` at commit ``20e5476``, which ended ``SIGNOFF PASS binturong``. Most figures in these notes were taken on the fifth sign-off run's layout (a clean ``make signoff`` at commit ``e079f53``), called the fifth run's layout below. The two differ by one buffer size: the seventh run's flow sizes an input that the antenna diode rounds leave in violation up within its cell family (commits ``4069a3e`` and ``20e5476``), here one memory input buffer. Sign-off's figures of the two runs are the same to the digits given here, and the board margins were taken again on the released layout and are unchanged. Every figure names the run that made it. Figures not taken again on the fifth run's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run).
 
 Supplies
 --------
@@ -163,11 +163,11 @@ Limitations
      - Effect
      - State
    * - Sign-off verdict
-     - The fifth sign-off run, a clean ``make signoff`` at commit ``e079f53``, ended ``SIGNOFF FAIL binturong (not signed off): 25 passed; failed: slack, electrical; open: antenna``. ``slack`` and ``electrical`` failed only on pending rows of the third run's setup, depth bus hold and memory slew misses, under which nothing fails any more. On the fifth run's layout setup is met at every corner (+0.113 ns at slow), hold is met (+0.121 ns slow, +0.218 ns typical, +0.093 ns fast), the depth bus hold at the pads is +1.784 ns at slow, and no pin is over its slew or capacitance limit. Clock slew (120.5 ps), DRC, LVS and IR pass, and every port budget is met. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds.
-     - the stale pending rows are removed from the sign-off configuration. The antenna net below is open
+     - The seventh sign-off run, a clean ``make signoff`` at commit ``20e5476`` with an empty pending list, ended ``SIGNOFF PASS binturong: 28 passed``, and ``signoff run --release`` on the same layout passed as well (release notes). Setup is met at every corner (+0.113 ns at slow), hold is met (+0.121 ns slow, +0.218 ns typical, +0.093 ns fast), the depth bus hold at the pads is +1.784 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (120.5 ps), DRC, LVS and IR pass. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds.
+     - signed off
    * - Antenna net at a memory input buffer
-     - One net of the fifth run's layout breaks the antenna rule: from the hold delay cell ``hold18637`` to the memory input buffer ``place12376`` (``sg13g2_buf_1``) at the BIST address of a line-buffer memory, 181 um of Metal2 at ratio 209.99 against 200. The diode rounds placed diodes beside the gate, but the router joined them above Metal2, where they do not count for that layer.
-     - open on the fifth run's layout. The flow since sizes such an input up within its cell family and routes its nets again (here ``sg13g2_buf_2``, ratio 178 on the fifth run's routed database). The seventh sign-off run (commit ``20e5476``; the sixth stopped in its route stage) is to confirm the fix
+     - On the fifth run's layout one net broke the antenna rule: from the hold delay cell ``hold18637`` to the memory input buffer ``place12376`` (``sg13g2_buf_1``) at the BIST address of a line-buffer memory, 181 um of Metal2 at ratio 209.99 against 200. The diode rounds placed diodes beside the gate, but the router joined them above Metal2, where they do not count for that layer.
+     - closed on the released layout, where the flow sized the buffer to ``sg13g2_buf_2`` (ratio 178) and sign-off counts no antenna violation
    * - ``Pad.fR`` markers
      - The kit's deck marks its recommended 7 um exit length at each place where a bond pad abuts its I/O pad, 899 markers inside the kit's cells. A gap between bond pad and I/O pad would clear them.
      - not counted by sign-off. The pad ring is unchanged

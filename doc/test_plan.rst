@@ -93,7 +93,7 @@ DRC and LVS                                           0 counted, 26 of 26       
 IR drop and power                                     0.28% on VDD, 0.25% on VSS, 44.96 mW                same
 ====================================================  ==================================================  ==========================================
 
-The fifth sign-off run ended ``SIGNOFF FAIL``. ``slack`` and ``electrical`` failed only on pending rows written for the third run's misses, under which nothing failed, and ``antenna`` read OPEN for the net above (integration notes, section Limitations). The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
+The fifth sign-off run ended ``SIGNOFF FAIL``. ``slack`` and ``electrical`` failed only on pending rows written for the third run's misses, under which nothing failed, and ``antenna`` read OPEN for the net above (integration notes, section Limitations). The seventh sign-off run (clean ``make signoff`` at commit ``20e5476``), whose flow sizes that net's buffer up, ended ``SIGNOFF PASS binturong: 28 passed`` with an empty pending list, and every own script passed in it. Its figures equal the fifth run's to the digits given in this table. The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
 
 Own scripts
 -----------

@@ -41,3 +41,15 @@ flat timing fast setup / hold          +2.792 / +0.086 ns                  +3.01
 The layout picture of this run is ``runs/signoff_seventh.png``. Per-clock insertion and skew at the rising sinks from flat timing (slow, fast): ``clk_core`` 2.659 to 3.529 ns (skew 0.870 ns), 1.164 to 1.685 ns (0.521 ns); ``ts_clk`` 1.614 to 2.026 ns (0.412 ns), 0.688 to 0.908 ns (0.220 ns); ``ring_clk`` 0.890 to 1.708 ns (0.818 ns), 0.383 to 0.726 ns (0.343 ns).
 
 Not checked in this run: the pad ring's own rails (outside the IR run), the recommended ``Pad.fR`` markers (not counted by sign-off), and the timing of the repaired nets before sign-off's own extraction.
+
+Release run
+-----------
+
+``signoff run signoff/binturong.toml -D work=<the seventh run's flow folder> -D variant=eco --release`` on the same layout, from the working checkout at ``bac10bc`` (design files equal to ``20e5476``, the fifth run's ``runs/signoff.csv``, and the locked limits beside it), took 1,392 s at six jobs:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  antenna      1 of 1 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults
