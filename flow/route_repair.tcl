@@ -35,6 +35,54 @@ proc ::route_repair_slacks {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# master of each cell, before an edit
+proc ::cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# legalization of the cells that are new or resized since the snapshot, the
+# rest locked in place, then supply connection and the end of the incremental
+# global route; returns the number of such cells
+proc ::legalize_changed {block before} {
+  set locked {}
+  set origins [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      dict set origins $inst [$inst getLocation]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # long moves, where the rows near the resizer's point are full
+  dict for {inst origin} $origins {
+    lassign $origin x0 y0
+    lassign [$inst getLocation] x y
+    set moved [ord::dbu_to_microns [expr {abs($x - $x0) + abs($y - $y0)}]]
+    if {$moved > 20} {
+      utl::warn FLW 89 [format "route repair: %s (%s) moved %.1f um in legalization" \
+        [$inst getName] [[$inst getMaster] getName] $moved]
+    }
+  }
+
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  return [dict size $origins]
+}
+
 # antenna violations that the diode rounds leave
 # A diode that the router joins above the violating layer does not count on
 # that layer: in the fourth and fifth runs one net, from a hold delay cell to a
@@ -104,14 +152,10 @@ proc ::antenna_gates {} {
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] { lappend masters [$master getName] }
   }
-  set dont_use {}
-  foreach pattern $::env(DONT_USE_CELLS) { lappend dont_use $pattern }
+  set dont_use $::env(DONT_USE_CELLS)
 
   global_route -start_incremental
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [::cell_masters $block]
   set sized 0
   dict for {pin entry} [::antenna_report_pins $report] {
     lassign $entry master over
@@ -150,22 +194,7 @@ proc ::antenna_gates {} {
     global_route -end_incremental
     return
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental
+  ::legalize_changed $block $before
   detailed_route {*}$::all_args
   utl::info FLW 95 "route repair: $sized cells sized for antenna, [check_antennas] nets still in violation"
 }
@@ -205,39 +234,15 @@ proc ::route_repair {} {
   }
   utl::info FLW 92 "route repair: [llength $held_nets] nets into output pads held"
 
-  # cells before the repair
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [::cell_masters $block]
 
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-  # legalization of new and resized cells only
-  set changed 0
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      incr changed
-    }
-  }
+  set changed [::legalize_changed $block $before]
   utl::info FLW 93 "route repair: $changed new or resized cells"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental
 
   foreach net $held_nets {
     $net setDoNotTouch 0
