@@ -42,6 +42,7 @@ export FOOTPRINT_TCL = $(flow_dir)/pad.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macro_place.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/pad_straps.tcl
 export TAPCELL_TCL = $(flow_dir)/tapcell.tcl
 
 # routing layers

@@ -48,7 +48,8 @@ $(FLOW_WORK)/floorplan/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb $(flow_dir)/flo
 	python3 $(flow_dir)/floorplan.py --synth-report $(FLOW_REPORTS)/synth_stat.txt --out $(@D)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan/floorplan.mk $(flow_dir)/pad.tcl $(flow_dir)/floorplan.tcl \
-    $(flow_dir)/macro_place.tcl $(flow_dir)/tapcell.tcl $(flow_dir)/pdn.tcl $(flow_dir)/scan_replace.tcl
+    $(flow_dir)/macro_place.tcl $(flow_dir)/tapcell.tcl $(flow_dir)/pdn.tcl $(flow_dir)/pad_straps.tcl \
+    $(flow_dir)/scan_replace.tcl
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 

@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # the ring sits in the 40 um between the core and the pad ring and is tied to
-# the rails of the pad ring, which the VDD and VSS pads feed
+# the rails of the pad ring, which the VDD and VSS pads feed; each of those
+# pads also gets a strap of its own after pdngen (pad_straps.tcl)
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
   -core_offsets {4.0 4.0} -connect_to_pads

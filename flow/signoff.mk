@@ -34,7 +34,7 @@ endef
 $(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
   flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth.tcl))
 $(eval $(call stage_stamp,floorplan,synth,flow/floorplan.py flow/pad.tcl flow/floorplan.tcl \
-  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl))
+  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_replace.tcl))
 $(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
   flow/global_place_post.tcl flow/macro_inputs.tcl flow/depth_clock_driver.tcl flow/row_blockage.tcl))
 $(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl flow/row_blockage.tcl))
