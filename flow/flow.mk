@@ -79,7 +79,7 @@ padring-drc: $(FLOW_RESULTS)/2_floorplan.odb
 	  -rd out_file=$(padring_dir)/padring.gds -r $(FLOW_HOME)/util/def2stream.py
 	rm -rf $(padring_dir)/drc
 	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(padring_dir)/padring.gds \
-	  --topcell=binturong_chip --run_dir=$(padring_dir)/drc --mp=4 --no_density --disable_extra_rules
+	  --topcell=binturong_chip --run_dir=$(padring_dir)/drc --mp=4 --no_density
 
 # placement report and checks
 # fails on a constraint that matches nothing, an unconstrained endpoint, an

@@ -12,6 +12,8 @@ set top_layers [list [$tech findLayer TopMetal2] [$tech findLayer TopMetal1]]
 set strap_inset 10000
 set strap_spacing 5000
 set strap_min_width 10000
+# wider top metal needs slits (Slt.c.TM1, Slt.c.TM2 at 30 um)
+set strap_max_width 25000
 set via_enclosure 1000
 set via_spacing 2000
 set via_min_width 4000
@@ -259,6 +261,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 304 "pad straps: no free span for [$inst getName] on either top metal"
   }
   lassign $best width layer free across rail_layer rail_rect
+  if {$width > $strap_max_width} {
+    set start [expr {[lindex $free 0] + ($width - $strap_max_width) / 20 * 10}]
+    set free [list $start [expr {$start + $strap_max_width}]]
+    set width $strap_max_width
+  }
 
   set swire [odb::dbSWire_create $net ROUTED]
   set strap [make_rect $free $across $edge]
