@@ -1,7 +1,7 @@
 Board timing sheet
 ==================
 
-The budgets below are given at the chip's pads, against the pad of the port's clock, as the constraints of each mode set them. The board must meet them with 10 pF on each output and input edges of at most 1.0 ns (10% to 90%). Beside each budget stands the margin that the chip leaves inside it. The margins come from flat timing through the pad cells of the layout of the fifth sign-off run, a clean ``make signoff`` at commit ``e079f53``, and ``scripts/board_margins.tcl`` gives each row from that run's final netlist and SPEF. They are taken at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the flow's extracted SPEF, propagated clocks, 5% OCV and the uncertainties of the SDC. The column Run names the run behind each figure, where ``e079f53`` stands for the fifth sign-off run's layout. The released layout, that of the seventh sign-off run (commit ``20e5476``), differs from it by one memory input buffer on a BIST address net, sized up for an antenna rule. ``scripts/board_margins.tcl`` on the released layout's final netlist and SPEF gives every margin below unchanged, at both corners, in both modes and at the high phases of the duty-cycle table.
+The budgets below are given at the chip's pads, against the pad of the port's clock, as the constraints of each mode set them. The board must meet them with 10 pF on each output and input edges of at most 1.0 ns (10% to 90%). Beside each budget stands the margin that the chip leaves inside it. The margins come from flat timing through the pad cells of the layout of the fifth sign-off run, a clean ``make signoff`` at commit ``e079f53``, and ``scripts/board_margins.tcl`` gives each row from that run's final netlist and SPEF. They are taken at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the flow's extracted SPEF, propagated clocks, 5% OCV and the uncertainties of the SDC. The column Run names the run behind each figure, where ``e079f53`` stands for the fifth sign-off run's layout. The layout of release 1.0, that of the seventh sign-off run (commit ``20e5476``), differs from it by one memory input buffer on a BIST address net, sized up for an antenna rule. The layout of release 1.0.1, that of the tenth sign-off run (commit ``74d9db2``), adds to that a strap from each core supply pad to the core ring. ``scripts/board_margins.tcl`` on the final netlist and SPEF of each of the two gives every margin below unchanged, at both corners, in both modes and at the high phases of the duty-cycle table and of the hold limit.
 
 Clocks
 ------

@@ -3,7 +3,7 @@ Integration notes
 
 Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``).
 
-The released layout is that of the seventh sign-off run, a clean ``make signoff`` at commit ``20e5476``, which ended ``SIGNOFF PASS binturong``. Most figures in these notes were taken on the fifth sign-off run's layout (a clean ``make signoff`` at commit ``e079f53``), called the fifth run's layout below. The two differ by one buffer size: the seventh run's flow sizes an input that the antenna diode rounds leave in violation up within its cell family (commits ``4069a3e`` and ``20e5476``), here one memory input buffer. Sign-off's figures of the two runs are the same to the digits given here, and the board margins were taken again on the released layout and are unchanged. Every figure names the run that made it. Figures not taken again on the fifth run's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run).
+The released layout (release 1.0.1) is that of the tenth sign-off run, a clean ``make signoff`` at commit ``74d9db2``, which ended ``SIGNOFF PASS binturong``. Most figures in these notes were taken on the fifth sign-off run's layout (a clean ``make signoff`` at commit ``e079f53``), called the fifth run's layout below. The released layout differs from it by one buffer size and by the supply pad straps. The seventh run's flow sizes an input that the antenna diode rounds leave in violation up within its cell family (commits ``4069a3e`` and ``20e5476``), here one memory input buffer, and the tenth run's floorplan joins every core supply pad to the core ring with a strap on TopMetal1 or TopMetal2 (commits ``ce4cf49`` and ``74d9db2``), outside the signal routing. Sign-off's timing figures of the three runs are the same to the digits given here, and the board margins were taken again on the released layout and are unchanged. Every figure names the run that made it. Figures not taken again on the fifth run's layout name the layout they come from: the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run).
 
 Supplies
 --------
@@ -22,11 +22,13 @@ The core supply pads carry the currents of the sign-off IR run, at the typical c
 =======  ====  ========  ======================  ==============  ===============================================
 Rail     Pads  Total     Largest pad             Share of limit  Run
 =======  ====  ========  ======================  ==============  ===============================================
-VDD      6     26.56 mA  8.74 mA, east 11        0.8%            pad current check, ``e079f53``
-VSS      6     26.56 mA  7.17 mA, east 2         0.6%            pad current check, ``e079f53``
-IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, ``e079f53``
-IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, ``e079f53``
+VDD      6     26.56 mA  5.96 mA, east 11        0.5%            pad current check, tenth run, ``74d9db2``
+VSS      6     26.56 mA  6.05 mA, east 12        0.5%            pad current check, tenth run, ``74d9db2``
+IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, tenth run, ``74d9db2``
+IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, tenth run, ``74d9db2``
 =======  ====  ========  ======================  ==============  ===============================================
+
+Every core supply pad has a strap of its own to the core ring, so the six pairs share the core current. On the tenth run's layout each core pad carries 3.40 to 6.05 mA, and the south pads 4.17 to 5.00 mA. Before the straps (seventh run) the south pads carried 0.02 to 0.06 mA and the east and west pads up to 8.74 mA.
 
 The core current is that of 31.9 mW at 1.2 V. Sign-off's power figure of 44.96 mW on the same run adds 13.09 mW in the pad cells, which matches the I/O supply current in the table at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together. If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
 
@@ -163,7 +165,7 @@ Limitations
      - Effect
      - State
    * - Sign-off verdict
-     - The seventh sign-off run, a clean ``make signoff`` at commit ``20e5476`` with an empty pending list, ended ``SIGNOFF PASS binturong: 28 passed``, and ``signoff run --release`` on the same layout passed as well (release notes). Setup is met at every corner (+0.113 ns at slow), hold is met (+0.121 ns slow, +0.218 ns typical, +0.093 ns fast), the depth bus hold at the pads is +1.784 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (120.5 ps), DRC, LVS and IR pass. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds.
+     - The tenth sign-off run, a clean ``make signoff`` at commit ``74d9db2`` with an empty pending list, ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and ``signoff run --release`` on the same layout passed as well (release notes). Setup is met at every corner (+0.113 ns at slow), hold is met (+0.121 ns slow, +0.218 ns typical, +0.093 ns fast), the depth bus hold at the pads is +1.784 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (120.5 ps), DRC, LVS and IR pass. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds.
      - signed off
    * - Antenna net at a memory input buffer
      - On the fifth run's layout one net broke the antenna rule: from the hold delay cell ``hold18637`` to the memory input buffer ``place12376`` (``sg13g2_buf_1``) at the BIST address of a line-buffer memory, 181 um of Metal2 at ratio 209.99 against 200. The diode rounds placed diodes beside the gate, but the router joined them above Metal2, where they do not count for that layer.
@@ -189,9 +191,6 @@ Limitations
    * - I/O ring rails
      - The supply rails inside the pad cells are not checked by the IR run or the pad current check, which covers each supply pad's own pin only.
      - not checked
-   * - South core supply pads
-     - The south VDD and VSS pads carry only 0.02 to 0.06 mA in the IR run of the fifth run's layout, against 5.6 to 8.7 mA at the east and west pads. The core ring joins the pad ring's supply rails only on the east and west edges, so the south pads reach the core only through the pad ring's own rails around the corners.
-     - cause known, not fixed
    * - I/O supply currents
      - Averages at the typical corner from the workload's toggle rates, estimates.
      - open

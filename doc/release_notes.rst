@@ -1,10 +1,39 @@
-Release notes, 1.0
-==================
+Release notes
+=============
 
-Release 1.0 of Binturong-DPU is the commit tagged ``v1.0``. Its design files (RTL, constraints, flow, sign-off configuration and scripts) equal those of commit ``20e5476``, and the commits after it change only documents and run records.
+Release 1.0.1
+-------------
 
-Sign-off
---------
+Release 1.0.1 of Binturong-DPU is the commit whose message begins "Release 1.0.1". Its design files (RTL, testbench, constraints, flow, sign-off configuration and scripts) equal those of commit ``74d9db2``, from which the tenth sign-off run built the chip, and the commits after it change only documents and run records. Against release 1.0 it changes the flow and no RTL:
+
+- Every core supply pad is joined to the core ring by a strap of its own, 25 um wide on TopMetal1 or TopMetal2, which the floorplan stage draws after the grid by query of the supply pad cells. The south pads carried 0.02 to 0.06 mA before and now carry 4.17 to 5.00 mA, against 3.40 to 6.05 mA at the east and west pads. The static drop falls from 0.28% to 0.18% on VDD and from 0.25% to 0.18% on VSS.
+- The route repair legalizes its new and resized cells in one procedure, shared with the antenna gate sizing, and names every cell that moves more than 20 um. The 82.3 um move of release 1.0 is ``wire18803``, a long-wire buffer in the full lane channel, and its paths keep setup margins above 6.3 ns and hold margins above 0.29 ns at every corner.
+- ``make padring-drc`` checks the supply straps at the pad ring with the deck's extra rules.
+- The testbench is locked with the limits, and the ``lock`` check compares both.
+
+The tenth whole sign-off run built the chip with ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``74d9db2``, with ``build/`` empty, at the command's own thread counts (detailed route and ECO at 8 threads, ``signoff run`` with 8 jobs, the views at one thread, other stages at 4) and with the locked files beside the checkout. It ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and the project's own checks passed in the same run. ``signoff run --release`` on that layout ended ``SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The ninth run, the same command on the same commit, had passed with the same figures, and its layout was lost with its machine. The eighth run, with the first, wider straps, had failed DRC on the kit's slit rule for top metal wider than 30 um. Each run has its record in ``runs/``.
+
+=====================================  ==================================  ==================================
+figure                                 release 1.0 (seventh run)           release 1.0.1 (tenth run)
+=====================================  ==================================  ==================================
+setup WNS, slow / typical / fast       +0.113 / +2.746 / +3.013 ns         +0.113 / +2.746 / +3.013 ns
+hold WNS func, slow / typical / fast   +0.121 / +0.218 / +0.093 ns         +0.121 / +0.218 / +0.093 ns
+hold WNS shift, slow / typical / fast  +0.357 / +0.218 / +0.093 ns         +0.357 / +0.218 / +0.093 ns
+slew, capacitance, fanout              0 pins over at every corner         0 pins over at every corner
+clock slew                             120.5 ps at typical (at most 150)   120.5 ps at typical (at most 150)
+antenna                                0 nets                              0 nets
+DRC / LVS                              0 counted / 26 of 26                0 counted / 26 of 26
+static IR drop                         0.28% on VDD, 0.25% on VSS          0.18% on VDD, 0.18% on VSS
+largest core supply pad current        8.74 mA                             6.05 mA
+power on the workload (estimate)       44.96 mW, 13.09 mW in the pads      44.96 mW, 13.09 mW in the pads
+=====================================  ==================================  ==================================
+
+The views are those of release 1.0, built again from the tenth run's layout in ``build/views``. What sign-off does not cover is listed in the integration notes (section Limitations): the recommended ``Pad.fR`` markers at the bond pads are not counted, the pad cells' own rails are outside the IR run, the SRAM timing is an abstract model, the ``clk_core`` duty cycle is a board requirement that the constraints do not time, and no test patterns or fault coverage have been made.
+
+Release 1.0
+-----------
+
+Release 1.0 of Binturong-DPU is commit ``9cc05b8``. Its design files (RTL, constraints, flow, sign-off configuration and scripts) equal those of commit ``20e5476``, and the commits after it change only documents and run records.
 
 The seventh whole sign-off run built the chip with ``make signoff`` from a clean checkout of ``20e5476``, with ``build/`` empty, and ended ``SIGNOFF PASS binturong: 28 passed``. The project's own checks passed in the same run: flat timing through the pads at slow and fast, the scan shift simulation through all four chains, the four-state reset check, the pad order, the utilization and the supply pad currents. ``signoff run --release`` on that layout, from a checkout whose design files are the same and with the locked limits beside it, ended ``SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the lock and the record check passing. The record check compared the run with the fifth run's recorded figures, which the seventh run's match to within 1 um2 of cell area and 0.0001 mW of power.
 
@@ -22,12 +51,6 @@ static IR drop                         0.28% on VDD, 0.25% on VSS
 power on the workload (estimate)       44.96 mW at typical, 13.09 mW of it in the pad cells
 =====================================  ========================================================
 
-Views
------
-
 ``make signoff`` built the hand-off views of the signed layout in ``build/views``: the GDS with seal ring and fill that sign-off read, the LEF abstract, Liberty timing models at slow, typical and fast (each within 0.010 ns of flat timing at its corner), the logical and the physical netlist, SPEF at slow and fast, and the SDC of both modes. The integration notes (section Hand-off views) describe them. None of them is committed.
 
-Not signed off
---------------
-
-The integration notes (section Limitations) list what sign-off does not cover. In short: the recommended ``Pad.fR`` markers at the bond pads are not counted, the pad cells' own rails are outside the IR run, the south core supply pads carry almost no current because the core ring joins the pad ring only on the east and west, the SRAM timing is an abstract model, the ``clk_core`` duty cycle is a board requirement that the constraints do not time, and no test patterns or fault coverage have been made. The board timing sheet and the integration notes take their figures from the fifth run's layout (commit ``e079f53``), which differs from the released layout by one buffer size. The board margins were taken again on the released layout and are unchanged.
+The integration notes (section Limitations) listed what sign-off did not cover. In short: the recommended ``Pad.fR`` markers at the bond pads are not counted, the pad cells' own rails are outside the IR run, the south core supply pads carry almost no current because the core ring joins the pad ring only on the east and west, the SRAM timing is an abstract model, the ``clk_core`` duty cycle is a board requirement that the constraints do not time, and no test patterns or fault coverage have been made. The board timing sheet and the integration notes take their figures from the fifth run's layout (commit ``e079f53``), which differs from the released layout by one buffer size. The board margins were taken again on the released layout and are unchanged.

@@ -183,7 +183,7 @@ The tree builder balances the branches behind the clock gates only by its own es
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5. The grid has a core ring of 10 um per net on TopMetal1 and TopMetal2, fed by the six VDD and VSS pairs of the west, east and south edges. TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) of 5 um per net run at a 75.6 um pitch. Metal1 follow-pins on the cell rows connect to TopMetal1 by via stacks, and Metal5 straps cross the SRAMs' Metal4 supply pins. The GDS carries the seal ring and fill.
+Signals route on Metal1 to Metal5. The grid has a core ring of 10 um per net on TopMetal1 and TopMetal2, fed by the six VDD and VSS pairs of the west, east and south edges. Each of those twelve pads has a strap of its own, 25 um wide on TopMetal1 or TopMetal2, from its inner pad rail across the gap to the ring, beside the straps by which the grid generator joins the ring to the pad rails on the east and west edges. Top metal wider than 30 um would need slits. TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) of 5 um per net run at a 75.6 um pitch. Metal1 follow-pins on the cell rows connect to TopMetal1 by via stacks, and Metal5 straps cross the SRAMs' Metal4 supply pins. The GDS carries the seal ring and fill.
 
 The power that the grid carries is estimated from the kit's SRAM datasheets (typical figures) and the plan's cell count. The first synthesis has 31,559 cells and 5,774 registers, against the 4,000 flops assumed here. The table keeps the plan's estimate, and the measured power follows it:
 
@@ -206,6 +206,6 @@ TopMetal1 and TopMetal2 straps                 18 mV    3 mV
 via stacks, Metal1 rails, Metal5 SRAM straps   8 mV     1 mV
 =============================================  =======  ===================
 
-The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case gives a static drop of 3.36 mV (0.28%) on VDD and 2.95 mV (0.25%) on VSS in the fifth sign-off run. It reports the whole drop only and does not split it between the parts of the grid.
+The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case gives a static drop of 2.12 mV (0.18%) on VDD and 2.21 mV (0.18%) on VSS in the tenth sign-off run (commit ``74d9db2``), against 3.36 mV and 2.95 mV in the fifth run, before the supply pads had straps of their own. It reports the whole drop only and does not split it between the parts of the grid.
 
-Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads therefore stay far within their limits. The project's own check confirms this per pad from the currents of the IR run, and in the fifth sign-off run the largest core pad carries 8.74 mA (east 11).
+Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads therefore stay far within their limits. The project's own check confirms this per pad from the currents of the IR run, and in the tenth sign-off run the largest core pad carries 6.05 mA (east 12).

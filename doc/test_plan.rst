@@ -93,7 +93,7 @@ DRC and LVS                                           0 counted, 26 of 26       
 IR drop and power                                     0.28% on VDD, 0.25% on VSS, 44.96 mW                same
 ====================================================  ==================================================  ==========================================
 
-The fifth sign-off run ended ``SIGNOFF FAIL``. ``slack`` and ``electrical`` failed only on pending rows written for the third run's misses, under which nothing failed, and ``antenna`` read OPEN for the net above (integration notes, section Limitations). The seventh sign-off run (clean ``make signoff`` at commit ``20e5476``), whose flow sizes that net's buffer up, ended ``SIGNOFF PASS binturong: 28 passed`` with an empty pending list, and every own script passed in it. Its figures equal the fifth run's to the digits given in this table. The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
+The fifth sign-off run ended ``SIGNOFF FAIL``. ``slack`` and ``electrical`` failed only on pending rows written for the third run's misses, under which nothing failed, and ``antenna`` read OPEN for the net above (integration notes, section Limitations). The seventh sign-off run (clean ``make signoff`` at commit ``20e5476``), whose flow sizes that net's buffer up, ended ``SIGNOFF PASS binturong: 28 passed`` with an empty pending list, and every own script passed in it. Its figures equal the fifth run's to the digits given in this table. The tenth sign-off run (clean ``make signoff`` at commit ``74d9db2``, release 1.0.1), which adds the supply pad straps and judges the locked testbench, ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every own script passing. Its figures equal the seventh run's, apart from the IR drop (0.18% on VDD, 0.18% on VSS) and the supply pad currents. The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
 
 Own scripts
 -----------
@@ -130,7 +130,7 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - ``tests/cases/floorplan_mirrored_macro.tcl``, which turns vote macro 3 to face the core's south edge; the first placement's database, with 3,956 cells behind the L1 memories
    * - ``check_pad_current.py``
      - Each of the 20 supply pads carries a current within the technology LEF's DC limit on TopMetal2 times the width of the pad's pin. VDD and VSS pads are summed from the segment currents of the IR run, IOVDD and IOVSS pads from the outputs switching into 10 pF at the workload's toggle rates and the pad cells' own current.
-     - passes on the ECO layout of commit ``6598087`` and on the fifth sign-off run's layout (commit ``e079f53``): worst core pad 8.74 mA, worst I/O supply pad 1.98 mA
+     - passes on the ECO layout of commit ``6598087``, on the fifth sign-off run's layout (commit ``e079f53``, worst core pad 8.74 mA) and on the tenth run's layout (commit ``74d9db2``, worst core pad 6.05 mA, every south pad above 4 mA); worst I/O supply pad 1.98 mA
      - ``tests/cases/pad_current_over.csv``, one pad over its limit; ``pad_current_io_over.tcl``, an over-limit activity; ``pad_current_no_depth_clk.tcl``, a missing port
    * - ``flat_timing.tcl``
      - Setup and hold of the flat layout through the pad cells at the slow and fast corners, from the flow's cell Liberty, the final netlist with its antenna diodes and its SPEF, and the worst slack through the pads of the timestamp bus, the depth bus, the register ring and ``rst_n``.
