@@ -4,7 +4,7 @@ Release notes
 Release 1.0.1
 -------------
 
-Release 1.0.1 of Binturong-DPU is the commit whose message begins "Release 1.0.1". Its design files (RTL, testbench, constraints, flow, sign-off configuration and scripts) equal those of commit ``74d9db2``, from which the tenth sign-off run built the chip, and the commits after it change only documents and run records. Against release 1.0 it changes the flow and no RTL:
+Release 1.0.1 of Binturong-DPU is commit ``35c6356``. Its design files (RTL, testbench, constraints, flow, sign-off configuration and scripts) equal those of commit ``74d9db2``, from which the tenth sign-off run built the chip, and the commits after it change only documents and run records. Against release 1.0 it changes the flow and no RTL:
 
 - Every core supply pad is joined to the core ring by a strap of its own, 25 um wide on TopMetal1 or TopMetal2, which the floorplan stage draws after the grid by query of the supply pad cells. The south pads carried 0.02 to 0.06 mA before and now carry 4.17 to 5.00 mA, against 3.40 to 6.05 mA at the east and west pads. The static drop falls from 0.28% to 0.18% on VDD and from 0.25% to 0.18% on VSS.
 - The route repair legalizes its new and resized cells in one procedure, shared with the antenna gate sizing, and names every cell that moves more than 20 um. The 82.3 um move of release 1.0 is ``wire18803``, a long-wire buffer in the full lane channel, and its paths keep setup margins above 6.3 ns and hold margins above 0.29 ns at every corner.

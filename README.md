@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the specification with floorplan 
 
 ## Status
 
-**The chip is signed off.** The tenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` at commit `74d9db2` on a fresh clone with `build/` empty, at the command's own thread counts and with the locked files beside the clone, ended `SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed ([run record](runs/signoff_tenth.rst)). `signoff run --release` on the same layout, from the same clone, ended `SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 1.0.1 is the commit whose message begins "Release 1.0.1" ([release notes](doc/release_notes.rst)); release 1.0 is commit `9cc05b8`. `signoff/pending` is empty.
+**The chip is signed off.** The tenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` at commit `74d9db2` on a fresh clone with `build/` empty, at the command's own thread counts and with the locked files beside the clone, ended `SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed ([run record](runs/signoff_tenth.rst)). `signoff run --release` on the same layout, from the same clone, ended `SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 1.0.1 is commit `35c6356` ([release notes](doc/release_notes.rst)); release 1.0 is commit `9cc05b8`. `signoff/pending` is empty.
 
 Release 1.0.1 joins every core supply pad to the core ring with a strap of its own. The south pads carried 0.02 to 0.06 mA before and now carry a share like the east and west pads ([run record](runs/supply_pads.rst)). The eighth run, with straps up to 60 um wide, failed DRC on the kit's slit rule for top metal wider than 30 um ([run record](runs/signoff_eighth.rst)), and the straps are now 25 um wide. The ninth run, the same command on the same commit as the tenth, passed with the same figures, but its layout and the log of the release run on it were lost with its machine ([run record](runs/signoff_ninth.rst)). The testbench is locked with the limits, and `lock` compares both.
 
