@@ -1,7 +1,7 @@
 Eighth whole sign-off run: DRC fails on the pad straps
 ======================================================
 
-``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit ``7002323`` with ``build/`` empty, at the thread counts of the documented command: route at 8 threads (``ROUTE_CORES``), ``signoff run`` with 8 jobs (``SIGNOFF_CORES``), the other flow stages at 4. The locked files were copied beside the clone, so ``lock`` was judged. New against the seventh run: a strap from every core supply pad to the core ring (``ce4cf49``), one legalization procedure in the route repair that names long moves (``2c983b8``), and the testbench among the locked files. It took 2 h 27 min in all; DRC took 2,841 s of the ``signoff run``.
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit ``7002323`` with ``build/`` empty, at the thread counts of the documented command: detailed route and ECO at 8 threads (``ROUTE_CORES``), ``signoff run`` with 8 jobs (``SIGNOFF_CORES``), the views at one thread and the other flow stages at 4. The locked files were copied beside the clone, so ``lock`` was judged. New against the seventh run: a strap from every core supply pad to the core ring (``ce4cf49``), one legalization procedure in the route repair that names long moves (``2c983b8``), and the testbench among the locked files. It took 2 h 27 min in all; DRC took 2,841 s of the ``signoff run``.
 
 .. code-block:: text
 
