@@ -153,8 +153,8 @@ eco-finish:
 # sign-off
 # the ECO's layout is the one signed off (SIGNOFF_VARIANT = base reads the
 # layout before it). Both the command and the project's own checks run, and
-# either failing fails the target, and the hand-off views are built from the
-# same layout. SIGNOFF_ARGS = --record renews runs/signoff.csv.
+# either failing fails the target, as does the clock report, and the hand-off
+# views are built from the same layout. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 SIGNOFF_VARIANT ?= eco
 signoff_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(SIGNOFF_VARIANT)
 signoff: $(stamps)/$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds).done
@@ -164,5 +164,8 @@ signoff: $(stamps)/$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds).done
 	$(MAKE) --no-print-directory FINAL_ODB=$(signoff_results)/6_final.odb FLAT_NETLIST=$(signoff_results)/6_final.v \
 	  FLAT_SPEF_slow=$(signoff_results)/6_final_slow.spef FLAT_SPEF_fast=$(signoff_results)/6_final_fast.spef \
 	  PLACED_ODB=$(backend_results)/3_place.odb SIGNOFF_IR=$(SIGNOFF_OUT)/ir own-checks || status=1; \
+	$(MAKE) --no-print-directory FINAL_ODB=$(signoff_results)/6_final.odb \
+	  FLAT_SPEF_slow=$(signoff_results)/6_final_slow.spef FLAT_SPEF_fast=$(signoff_results)/6_final_fast.spef \
+	  CLOCK_POWER=$(SIGNOFF_OUT)/power/instances.tsv clock-report || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status

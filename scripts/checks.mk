@@ -16,7 +16,7 @@ FLAT_PLACED ?=
 
 own_checks := reset-x-check scan-shift-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast
 
-.PHONY: own-checks flat-timing $(own_checks)
+.PHONY: own-checks flat-timing clock-report $(own_checks)
 
 # every check runs, and any failure fails the whole
 own-checks:
@@ -50,3 +50,14 @@ flat-timing-slow flat-timing-fast: flat-timing-%:
 	FLAT_CORNER=$* FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$*) FLAT_PLACED=$(FLAT_PLACED) \
 	  FLAT_REPORTS=$(CHECKS_WORK)/flat_timing/$* \
 	  $(if $(FLAT_PLACED),openroad -threads 4,sta) -no_init -no_splash -exit $(checks_repo)/scripts/flat_timing.tcl
+
+# clock network and hold cells of the final layout, with sign-off's power of
+# each instance on the workload
+CLOCK_POWER ?= $(checks_repo)/build/signoff/binturong/power/instances.tsv
+
+clock-report: clock-report-slow clock-report-fast
+
+clock-report-slow clock-report-fast: clock-report-%:
+	CLOCK_CORNER=$* CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLAT_SPEF_slow) CLOCK_SPEF_FAST=$(FLAT_SPEF_fast) \
+	  CLOCK_POWER=$(CLOCK_POWER) CLOCK_REPORTS=$(CHECKS_WORK)/clock_report/$* \
+	  openroad -exit -no_init -no_splash -threads 1 $(checks_repo)/scripts/clock_report.tcl
