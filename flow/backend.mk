@@ -3,8 +3,21 @@ backend_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # clock tree
 # the cells' Liberty sets a fanout limit of 8, which binds the clock tree as well
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(backend_dir)/macro_clocks.tcl
+
+# CLOCK_PLAN=flat is release 1.0's tree: the builder's own choice of buffer,
+# which is its largest (sg13g2_buf_16) at every level, a repeater every 100 um,
+# and each early leaf delayed on its own. CLOCK_PLAN=sized lets the builder
+# pick among buffers of 2 to 8 drive, drops the dummy loads and the repeater
+# spacing, and keeps each clock gate's leaf buffers near it. cts.tcl then
+# delays whole branches, and scan_stitch.tcl orders the chains by branch.
+ifeq ($(CLOCK_PLAN),sized)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 -macro_clustering_size 2 -macro_clustering_max_diameter 100 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -dont_use_dummy_load
+else
+export CTS_BUF_DISTANCE = 100
+endif
 export POST_CTS_TCL = $(backend_dir)/cts.tcl
 
 # timing repair after the tree
@@ -19,6 +32,11 @@ export BACKEND_SDC_FILE = $(SDC_FILE)
 # single-drive cells into 80 to 150 fF of routed wire), hence 0.5 ns
 export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.15
+# the sized plan's tree has no skew between branches for the estimate to miss,
+# and the repair on the routed layout takes what is left
+ifeq ($(CLOCK_PLAN),sized)
+export HOLD_SLACK_MARGIN = 0.1
+endif
 
 # global route
 # the array band's hot spots clear only after some 25 rounds of rip-up

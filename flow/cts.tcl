@@ -1,5 +1,6 @@
 set block [ord::get_db_block]
 source [file join [file dirname [file normalize [info script]]] row_blockage.tcl]
+set ::sized_plan [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "sized"}]
 
 # nets under a gated clock, through the tree's buffers, that drive registers
 proc ::register_leaves {root} {
@@ -48,7 +49,23 @@ dict for {key pins} $pins_by_macro {
   if {$root eq "NULL"} {
     utl::error FLW 44 "the clock net $net_name of $macro is gone after the tree"
   }
-  set best ""
+  # the sized plan hangs the memory under the first buffer of its registers'
+  # tree, a few stages ahead of the registers that drive its inputs, since the
+  # memories' inputs hold for up to 1.1 ns at slow. The branch's balancing
+  # delay, which goes in ahead of that buffer, still covers it.
+  set candidates {}
+  if {$::sized_plan} {
+    foreach iterm [$root getITerms] {
+      set top [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$top getMaster] getName]]} continue
+      if {![llength [::register_leaves [[$top findITerm X] getNet]]]} continue
+      foreach child [[[$top findITerm X] getNet] getITerms] {
+        if {[$child isInputSignal] && [string match sg13g2_buf_* [[[$child getInst] getMaster] getName]]} {
+          lappend candidates [list 1 [$child getInst]]
+        }
+      }
+    }
+  }
   foreach leaf [::register_leaves $root] {
     set leaf_buffer ""
     foreach iterm [$leaf getITerms] {
@@ -57,6 +74,14 @@ dict for {key pins} $pins_by_macro {
       }
     }
     if {$leaf_buffer eq "" || ![string match sg13g2_buf_* [[$leaf_buffer getMaster] getName]]} continue
+    lappend candidates [list 0 $leaf_buffer]
+  }
+  set best ""
+  set seen [dict create]
+  foreach candidate $candidates {
+    if {[dict exists $seen $candidate]} continue
+    dict set seen $candidate 1
+    lassign $candidate level leaf_buffer
     set parent [[$leaf_buffer findITerm A] getNet]
     set loads 0
     foreach iterm [$parent getITerms] {
@@ -67,8 +92,9 @@ dict for {key pins} $pins_by_macro {
     if {$loads >= 8} continue
     lassign [$leaf_buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    if {$best eq "" || $level > $best_level || ($level == $best_level && $distance < $best_distance)} {
       set best $leaf_buffer
+      set best_level $level
       set best_distance $distance
     }
   }
@@ -85,8 +111,8 @@ dict for {key pins} $pins_by_macro {
   }
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 43 "$macro clock from macro_clock_buffer_$index, a sibling of [$best getName],\
-    [format %.0f [ord::dbu_to_microns $best_distance]] um from its pins"
+  utl::info FLW 43 "$macro clock from macro_clock_buffer_$index, a sibling of [$best getName]\
+    ([expr {$best_level ? "under the branch's first buffer" : "leaf"}]), [format %.0f [ord::dbu_to_microns $best_distance]] um from its pins"
   incr index
 }
 
@@ -293,6 +319,13 @@ set ::balance_percentile 0.8
 # delay cells by their slow-corner delay into a clock pin, longest first
 set ::balance_cells {{0.72 sg13g2_dlygate4sd3_1} {0.44 sg13g2_dlygate4sd2_1} {0.35 sg13g2_dlygate4sd1_1}}
 
+# the sized plan moves whole branches up to the latest one, in finer steps, so
+# that every register of a clock ends within the spread of its own branch
+if {$::sized_plan} {
+  set ::balance_tolerance 0.1
+  lappend ::balance_cells {0.15 sg13g2_buf_2}
+}
+
 proc ::driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -302,16 +335,26 @@ proc ::driver_inst {net} {
 
 # where delay goes in for a register: ahead of the first clock gate above it,
 # so that a gated branch moves as one, or else ahead of the buffer that drives
-# its clock pin
+# its clock pin. In the sized plan it goes in under the gate or the pad, ahead
+# of the first buffer of the registers' tree, so that a gate nested in the
+# branch keeps its own timing.
 proc ::insertion_point {inst} {
   set leaf [::driver_inst [[$inst findITerm CLK] getNet]]
   set current $leaf
+  set top ""
+  if {$::leaf_trim} {
+    set current ""
+  }
   for {set step 0} {$step < 32 && $current ne ""} {incr step} {
     set master [[$current getMaster] getName]
+    if {$::sized_plan && $top ne "" && ([[$current getMaster] isPad] || [string match sg13g2_*lgcp_* $master])} {
+      return [list [$top getName] A]
+    }
     if {[string match sg13g2_*lgcp_* $master]} {
       return [list [$current getName] CLK]
     }
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} break
+    set top $current
     set current [::driver_inst [[$current findITerm A] getNet]]
   }
   if {$leaf ne "" && ([string match sg13g2_buf_* [[$leaf getMaster] getName]]
@@ -393,7 +436,7 @@ proc ::centroid {pins} {
 
 proc ::own_points {point pins name} {
   lassign $point leaf input
-  if {$input ne "A"} {
+  if {$input ne "A" || ($::sized_plan && !$::leaf_trim)} {
     return [list $point]
   }
   set block [ord::get_db_block]
@@ -429,6 +472,9 @@ proc ::balance_clock {clock_name rounds} {
   dict for {point group} $groups { lappend all {*}[dict get $group arrivals] }
   set all [lsort -real $all]
   set target [lindex $all [expr {int($::balance_percentile * ([llength $all] - 1))}]]
+  if {$::sized_plan && !$::leaf_trim} {
+    set target [tcl::mathfunc::max {*}[lmap {point group} $groups {::mean [dict get $group arrivals]}]]
+  }
   utl::info FLW 48 [format "%s: %d registers from %.3f to %.3f ns, target %.3f ns" \
     $clock_name [llength $all] [lindex $all 0] [lindex $all end] $target]
   for {set round 0} {$round < $rounds} {incr round} {
@@ -445,7 +491,7 @@ proc ::balance_clock {clock_name rounds} {
         }
       }
       if {$cell eq ""} continue
-      set name clock_balance_${clock_name}_$inserted
+      set name ${::balance_prefix}_${clock_name}_$inserted
       foreach own [::own_points $point [dict get $group pins] $name] {
         lassign $own leaf input
         set load [$block findInst $leaf]
@@ -477,8 +523,24 @@ proc ::balance_clock {clock_name rounds} {
 
 set_propagated_clock [all_clocks]
 set ::balance_all {}
-::balance_clock clk_core 6
-::balance_clock ts_clk 6
+set ::balance_prefix clock_balance
+set ::leaf_trim 0
+::balance_clock clk_core 8
+::balance_clock ts_clk 8
+
+# leaf trim
+# the large branches keep the builder's own spread of up to 0.3 ns, so in the
+# sized plan each leaf well ahead of its clock's 95th percentile gets a short
+# delay of its own. Trimming up to the latest register instead took 962 cells.
+if {$::sized_plan} {
+  set ::balance_prefix clock_trim
+  set ::leaf_trim 1
+  set ::balance_percentile 0.95
+  set ::balance_tolerance 0.12
+  set ::balance_cells {{0.35 sg13g2_dlygate4sd1_1} {0.15 sg13g2_buf_2}}
+  ::balance_clock clk_core 3
+  ::balance_clock ts_clk 3
+}
 
 # supplies of the balancing cells
 # global_connect leaves a dont_touch instance alone, so the mark is lifted

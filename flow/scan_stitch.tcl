@@ -102,17 +102,55 @@ dict for {domain mean} $position {
   }
   lappend ordered [list $mean $falling $domain]
 }
+# in the sized clock plan a domain is walked one clock gate's registers at a
+# time, gates by their mean position from west to east, so that neighbours in
+# a chain share a branch of the tree and the hold repair has no skew between
+# branches to cover
+proc ::gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [::driver_of $net]
+    if {$driver eq ""} { return "" }
+    set cell [$driver getInst]
+    switch -glob [[$cell getMaster] getName] {
+      sg13g2_*lgcp_* { return [$cell getName] }
+      sg13g2_inv_* - sg13g2_buf_* { set net [[$cell findITerm A] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+set by_branch [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "sized"}]
+
 set registers {}
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
   set domain [lindex $entry 2]
+  set branch_x [dict create]
+  set branch_count [dict create]
+  foreach inst [dict get $domains $domain] {
+    set branch [expr {$by_branch ? [::gate_of $inst] : ""}]
+    dict set branch_of $inst $branch
+    dict incr branch_x $branch [lindex [$inst getLocation] 0]
+    dict incr branch_count $branch
+  }
+  set branch_rank [dict create]
+  set rank 0
+  foreach item [lsort -real -index 1 [lmap {branch sum} $branch_x {list $branch [expr {double($sum) / [dict get $branch_count $branch]}]}]] {
+    dict set branch_rank [lindex $item 0] [incr rank]
+  }
   set keyed {}
   foreach inst [dict get $domains $domain] {
     lassign [$inst getLocation] x y
     set column [expr {$x / $column_width}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
+    set rank [dict get $branch_rank [dict get $branch_of $inst]]
+    # every other branch is walked from east to west, to keep the jumps short
+    if {$rank % 2 == 0} {
+      set column [expr {-$column}]
+    }
+    lappend keyed [list $rank $column [expr {$column % 2 ? -$y : $y}] $inst]
   }
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend registers [list [lindex $item 2] $domain]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend registers [list [lindex $item 3] $domain]
   }
 }
 

@@ -27,7 +27,7 @@ kit_scripts := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 define stage_stamp
 $(stamps)/$(1).sha1: $(if $(2),$(stamps)/$(2).sha1) FORCE
 	@mkdir -p $(stamps)
-	@{ $(if $(2),cat $(stamps)/$(2).sha1;) $(if $(3),cd $(backend_repo) && sha1sum $(3);) } | sha1sum > $$@.new
+	@{ $(if $(2),cat $(stamps)/$(2).sha1;) $(if $(3),cd $(backend_repo) && sha1sum $(3);) $(if $(4),echo '$(4)';) } | sha1sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -36,7 +36,7 @@ $(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) $(wildcard constraints/*.s
 $(eval $(call stage_stamp,floorplan,synth,flow/floorplan.py flow/pad.tcl flow/floorplan.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_replace.tcl))
 $(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-  flow/global_place_post.tcl flow/macro_inputs.tcl flow/depth_clock_driver.tcl flow/row_blockage.tcl))
+  flow/global_place_post.tcl flow/macro_inputs.tcl flow/depth_clock_driver.tcl flow/row_blockage.tcl,$(if $(filter-out flat,$(CLOCK_PLAN)),CLOCK_PLAN=$(CLOCK_PLAN))))
 $(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl flow/row_blockage.tcl))
 $(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl))
 $(eval $(call stage_stamp,route,grt,flow/route_repair.tcl flow/extraction.tcl))
