@@ -1,0 +1,45 @@
+Sized clock tree and scan order, trials at global route
+=======================================================
+
+The trials ran the flow from release 1.0.1's placement (the tenth run's ``3_place.odb``) in scratch folders, through the clock tree and global route, with ``CLOCK_PLAN=sized`` and the scripts of each step. Trial A re-ran placement too, since the scan order changes there. The figures come from ``scripts/clock_report.tcl`` on each ``5_1_grt.odb``, with parasitics estimated from the global route, one corner at a time, and from the flow's own report of that stage. Release 1.0.1's own ``5_1_grt.odb`` was measured the same way. Every setup figure is the flow's. The flow still reads the depth outputs about 4 ns short of hold, as in every run before, because with both corners loaded the forwarded ``depth_clk`` takes the slow latency at fast (clock tree, first record).
+
+Builder settings
+----------------
+
+The tree builder was first run alone on that placement, without ``cts.tcl``. Its choice of buffer for characterization, ``sg13g2_buf_16``, went away when it was given a list:
+
+.. code-block:: text
+
+   release 1.0 settings          sg13g2_buf_16 1699 (77,067 um2) and dummy loads
+   list buf_2/4/8, root buf_8    sg13g2_buf_8 1364 (32,173 um2) and dummy loads
+   + gate feeds within 100 um,   sg13g2_buf_8 1301 (30,687 um2)
+     no dummy loads
+
+Without the 100 um repeater spacing the trees are shallower, and the latest register of ``clk_core`` comes in at 3.12 ns instead of 3.83 ns (placement estimate). ``-balance_levels`` changed nothing, and a 4x root buffer or 4x sink buffers made the latest register 0.9 to 1.1 ns later. The builder still gives each gate its own tree, so on its own the registers of ``clk_core`` spread over 2 ns.
+
+Trials
+------
+
+======  ===========================================================  ==============  ==========  ===============  =========  ==========
+trial   change                                                       clock cells     hold cells  spread slow/fast  setup      cell area
+======  ===========================================================  ==============  ==========  ===============  =========  ==========
+1.0.1   release (tenth run's global route)                           84,952 um2      2,514       0.942 / -        +0.166     775,143
+A       builder settings above; delay ahead of each gate to the      32,950 um2      1,749       1.093 / -        +0.486     710,332
+        latest branch; scan chains by gate; ``buf_2`` as fine step
+B       delay under the gate, ahead of the registers' first buffer   33,013 um2      1,641       0.406 / 0.178    +0.489     708,730
+C       B and each leaf more than 0.12 ns ahead of the 95th          35,078 um2      1,647       0.343 / 0.216    +0.493     not kept
+        percentile trimmed
+D       C, vote memories under their branch's first buffer, hold     34,123 um2      650         0.402 / 0.234    +0.504     692,751
+        margin 0.10 ns
+E       D with leaves trimmed to the latest register                 stopped         -           -                -          -
+======  ===========================================================  ==============  ==========  ===============  =========  ==========
+
+In A, delay at a gate's clock pin also moved the gates nested under it (the MBIST gate and four vote lanes have such gates), and those ended 0.8 ns past the others (branch means 3.350 to 4.254 ns at the tree). From B on, the delay goes in between the gate and the first buffer of its registers, and the branch means at the tree lie within 0.11 ns (3.347 to 3.452 ns). The scan hold cells fell from 1,241 to about 100 with the chains ordered by gate. Of the links that still have hold cells, only 18 to 23 change gate.
+
+The hold cells at the memory inputs stayed near 830 until D. The memories' inputs hold for up to 1.1 ns at slow, and their clock buffers were siblings of register leaves. In D the six vote memories take their clock under the first buffer of their lane's tree, 208 to 433 um from their pins, which clocks them 0.47 to 0.51 ns ahead of the mean of their lane's registers. The five line-buffer memories found no free place there and stay at leaf level. Memory hold cells fell to 395. The hold margin before routing went from 0.15 to 0.10 ns. It was 0.15 ns because the estimate had missed 0.18 ns of skew between branches (hold margin record). The branches are now balanced by construction, and the repair on the routed layout repairs what is left on extracted parasitics. Functional hold cells fell from 579 to 191 with it. This has to be confirmed by sign-off, which no trial reached.
+
+In E the trim to the latest register put 962 cells on the leaves of ``clk_core``, so it was stopped at the tree and the trim stays at the 95th percentile. The spread at slow in D is 0.40 ns, above the 0.35 ns target. The latest registers are single late leaves of the ungated branch (3.546 ns) and of the array's bound branch (3.510 ns). The trim only delays early leaves, so it cannot help these.
+
+Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
+
+Not checked: the workload power of any trial, since sign-off's power needs the routed layout. Timing beyond the flow's setup figure and the clock report's arrivals was not read. The line-buffer memories' hold cells were not counted apart from the vote memories'.
