@@ -69,8 +69,11 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 | `make own-checks` | the project's own sign-off scripts |
 | `make signoff` | the whole chip from a clean checkout to the GDS with seal ring and fill and its ECO, then `signoff run signoff/binturong.toml` on that layout, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the signed layout in `build/views` |
+| `make clock-report` | the clock network, branch arrivals and hold cells of the final layout, with sign-off's workload power of each cell (also run by `make signoff`) |
 | `make pad-table` | regenerate `doc/pad_table.rst` from the routed database |
 | `make route`, `make gds`, `make eco` | the back-end stages alone, each restarted only when its inputs' content changes |
+
+`CLOCK_PLAN` selects the clock tree and scan order. The default, `flat`, builds release 1.0.1's layout. `CLOCK_PLAN=sized` sizes the tree buffers for their loads, balances whole branches below their gates, clocks the vote memories ahead of their registers and orders the scan chains by clock gate ([trials](runs/clock_sized_trials.rst)); it has not been signed off yet.
 
 `make signoff` runs detailed routing and the ECO stage with 8 threads (`ROUTE_CORES`), `signoff run` with 8 jobs (`SIGNOFF_CORES`), the views with one thread and every other flow stage with 4. A run repeats exactly at the same thread counts, and each run record gives the counts it used.
 
