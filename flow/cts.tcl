@@ -342,9 +342,6 @@ proc ::insertion_point {inst} {
   set leaf [::driver_inst [[$inst findITerm CLK] getNet]]
   set current $leaf
   set top ""
-  if {$::leaf_trim} {
-    set current ""
-  }
   for {set step 0} {$step < 32 && $current ne ""} {incr step} {
     set master [[$current getMaster] getName]
     if {$::sized_plan && $top ne "" && ([[$current getMaster] isPad] || [string match sg13g2_*lgcp_* $master])} {
@@ -436,7 +433,7 @@ proc ::centroid {pins} {
 
 proc ::own_points {point pins name} {
   lassign $point leaf input
-  if {$input ne "A" || ($::sized_plan && !$::leaf_trim)} {
+  if {$input ne "A" || $::sized_plan} {
     return [list $point]
   }
   set block [ord::get_db_block]
@@ -472,7 +469,7 @@ proc ::balance_clock {clock_name rounds} {
   dict for {point group} $groups { lappend all {*}[dict get $group arrivals] }
   set all [lsort -real $all]
   set target [lindex $all [expr {int($::balance_percentile * ([llength $all] - 1))}]]
-  if {$::sized_plan && !$::leaf_trim} {
+  if {$::sized_plan} {
     set target [tcl::mathfunc::max {*}[lmap {point group} $groups {::mean [dict get $group arrivals]}]]
   }
   utl::info FLW 48 [format "%s: %d registers from %.3f to %.3f ns, target %.3f ns" \
@@ -524,22 +521,98 @@ proc ::balance_clock {clock_name rounds} {
 set_propagated_clock [all_clocks]
 set ::balance_all {}
 set ::balance_prefix clock_balance
-set ::leaf_trim 0
 ::balance_clock clk_core 8
 ::balance_clock ts_clk 8
 
-# leaf trim
-# the large branches keep the builder's own spread of up to 0.3 ns, so in the
-# sized plan each leaf well ahead of its clock's 95th percentile gets a short
-# delay of its own. Trimming up to the latest register instead took 962 cells.
+# subtree balancing
+# the large branches keep the builder's own spread of up to 0.35 ns between
+# their subtrees, so in the sized plan each buffer whose latest register is
+# early against the latest register under a sibling is delayed by the
+# difference, and the branches are then balanced again. A trim of each early
+# leaf instead took 84 to 174 cells to reach the 95th percentile and 962 to
+# reach the latest register.
+proc ::subtree_balance {clock_name rounds} {
+  set inserted 0
+  set ::balance_new {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set latest [dict create]
+    set parent_of [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+      set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {$names ne [list $clock_name]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      set fall [get_property $pin arrival_max_fall]
+      if {$arrival eq "" || ($fall ne "" && $fall < $arrival)} continue
+      set node [::driver_inst [[$inst findITerm CLK] getNet]]
+      while {$node ne ""} {
+        set master [[$node getMaster] getName]
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} break
+        set name [$node getName]
+        if {![dict exists $latest $name] || [dict get $latest $name] < $arrival} {
+          dict set latest $name $arrival
+        }
+        set up [::driver_inst [[$node findITerm A] getNet]]
+        if {$up eq ""} break
+        dict set parent_of $name [$up getName]
+        set node $up
+      }
+    }
+    set children [dict create]
+    dict for {name parent} $parent_of {
+      dict lappend children $parent $name
+    }
+    set moved 0
+    dict for {parent kids} $children {
+      if {[llength $kids] < 2} continue
+      set target [tcl::mathfunc::max {*}[lmap kid $kids {dict get $latest $kid}]]
+      foreach kid $kids {
+        set need [expr {$target - [dict get $latest $kid]}]
+        if {$need < $::balance_tolerance} continue
+        set cell ""
+        foreach entry $::balance_cells {
+          lassign $entry delay candidate
+          if {$delay <= $need + 0.05} {
+            set cell $candidate
+            break
+          }
+        }
+        if {$cell eq ""} continue
+        set load [[ord::get_db_block] findInst $kid]
+        set box [$load getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+        set name clock_subtree_${clock_name}_[incr inserted]
+        insert_buffer -load_pins [get_pins $kid/A] -buffer_cell $cell -location $location \
+          -buffer_name $name -net_name ${name}_net
+        lappend ::balance_new [::driver_inst [[$load findITerm A] getNet]]
+        incr moved
+      }
+    }
+    utl::info FLW 51 [format "%s subtree round %d: %d subtrees delayed" $clock_name $round $moved]
+    if {$moved == 0} break
+  }
+  foreach cell $::balance_new {
+    $cell setDoNotTouch 1
+    lappend ::balance_all $cell
+  }
+  utl::info FLW 52 "$clock_name: $inserted subtree delay cells"
+}
+
 if {$::sized_plan} {
-  set ::balance_prefix clock_trim
-  set ::leaf_trim 1
-  set ::balance_percentile 0.95
-  set ::balance_tolerance 0.12
-  set ::balance_cells {{0.35 sg13g2_dlygate4sd1_1} {0.15 sg13g2_buf_2}}
-  ::balance_clock clk_core 3
-  ::balance_clock ts_clk 3
+  foreach cell $::balance_all {
+    $cell setDoNotTouch 0
+  }
+  set ::balance_tolerance 0.1
+  ::subtree_balance clk_core 3
+  ::subtree_balance ts_clk 3
+  foreach cell $::balance_all {
+    $cell setDoNotTouch 0
+  }
+  set ::balance_prefix clock_rebalance
+  ::balance_clock clk_core 4
+  ::balance_clock ts_clk 4
 }
 
 # supplies of the balancing cells
