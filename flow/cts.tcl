@@ -520,6 +520,66 @@ proc ::balance_clock {clock_name rounds} {
 
 set_propagated_clock [all_clocks]
 set ::balance_all {}
+
+# spread leaves
+# the builder can cluster registers 1,400 um apart under one leaf (ts_clk's
+# reset synchronizer on the first sized run, 192 ps of clock slew at typical
+# against 150). In the sized plan such a leaf is cloned beside its parent's
+# other loads, one copy at the middle of each set of registers within 400 um,
+# so that the sets keep the leaf's depth.
+if {$::sized_plan} {
+  set ::own_span_limit 400.0
+  set cloned 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {[llength $pins] < 2} continue
+    set sets [::split_by_span $pins]
+    if {[llength $sets] < 2} continue
+    set parent [[$inst findITerm A] getNet]
+    set loads 0
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads + [llength $sets] - 1 > 8} {
+      utl::warn FLW 54 "[$inst getName]: registers spread too far, and no room beside it for copies"
+      continue
+    }
+    set index 0
+    foreach members [lrange $sets 1 end] {
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_span$index]
+      set copy_net [odb::dbNet_create $block [$inst getName]_span${index}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm X] connect $copy_net
+      foreach pin $members {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      lassign [::centroid $members] x y
+      $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $copy setPlacementStatus PLACED
+      incr index
+    }
+    lassign [::centroid [lindex $sets 0]] x y
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    incr cloned
+    utl::info FLW 53 "[$inst getName]: registers spread over more than 400 um, [llength $sets] copies"
+  }
+  set ::own_span_limit 150.0
+  if {$cloned} {
+    global_connect
+  }
+}
+
 set ::balance_prefix clock_balance
 ::balance_clock clk_core 8
 ::balance_clock ts_clk 8

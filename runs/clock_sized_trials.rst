@@ -34,6 +34,8 @@ D       C, vote memories under their branch's first buffer, hold     34,123 um2 
 E       D with leaves trimmed to the latest register                 stopped         -           -                -          -
 F       D with subtree balancing in place of the leaf trim, then     33,782 um2      686         0.379 / 0.200    +0.431     693,023
         the branches balanced again
+G       F with each leaf whose registers span more than 400 um       33,770 um2      720         0.392 / 0.210    +0.375     693,485
+        cloned beside it, one copy per set of nearby registers
 ======  ===========================================================  ==============  ==========  ===============  =========  ==========
 
 In A, delay at a gate's clock pin also moved the gates nested under it (the MBIST gate and four vote lanes have such gates), and those ended 0.8 ns past the others (branch means 3.350 to 4.254 ns at the tree). From B on, the delay goes in between the gate and the first buffer of its registers, and the branch means at the tree lie within 0.11 ns (3.347 to 3.452 ns). The scan hold cells fell from 1,241 to about 100 with the chains ordered by gate. Of the links that still have hold cells, only 18 to 23 change gate.
@@ -43,6 +45,8 @@ The hold cells at the memory inputs stayed near 830 until D. The memories' input
 In E the trim to the latest register put 962 cells on the leaves of ``clk_core``, so it was stopped at the tree and the trim stays at the 95th percentile. The spread at slow in D is 0.40 ns, above the 0.35 ns target. The latest registers are single late leaves of the ungated branch (3.546 ns) and of the array's bound branch (3.510 ns). The trim only delays early leaves, so it cannot help these.
 
 In F each tree buffer whose latest register is more than 0.1 ns early against the latest register under a sibling buffer is delayed by the difference, and the branches are then balanced again on their means. This took 18 cells on ``clk_core`` and 6 on ``ts_clk`` where the leaf trim took 84, and the spread at slow fell to 0.379 ns (1% to 99%: 3.291 to 3.511 ns). The earliest register (3.169 ns) lies in the array's load branch, which still spans 3.169 to 3.468 ns, because the subtree balancing compares the latest registers of siblings and leaves a subtree with early and late leaves alone. The latest (3.548 ns) is under ``_63485_``, a gate nested in vote lane 5.
+
+G answers the clock slew miss of the first whole run of D (``signoff_eleventh.rst``): a leaf of ``ts_clk`` drove registers from x = 1,415 to 2,821 um, and the reset synchronizer at the far end saw 192 ps of clock slew at typical against 150. Thirteen leaves spread over more than 400 um are now cloned on their parent's net, so their registers keep the leaf's depth. A first version inserted buffers under the 169 leaves spread over more than 150 um, which added a stage to them and made the subtree balancing delay 320 subtrees, so it was dropped.
 
 Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F then replaced it in the flow, while that run went on. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
 
