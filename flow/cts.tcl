@@ -344,7 +344,8 @@ proc ::insertion_point {inst} {
   set top ""
   for {set step 0} {$step < 32 && $current ne ""} {incr step} {
     set master [[$current getMaster] getName]
-    if {$::sized_plan && $top ne "" && ([[$current getMaster] isPad] || [string match sg13g2_*lgcp_* $master])} {
+    if {$::sized_plan && $top ne "" && ([[$current getMaster] isPad] || [string match sg13g2_*lgcp_* $master]
+                                         || [string match clock_gate_out_* [$current getName]])} {
       return [list [$top getName] A]
     }
     if {[string match sg13g2_*lgcp_* $master]} {
@@ -520,6 +521,34 @@ proc ::balance_clock {clock_name rounds} {
 
 set_propagated_clock [all_clocks]
 set ::balance_all {}
+
+# clock gate outputs
+# an sg13g2_slgcp_1 gate is weak, and its delay into a long wire is the part of
+# a branch that the estimates before routing get most wrong: the vote lanes'
+# gates, which drive nested gates 500 um away, came out 0.25 to 0.32 ns early
+# on the first sized run's extraction against 0.13 to 0.17 ns for the other
+# branches. In the sized plan each gate drives only a buffer beside it.
+if {$::sized_plan} {
+  set isolated 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {![llength $pins]} continue
+    set box [$inst getBBox]
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+      -buffer_name clock_gate_out_$isolated -net_name clock_gate_out_${isolated}_net
+    incr isolated
+  }
+  utl::info FLW 55 "$isolated clock gates drive a buffer beside them"
+}
 
 # spread leaves
 # the builder can cluster registers 1,400 um apart under one leaf (ts_clk's

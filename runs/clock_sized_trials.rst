@@ -36,6 +36,8 @@ F       D with subtree balancing in place of the leaf trim, then     33,782 um2 
         the branches balanced again
 G       F with each leaf whose registers span more than 400 um       33,770 um2      720         0.392 / 0.210    +0.375     693,485
         cloned beside it, one copy per set of nearby registers
+H       G with a ``sg13g2_buf_8`` beside each clock gate, driving    35,034 um2      711         0.361 / 0.174    +0.468     694,636
+        all of the gate's loads
 ======  ===========================================================  ==============  ==========  ===============  =========  ==========
 
 In A, delay at a gate's clock pin also moved the gates nested under it (the MBIST gate and four vote lanes have such gates), and those ended 0.8 ns past the others (branch means 3.350 to 4.254 ns at the tree). From B on, the delay goes in between the gate and the first buffer of its registers, and the branch means at the tree lie within 0.11 ns (3.347 to 3.452 ns). The scan hold cells fell from 1,241 to about 100 with the chains ordered by gate. Of the links that still have hold cells, only 18 to 23 change gate.
@@ -47,6 +49,8 @@ In E the trim to the latest register put 962 cells on the leaves of ``clk_core``
 In F each tree buffer whose latest register is more than 0.1 ns early against the latest register under a sibling buffer is delayed by the difference, and the branches are then balanced again on their means. This took 18 cells on ``clk_core`` and 6 on ``ts_clk`` where the leaf trim took 84, and the spread at slow fell to 0.379 ns (1% to 99%: 3.291 to 3.511 ns). The earliest register (3.169 ns) lies in the array's load branch, which still spans 3.169 to 3.468 ns, because the subtree balancing compares the latest registers of siblings and leaves a subtree with early and late leaves alone. The latest (3.548 ns) is under ``_63485_``, a gate nested in vote lane 5.
 
 G answers the clock slew miss of the first whole run of D (``signoff_eleventh.rst``): a leaf of ``ts_clk`` drove registers from x = 1,415 to 2,821 um, and the reset synchronizer at the far end saw 192 ps of clock slew at typical against 150. Thirteen leaves spread over more than 400 um are now cloned on their parent's net, so their registers keep the leaf's depth. A first version inserted buffers under the 169 leaves spread over more than 150 um, which added a stage to them and made the subtree balancing delay 320 subtrees, so it was dropped.
+
+H answers the spread of that run. After routing, the vote lanes and the gates nested in them came out 0.25 to 0.32 ns earlier than the tree's estimate, the other branches 0.13 to 0.17 ns. The lane gates, ``sg13g2_slgcp_1``, drove 0.13 pF each on the estimate with an output slew of 0.80 ns, and the estimate's error is largest on such a weak stage. In H every gate drives one buffer beside it. At the tree the latest branch mean fell from 3.55 to 3.36 ns. Whether the lanes now keep their place after routing is not known until a routed layout of H is extracted. In H a top buffer of ``ts_clk`` (``clkbuf_0_ts_clk_p2c``) drives 0.56 pF with 0.45 ns of slew at slow on the estimate, which was not looked into.
 
 Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F then replaced it in the flow, while that run went on. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
 
