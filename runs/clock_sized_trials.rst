@@ -52,6 +52,6 @@ G answers the clock slew miss of the first whole run of D (``signoff_eleventh.rs
 
 H answers the spread of that run. After routing, the vote lanes and the gates nested in them came out 0.25 to 0.32 ns earlier than the tree's estimate, the other branches 0.13 to 0.17 ns. The lane gates, ``sg13g2_slgcp_1``, drove 0.13 pF each on the estimate with an output slew of 0.80 ns, and the estimate's error is largest on such a weak stage. In H every gate drives one buffer beside it. At the tree the latest branch mean fell from 3.55 to 3.36 ns. Whether the lanes now keep their place after routing is not known until a routed layout of H is extracted. In H a top buffer of ``ts_clk`` (``clkbuf_0_ts_clk_p2c``) drives 0.56 pF with 0.45 ns of slew at slow on the estimate, which was not looked into.
 
-Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F then replaced it in the flow, while that run went on. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
+Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F, G and H then replaced it in the flow, G and H after that run. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
 
 Not checked: the workload power of any trial, since sign-off's power needs the routed layout. Timing beyond the flow's setup figure and the clock report's arrivals was not read. The line-buffer memories' hold cells were not counted apart from the vote memories'.
