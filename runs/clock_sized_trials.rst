@@ -50,7 +50,15 @@ In F each tree buffer whose latest register is more than 0.1 ns early against th
 
 G answers the clock slew miss of the first whole run of D (``signoff_eleventh.rst``): a leaf of ``ts_clk`` drove registers from x = 1,415 to 2,821 um, and the reset synchronizer at the far end saw 192 ps of clock slew at typical against 150. Thirteen leaves spread over more than 400 um are now cloned on their parent's net, so their registers keep the leaf's depth. A first version inserted buffers under the 169 leaves spread over more than 150 um, which added a stage to them and made the subtree balancing delay 320 subtrees, so it was dropped.
 
-H answers the spread of that run. After routing, the vote lanes and the gates nested in them came out 0.25 to 0.32 ns earlier than the tree's estimate, the other branches 0.13 to 0.17 ns. The lane gates, ``sg13g2_slgcp_1``, drove 0.13 pF each on the estimate with an output slew of 0.80 ns, and the estimate's error is largest on such a weak stage. In H every gate drives one buffer beside it. At the tree the latest branch mean fell from 3.55 to 3.36 ns. Whether the lanes now keep their place after routing is not known until a routed layout of H is extracted. In H a top buffer of ``ts_clk`` (``clkbuf_0_ts_clk_p2c``) drives 0.56 pF with 0.45 ns of slew at slow on the estimate, which was not looked into.
+H answers the spread of that run. After routing, the vote lanes and the gates nested in them came out 0.25 to 0.32 ns earlier than the tree's estimate, the other branches 0.13 to 0.17 ns. The lane gates, ``sg13g2_slgcp_1``, drove 0.13 pF each on the estimate with an output slew of 0.80 ns, and the estimate's error is largest on such a weak stage. In H every gate drives one buffer beside it. At the tree the latest branch mean fell from 3.55 to 3.36 ns. Whether the lanes now keep their place after routing is not known until a routed layout of H is extracted. H was also routed in its scratch folder, and the route repair's own extraction after detailed routing read setup at slow at -0.085 ns on ``write_data[5]`` of vote lane 1, repaired to +0.066 ns, below release 1.0.1's +0.113 ns. Its layout was not finished or extracted for sign-off, so the spread after routing is not known.
+
+.. code-block:: text
+
+   [INFO FLW-0090] route repair before, slow: setup WNS -0.085 ns TNS -0.085 ns, hold WNS 0.148 ns TNS 0.000 ns
+   [INFO FLW-0093] route repair: 17 new or resized cells
+          final |       0 |       0 |        1 |      0 |     0 |    +0.0% |    0.066 |        0.0 |        0.0 |      0 | u_core.u_frame_control.bist_pending$_DFF_PN0_/D
+
+In H a top buffer of ``ts_clk`` (``clkbuf_0_ts_clk_p2c``) drives 0.56 pF with 0.45 ns of slew at slow on the estimate, which was not looked into.
 
 Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F, G and H then replaced it in the flow, G and H after that run. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
 
