@@ -333,6 +333,49 @@ proc ::driver_inst {net} {
   return ""
 }
 
+# the longest delay cell within slack of the delay needed, or none
+proc ::delay_cell {need slack} {
+  foreach entry $::balance_cells {
+    lassign $entry delay candidate
+    if {$delay <= $need + $slack} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc ::inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# timing pins of a net's loads, of registers only if asked
+proc ::load_pins {net {registers 0}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && (!$registers || [[[$iterm getInst] getMaster] isSequential])} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# rising-edge registers clocked by one clock alone, as {pin instance arrival}
+proc ::rising_registers {clock_name} {
+  set registers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {$names ne [list $clock_name]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$arrival eq "" || ($fall ne "" && $fall < $arrival)} continue
+    lappend registers [list $pin $inst $arrival]
+  }
+  return $registers
+}
+
 # where delay goes in for a register: ahead of the first clock gate above it,
 # so that a gated branch moves as one, or else ahead of the buffer that drives
 # its clock pin. In the sized plan it goes in under the gate or the pad, ahead
@@ -366,14 +409,8 @@ proc ::insertion_point {inst} {
 # {arrivals clock_pins}
 proc ::clock_groups {clock_name} {
   set groups [dict create]
-  foreach pin [get_pins -hierarchical */CLK] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
-    set names [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {$names ne [list $clock_name]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {$arrival eq "" || ($fall ne "" && $fall < $arrival)} continue
+  foreach register [::rising_registers $clock_name] {
+    lassign $register pin inst arrival
     set point [::insertion_point $inst]
     if {$point eq ""} continue
     dict update groups $point group {
@@ -400,7 +437,7 @@ proc ::pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-proc ::split_by_span {pins} {
+proc ::split_by_span {pins limit} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -410,7 +447,7 @@ proc ::split_by_span {pins} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] == 1 || $width + $height <= $::own_span_limit} {
+  if {[llength $pins] == 1 || $width + $height <= $limit} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -418,7 +455,7 @@ proc ::split_by_span {pins} {
   set half [expr {[llength $sorted] / 2}]
   set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
   set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
-  return [concat [::split_by_span $first] [::split_by_span $second]]
+  return [concat [::split_by_span $first $limit] [::split_by_span $second $limit]]
 }
 
 proc ::centroid {pins} {
@@ -442,7 +479,7 @@ proc ::own_points {point pins name} {
   foreach iterm [[[[$block findInst $leaf] findITerm X] getNet] getITerms] {
     if {[$iterm isInputSignal]} { incr loads }
   }
-  set sets [::split_by_span $pins]
+  set sets [::split_by_span $pins $::own_span_limit]
   if {$loads == [llength $pins] && [llength $sets] == 1} {
     return [list $point]
   }
@@ -480,22 +517,13 @@ proc ::balance_clock {clock_name rounds} {
     dict for {point group} $groups {
       set need [expr {$target - [::mean [dict get $group arrivals]]}]
       if {$need < $::balance_tolerance} continue
-      set cell ""
-      foreach entry $::balance_cells {
-        lassign $entry delay candidate
-        if {$delay <= $need + 0.1} {
-          set cell $candidate
-          break
-        }
-      }
+      set cell [::delay_cell $need 0.1]
       if {$cell eq ""} continue
       set name ${::balance_prefix}_${clock_name}_$inserted
       foreach own [::own_points $point [dict get $group pins] $name] {
         lassign $own leaf input
         set load [$block findInst $leaf]
-        set box [$load getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-        insert_buffer -load_pins [get_pins $leaf/$input] -buffer_cell $cell -location $location \
+        insert_buffer -load_pins [get_pins $leaf/$input] -buffer_cell $cell -location [::inst_centre $load] \
           -buffer_name ${name}_[incr inserted] -net_name ${name}_${inserted}_net
         lappend ::balance_new [::driver_inst [[$load findITerm $input] getNet]]
       }
@@ -534,16 +562,9 @@ if {$::sized_plan} {
     if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {$net eq "NULL"} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
+    set pins [::load_pins $net]
     if {![llength $pins]} continue
-    set box [$inst getBBox]
-    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [::inst_centre $inst] \
       -buffer_name clock_gate_out_$isolated -net_name clock_gate_out_${isolated}_net
     incr isolated
   }
@@ -557,20 +578,14 @@ if {$::sized_plan} {
 # other loads, one copy at the middle of each set of registers within 400 um,
 # so that the sets keep the leaf's depth.
 if {$::sized_plan} {
-  set ::own_span_limit 400.0
   set cloned 0
   foreach inst [$block getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
+    set pins [::load_pins $net 1]
     if {[llength $pins] < 2} continue
-    set sets [::split_by_span $pins]
+    set sets [::split_by_span $pins 400.0]
     if {[llength $sets] < 2} continue
     set parent [[$inst findITerm A] getNet]
     set loads 0
@@ -603,7 +618,6 @@ if {$::sized_plan} {
     incr cloned
     utl::info FLW 53 "[$inst getName]: registers spread over more than 400 um, [llength $sets] copies"
   }
-  set ::own_span_limit 150.0
   if {$cloned} {
     global_connect
   }
@@ -627,14 +641,8 @@ proc ::subtree_balance {clock_name rounds} {
     estimate_parasitics -placement
     set latest [dict create]
     set parent_of [dict create]
-    foreach pin [get_pins -hierarchical */CLK] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
-      set names [lmap clock [get_property $pin clocks] {get_name $clock}]
-      if {$names ne [list $clock_name]} continue
-      set arrival [get_property $pin arrival_max_rise]
-      set fall [get_property $pin arrival_max_fall]
-      if {$arrival eq "" || ($fall ne "" && $fall < $arrival)} continue
+    foreach register [::rising_registers $clock_name] {
+      lassign $register pin inst arrival
       set node [::driver_inst [[$inst findITerm CLK] getNet]]
       while {$node ne ""} {
         set master [[$node getMaster] getName]
@@ -660,20 +668,11 @@ proc ::subtree_balance {clock_name rounds} {
       foreach kid $kids {
         set need [expr {$target - [dict get $latest $kid]}]
         if {$need < $::balance_tolerance} continue
-        set cell ""
-        foreach entry $::balance_cells {
-          lassign $entry delay candidate
-          if {$delay <= $need + 0.05} {
-            set cell $candidate
-            break
-          }
-        }
+        set cell [::delay_cell $need 0.05]
         if {$cell eq ""} continue
         set load [[ord::get_db_block] findInst $kid]
-        set box [$load getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
         set name clock_subtree_${clock_name}_[incr inserted]
-        insert_buffer -load_pins [get_pins $kid/A] -buffer_cell $cell -location $location \
+        insert_buffer -load_pins [get_pins $kid/A] -buffer_cell $cell -location [::inst_centre $load] \
           -buffer_name $name -net_name ${name}_net
         lappend ::balance_new [::driver_inst [[$load findITerm A] getNet]]
         incr moved

@@ -10,21 +10,26 @@ proc ::driver_of {net} {
   return ""
 }
 
-# follows a net back through buffers, inverters and clock gates to its source
+# follows a net back through buffers, inverters and clock gates to its
+# source, and gives the first clock gate passed as well
 proc ::source_of {net} {
   set inverted 0
+  set gate ""
   for {set step 0} {$step < 64} {incr step} {
     set driver [::driver_of $net]
-    if {$driver eq ""} { return [list [expr {$net eq "NULL" ? "none" : [$net getName]}] $inverted] }
+    if {$driver eq ""} { return [list [expr {$net eq "NULL" ? "none" : [$net getName]}] $inverted $gate] }
     set inst [$driver getInst]
     switch -glob [[$inst getMaster] getName] {
       sg13g2_inv_* { set inverted [expr {!$inverted}]; set net [[$inst findITerm A] getNet] }
       sg13g2_buf_* - sg13g2_dlygate* { set net [[$inst findITerm A] getNet] }
-      sg13g2_*lgcp_* { set net [[$inst findITerm CLK] getNet] }
-      default { return [list [$inst getName] $inverted] }
+      sg13g2_*lgcp_* {
+        if {$gate eq ""} { set gate [$inst getName] }
+        set net [[$inst findITerm CLK] getNet]
+      }
+      default { return [list [$inst getName] $inverted $gate] }
     }
   }
-  return [list [$net getName] $inverted]
+  return [list [$net getName] $inverted $gate]
 }
 
 proc ::output_net {inst} {
@@ -60,7 +65,8 @@ proc ::place_beside {inst other} {
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-  lassign [::source_of [[$inst findITerm CLK] getNet]] root inverted
+  lassign [::source_of [[$inst findITerm CLK] getNet]] root inverted gate
+  dict set gate_of $inst $gate
   dict lappend domains [list $root $inverted] $inst
 }
 
@@ -106,20 +112,6 @@ dict for {domain mean} $position {
 # time, gates by their mean position from west to east, so that neighbours in
 # a chain share a branch of the tree and the hold repair has no skew between
 # branches to cover
-proc ::gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set step 0} {$step < 64} {incr step} {
-    set driver [::driver_of $net]
-    if {$driver eq ""} { return "" }
-    set cell [$driver getInst]
-    switch -glob [[$cell getMaster] getName] {
-      sg13g2_*lgcp_* { return [$cell getName] }
-      sg13g2_inv_* - sg13g2_buf_* { set net [[$cell findITerm A] getNet] }
-      default { return "" }
-    }
-  }
-  return ""
-}
 set by_branch [expr {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) eq "sized"}]
 
 set registers {}
@@ -128,7 +120,7 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
   set branch_x [dict create]
   set branch_count [dict create]
   foreach inst [dict get $domains $domain] {
-    set branch [expr {$by_branch ? [::gate_of $inst] : ""}]
+    set branch [expr {$by_branch ? [dict get $gate_of $inst] : ""}]
     dict set branch_of $inst $branch
     dict incr branch_x $branch [lindex [$inst getLocation] 0]
     dict incr branch_count $branch
