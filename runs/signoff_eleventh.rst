@@ -63,4 +63,6 @@ The flat timing check's line for ``clk_core`` "rising sinks" reads 2.383 to 4.30
 
 The forwarded ``depth_clk`` leaves its divider 4.303 ns after the ``clk_core`` edge at slow, against 2.974 ns in release 1.0.1, while the branch of the depth output registers (``_63489_``) moved from 3.075 to 3.004 ns. Sign-off's depth port checks passed, but the board timing sheet's margins move and were not taken again from this layout.
 
-Not checked in this run: the release run, the board margins, the layout picture and the hand-off views' use.
+The layout picture of this run is ``signoff_eleventh.png``, drawn by ``flow/layout_image.tcl`` as for every run. It does not set the clock tree apart from the other wiring, which release 1.1 asks for.
+
+Not checked in this run: the release run, the board margins and the hand-off views' use.
