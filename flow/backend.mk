@@ -70,3 +70,13 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 0.03
 export ECO_HOLD_MARGIN = 0.03
+# The sized plan's repair aims at release 1.0.1's signed setup slack at slow
+# (+0.113 ns) with the spread between the extractions on top. On trial H's
+# routes this repair, at a margin of 0.03 ns, took setup at slow from -0.085 ns
+# (vote lane 1's write_data[5]) to +0.066 ns and stopped there, at the path
+# from vote lane 5's update_valid to frame_control's bist_pending. That path
+# crosses the die on three single-drive cells, whose routed wires (62 to
+# 121 fF) came out 1.0 ns slower than on the eleventh run's routes
+ifeq ($(CLOCK_PLAN),sized)
+export ECO_SETUP_MARGIN = 0.15
+endif
