@@ -7,8 +7,8 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/ihp-sg13g2/binturong/base
 FLOW_SETTINGS := $(FLOW_WORK)/objects/ihp-sg13g2/binturong/base/vars.tcl
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 
-# clock tree and scan order, flat or sized (backend.mk)
-export CLOCK_PLAN ?= flat
+# clock tree and scan order, sized or flat (backend.mk)
+export CLOCK_PLAN ?= sized
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(flow_dir)/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=4 TMPDIR=/tmp

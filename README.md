@@ -73,7 +73,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 | `make pad-table` | regenerate `doc/pad_table.rst` from the routed database |
 | `make route`, `make gds`, `make eco` | the back-end stages alone, each restarted only when its inputs' content changes |
 
-`CLOCK_PLAN` selects the clock tree and scan order. The default, `flat`, builds release 1.0.1's layout. `CLOCK_PLAN=sized` sizes the tree buffers for their loads, balances whole branches below their gates, clocks the vote memories ahead of their registers and orders the scan chains by clock gate ([trials](runs/clock_sized_trials.rst)). It has not been signed off. Its first whole run from a clean checkout (`86dfa3a`, [eleventh run](runs/signoff_eleventh.rst)) failed sign-off on the clock slew at five registers, and its `clk_core` spread came out at 0.591 ns against the 0.35 ns aimed for; it halved the hold cells, the clock cells and the clock power. The plan has changed since that run.
+`CLOCK_PLAN` selects the clock tree and scan order. The default, `sized`, sizes the tree buffers for their loads, puts a buffer beside each clock gate, balances whole branches below their gates and the subtrees within them, clocks the vote memories ahead of their registers and orders the scan chains by clock gate ([trials](runs/clock_sized_trials.rst)). `CLOCK_PLAN=flat` builds release 1.0.1's tree and scan order.
 
 `make signoff` runs detailed routing and the ECO stage with 8 threads (`ROUTE_CORES`), `signoff run` with 8 jobs (`SIGNOFF_CORES`), the views with one thread and every other flow stage with 4. A run repeats exactly at the same thread counts, and each run record gives the counts it used.
 
