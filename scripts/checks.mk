@@ -16,7 +16,7 @@ FLAT_PLACED ?=
 
 own_checks := reset-x-check scan-shift-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast
 
-.PHONY: own-checks flat-timing clock-report $(own_checks)
+.PHONY: own-checks flat-timing clock-report clock-image $(own_checks)
 
 # every check runs, and any failure fails the whole
 own-checks:
@@ -61,3 +61,9 @@ clock-report-slow clock-report-fast: clock-report-%:
 	CLOCK_CORNER=$* CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_SLOW=$(FLAT_SPEF_slow) CLOCK_SPEF_FAST=$(FLAT_SPEF_fast) \
 	  CLOCK_POWER=$(CLOCK_POWER) CLOCK_REPORTS=$(CHECKS_WORK)/clock_report/$* \
 	  openroad -exit -no_init -no_splash -threads 1 $(checks_repo)/scripts/clock_report.tcl
+
+# layout picture of the final layout's clock network
+clock-image:
+	mkdir -p $(CHECKS_WORK)
+	CLOCK_IMAGE_ODB=$(FINAL_ODB) CLOCK_IMAGE=$(CHECKS_WORK)/clock_image.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash $(checks_repo)/scripts/clock_image.tcl
