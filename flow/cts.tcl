@@ -623,6 +623,134 @@ if {$::sized_plan} {
   }
 }
 
+# far registers
+# the builder can hang registers on a buffer of the tree's upper levels: on
+# trial H's routed layout a buffer of the ungated tree at y = 1,081 um drove
+# two registers 495 and 595 um away, and their clock pins saw 0.29 ns of slew
+# at slow (sign-off's limit of 150 ps at typical came to about 0.21 ns at slow
+# on the two layouts read, 120.5 ps against 0.166 ns on release 1.0.1's and
+# 191.9 ps against 0.279 ns on the eleventh run's). In the sized plan each set
+# of registers more than 250 um from the buffer that drives them gets a buffer
+# of its own at its middle.
+proc ::far_registers {limit} {
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lassign [::inst_centre $inst] bx by
+    set far {}
+    foreach pin [::load_pins $net 1] {
+      if {[string match sg13g2_*lgcp_* [get_property [$pin instance] ref_name]]} continue
+      lassign [::pin_location $pin] x y
+      if {abs($x - $bx) + abs($y - $by) > $limit} {
+        lappend far $pin
+      }
+    }
+    if {![llength $far]} continue
+    foreach members [::split_by_span $far $limit] {
+      set name clock_far_$added
+      insert_buffer -load_pins $members -buffer_cell sg13g2_buf_4 -location [::centroid $members] \
+        -buffer_name $name -net_name ${name}_net
+      set own [::driver_inst [[[sta::sta_to_db_inst [[lindex $members 0] instance]] findITerm CLK] getNet]]
+      $own setDoNotTouch 1
+      lappend ::balance_all $own
+      incr added
+      utl::info FLW 56 [format "%s: %d registers more than %.0f um away, under %s" [$inst getName] \
+        [llength $members] $limit [$own getName]]
+    }
+  }
+  return $added
+}
+
+# buffers of the top row's registers
+# the depth pads' registers are fixed in the top row, whose free sites
+# placement blocks, and trial H's copy of a depth output leaf was legalized
+# 200 um below its registers (0.22 ns of clock slew at slow after routing).
+# In the sized plan a buffer whose loads are all registers fixed in the top
+# row is fixed in the row too, at the free site nearest their middle, three
+# sites clear of any cell, and the blockage gives way there. The subtree
+# balancing puts no delay cell ahead of such a buffer, since placement would
+# move that cell away from it too (trial of this step: a sg13g2_buf_2 of the
+# subtree balancing drove 0.19 pF back to a depth leaf, 0.55 ns).
+set ::top_row_fixed {}
+if {$::sized_plan} {
+  set far [::far_registers 250.0]
+  utl::info FLW 57 "$far buffers for registers far from their tree buffer"
+
+  set row_y [$row_box yMin]
+  set margin [expr {3 * $site_width}]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {![$other isPlaced]} continue
+    set obox [$other getBBox]
+    if {[$obox yMax] > [$row_box yMin] && [$obox yMin] < [$row_box yMax]} {
+      lappend taken [list [expr {[$obox xMin] - $margin}] [expr {[$obox xMax] + $margin}]]
+    }
+  }
+  set top_fixed 0
+  set ::top_row_fixed {}
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set all_top 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set lbox [$load getBBox]
+      if {[$load getPlacementStatus] ne "FIRM" || ![[$load getMaster] isSequential] || [$lbox yMin] != $row_y
+          || [[$iterm getMTerm] getName] ne "CLK"} {
+        set all_top 0
+        break
+      }
+      lappend xs [expr {([$lbox xMin] + [$lbox xMax]) / 2}]
+    }
+    if {!$all_top || ![llength $xs]} continue
+    set middle [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    for {set step 0} {$step < 4000 && $best eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set x [expr {$middle + $sign * $step * $site_width}]
+        set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
+        set free 1
+        foreach range $taken {
+          lassign $range a b
+          if {$b > $x && $a < $x + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best $x
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 58 "no free site in the top row for [$inst getName]"
+      continue
+    }
+    ::open_row_blockage $block $best [expr {$best + $width}] [$row_box yMin] [$row_box yMax]
+    lappend taken [list [expr {$best - $margin}] [expr {$best + $width + $margin}]]
+    $inst setOrient [$top_row getOrient]
+    $inst setLocation $best [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    # kept from resizing, which would widen it into the blockage; its
+    # supplies are connected first, since global_connect passes over it
+    # once it is marked
+    global_connect
+    $inst setDoNotTouch 1
+    lappend ::top_row_fixed [$inst getName]
+    incr top_fixed
+    utl::info FLW 59 [format "%s fixed in the top row, %.1f um from the middle of its %d registers" \
+      [$inst getName] [ord::dbu_to_microns [expr {abs($best - $middle)}]] [llength $xs]]
+  }
+}
+
 set ::balance_prefix clock_balance
 ::balance_clock clk_core 8
 ::balance_clock ts_clk 8
@@ -666,6 +794,9 @@ proc ::subtree_balance {clock_name rounds} {
       if {[llength $kids] < 2} continue
       set target [tcl::mathfunc::max {*}[lmap kid $kids {dict get $latest $kid}]]
       foreach kid $kids {
+        # a delay cell ahead of a buffer fixed in the top row would be
+        # legalized away from it, into a long wire
+        if {$kid in $::top_row_fixed} continue
         set need [expr {$target - [dict get $latest $kid]}]
         if {$need < $::balance_tolerance} continue
         set cell [::delay_cell $need 0.05]
@@ -730,3 +861,23 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# clock slew at the registers
+# sign-off's clock slew limit is 150 ps at typical, which came to about
+# 0.21 ns at slow on the layouts read (see the far registers above). The flow
+# has no typical corner, and the placement estimate read 0.16 ns at slow on
+# trial H's two far registers, which saw 0.29 ns after routing, so the sized
+# plan names each register clock pin over 0.12 ns at slow on that estimate
+if {$::sized_plan} {
+  estimate_parasitics -placement
+  set over 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isSequential] || [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= 0.12} continue
+    utl::warn FLW 60 [format "clock slew %.3f ns at slow at %s" $slew [get_full_name $pin]]
+    incr over
+  }
+  utl::info FLW 61 "$over register clock pins over 0.12 ns of slew at slow"
+}

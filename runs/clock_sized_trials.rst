@@ -60,6 +60,37 @@ H answers the spread of that run. After routing, the vote lanes and the gates ne
 
 In H a top buffer of ``ts_clk`` (``clkbuf_0_ts_clk_p2c``) drives 0.56 pF with 0.45 ns of slew at slow on the estimate, which was not looked into.
 
+Trial H after routing
+---------------------
+
+H was routed and finished in its scratch folder from its own global route (detailed route at 8 threads), and ``scripts/clock_report.tcl`` then read its ``6_final.odb`` with the flow's final SPEF of each corner. The run was not signed off, so sign-off's power and checks were not read.
+
+.. code-block:: text
+
+   clk_core: 5123 rising-edge registers, 2.789 to 3.266 ns, 1% 2.913 ns, 99% 3.133 ns, spread 0.476 ns   (slow)
+   clk_core: 5123 rising-edge registers, 1.167 to 1.381 ns, 1% 1.172 ns, 99% 1.310 ns, spread 0.214 ns   (fast)
+   branches: 68 groups of registers by clock gate or pad and edge, rising-edge means from 0.836 to 3.087 ns
+   hold cells: 711 cells, 11610.6 um2: port 64, memory 407, scan 9, functional 231
+
+The eleventh run's layout (D) gave 0.591 ns at slow, 1% to 99% 2.802 to 3.203 ns. In H the means of the branches of ``clk_core`` lie from 2.939 to 3.087 ns at slow, so the buffer beside each gate kept the branches together after routing. What is left is the spread inside the large branches: the ungated branch at the clock pad (376 registers, 2.895 to 3.266 ns), the array's load branch (1,010 registers, 2.789 to 3.064 ns) and its match branch (231 registers, 2.886 to 3.135 ns). The latest registers, the vote block's result registers at y = 650 um, hang under four leaves that a buffer of the ungated tree drives from y = 1,100 um; that last stage alone takes 0.34 ns at slow. How late the estimate before routing put that stage was not read.
+
+Setup at slow on the flow's final SPEF is +0.065 ns, from vote lane 5's ``update_valid`` to ``frame_control``'s ``bist_pending``. The same path on the eleventh run's layout has +1.068 ns, with the same cells: three single-drive cells (``nand2_1``, ``nor3_1``, ``nand3b_1``) drive 92, 62 and 121 fF of routed wire in H against 66, 48 and 105 fF there, with output slews up to 1.71 ns, and the path is 1.0 ns longer; the launch clock is 0.12 ns later. The route repair stopped at +0.066 ns because its margin is 0.03 ns. From ``b3562f6`` the sized plan's route repair aims at +0.15 ns.
+
+Trial J: far registers and the top row
+--------------------------------------
+
+Trial H's routed layout would not pass sign-off's clock slew limit (150 ps at typical). The flow has no typical corner, so the clock pins were read at slow on the final SPEF with ``board_margins.tcl``'s setup: release 1.0.1's worst register was 0.166 ns there against its signed 120.5 ps, and the eleventh run's 0.279 ns against its failing 191.9 ps, so the limit lies near 0.21 ns at slow. Trial H had 0.291 ns at vote ``result_valid`` and 0.287 ns at line buffer 4's ``expect_last``, which a buffer of the ungated tree at y = 1,081 um drove 495 and 595 um away, and 0.212 to 0.216 ns at three depth output registers, whose leaf (a copy made by trial G) placement had moved 200 um below them out of the top row's blockage. The placement estimate had read the first two at 0.16 ns only.
+
+J adds two steps to H, after the copies of spread leaves and before the balancing: each set of registers more than 250 um from its tree buffer gets a ``sg13g2_buf_4`` of its own at its middle (9 buffers), and a buffer whose loads are all registers fixed in the top row is fixed in that row at the free site nearest their middle, the blockage giving way (3 buffers). The subtree balancing puts no delay cell ahead of such a buffer: in a first version it did, and placement moved that ``sg13g2_buf_2`` away, so that it drove 0.19 pF back to the depth leaf and made it 0.55 ns late. At the tree the clock pins' worst slew on the placement estimate is now 0.175 ns at ``match_vote_ok``, which trial H's routes gave 0.171 ns; the three pins above no longer stand out. At global route (clock report, estimated parasitics):
+
+.. code-block:: text
+
+   all: 1609 cells, 35491.5 um2 (buffers 1533, inverters 1, delay cells 75), 62 clock gates
+   clk_core: 5123 rising-edge registers, 3.088 to 3.468 ns, 1% 3.185 ns, 99% 3.419 ns, spread 0.380 ns   (slow)
+   clk_core: 5123 rising-edge registers, 1.236 to 1.421 ns, 1% 1.280 ns, 99% 1.396 ns, spread 0.184 ns   (fast)
+   701 cells, 11447.3 um2: port 66, memory 395, scan 7, functional 233
+   global route setup WNS 0.505 ns
+
 Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F, G and H then replaced it in the flow, G and H after that run. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
 
 Not checked: the workload power of any trial, since sign-off's power needs the routed layout. Timing beyond the flow's setup figure and the clock report's arrivals was not read. The line-buffer memories' hold cells were not counted apart from the vote memories'.
