@@ -91,6 +91,20 @@ J adds two steps to H, after the copies of spread leaves and before the balancin
    701 cells, 11447.3 um2: port 66, memory 395, scan 7, functional 233
    global route setup WNS 0.505 ns
 
+Trial I: leaf trim on the routes (stopped)
+------------------------------------------
+
+The spread that trial H kept after routing lies inside the large branches, where the estimates before routing miss the long wires of the builder's subtrees. Trial I trimmed leaves on the routed layout instead, in the route repair's session on its extracted parasitics: each leaf whose earliest register came more than 0.30 ns before the latest register of ``clk_core`` got one delay cell ahead of it (``sg13g2_buf_2`` or a ``dlygate4sd`` cell, the shortest that reached the aim without taking any of its registers past the latest), made by database edits, since ``insert_buffer`` stopped that session with a floating-point exception in the detailed placer (``pointOffMacro``). It ran on trial H's global route in a scratch folder at 6 threads.
+
+.. code-block:: text
+
+   [INFO FLW-0100] route leaf trim clk_core round 0: latest 3.432 ns, 175 leaves delayed
+   [INFO FLW-0100] route leaf trim clk_core round 1: latest 3.434 ns, 53 leaves delayed
+   [INFO FLW-0101] route repair: 228 clock leaves trimmed
+   [ERROR EST-0104] inconsistent parasitics state
+
+On the late arrivals at slow, with the 5% derate of the constraints, the aim took 228 delay cells, more than the 75 delay cells and 84 ``sg13g2_buf_2`` cells of trial H's whole clock network, and the session then stopped on the parasitics of the new nets. The trial was not pursued and its code was not kept. It counts as the third attempt at the spread, after the branch balancing and leaf trim of the eleventh run (0.591 ns) and trial H's gate buffers and subtree balancing (0.476 ns).
+
 Decision: D becomes ``CLOCK_PLAN=sized`` (``86dfa3a``) and is run as a whole from a clean checkout. F, G and H then replaced it in the flow, G and H after that run. The flow's default stays ``flat``. With it, the placement and clock tree stages were re-run from release 1.0.1's floorplan, and the tree's database written as DEF is identical to release 1.0.1's byte for byte.
 
 Not checked: the workload power of any trial, since sign-off's power needs the routed layout. Timing beyond the flow's setup figure and the clock report's arrivals was not read. The line-buffer memories' hold cells were not counted apart from the vote memories'.
