@@ -70,6 +70,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 | `make signoff` | the whole chip from a clean checkout to the GDS with seal ring and fill and its ECO, then `signoff run signoff/binturong.toml` on that layout, the own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the signed layout in `build/views` |
 | `make clock-report` | the clock network, branch arrivals and hold cells of the final layout, with sign-off's workload power of each cell (also run by `make signoff`) |
+| `make clock-image` | a layout picture of the final layout's clock network in its own colour (`FINAL_ODB` names the database; the signed layout is the ECO variant's) |
 | `make pad-table` | regenerate `doc/pad_table.rst` from the routed database |
 | `make route`, `make gds`, `make eco` | the back-end stages alone, each restarted only when its inputs' content changes |
 
