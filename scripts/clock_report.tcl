@@ -412,6 +412,62 @@ write_table clock_totals.tsv {clock level kind master count area_um2} [lmap key 
   list {*}$key $count [format %.2f $sum]
 }]
 
+# balancing cells by group
+# the tree stage names its balancing cells by step: clock_balance and
+# clock_rebalance go in ahead of the first buffer of a branch below its gate
+# or pad, clock_subtree ahead of one buffer of a branch. A group is the chain
+# of one step ahead of one buffer, with its delay at this corner: the late
+# rising arrival at the chain's output less that at its input
+set delay_groups [dict create]
+dict for {name cell} $tree {
+  if {![regexp {^(clock_balance|clock_rebalance|clock_subtree)_} $name -> step]} continue
+  set inst [dict get $cell inst]
+  set before [driver [[$inst findITerm [dict get $cell input]] getNet]]
+  if {[regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [[$before getInst] getName]]} continue
+  # the chain from its first cell to the cell it feeds, which is either not
+  # a balancing cell or one that drives a group of its own (the flat plan's
+  # *_own buffers)
+  set chain {}
+  set current $inst
+  while {[regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [$current getName]]} {
+    set next [loads [[lindex [outputs $current] 0] getNet]]
+    if {[llength $next] != 1} break
+    lappend chain $current
+    set current [[lindex $next 0] getInst]
+  }
+  if {$chain eq {}} continue
+  set start [get_property [sta_pin [$inst findITerm [dict get $cell input]]] arrival_max_rise]
+  set end [get_property [sta_pin [lindex [outputs [lindex $chain end]] 0]] arrival_max_rise]
+  if {$start eq "" || $end eq ""} {
+    fail "$name: no arrival on its balancing chain"
+  }
+  set masters [lmap link $chain {[$link getMaster] getName}]
+  set steps {}
+  foreach link $chain {
+    regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [$link getName] -> link_step
+    if {$link_step ni $steps} {
+      lappend steps $link_step
+    }
+  }
+  dict set delay_groups [list [dict get $cell clock] [dict get $cell gate] [$current getName] [join $steps +]] \
+    [list [llength $chain] [expr {$end - $start}] [join [lsort $masters] " "]]
+}
+set group_rows {}
+dict for {key value} $delay_groups {
+  lassign $key clock gate feeds step
+  lassign $value count delay masters
+  if {[string match *clock_subtree* $step]} {
+    set reason "subtree balancing: at the tree (placement estimate) the latest register under this buffer\
+      came before the latest under a sibling buffer by more than the tolerance"
+  } else {
+    set reason "branch balancing: at the tree (placement estimate) the registers of this branch came before\
+      the clock's target arrival by more than the tolerance"
+  }
+  lappend group_rows [list $clock $gate $feeds $step $count [format %.3f $delay] $masters $reason]
+}
+write_table delay_groups_$corner.tsv {clock gate_or_pad feeds step cells delay_ns masters reason} \
+  [lsort -index 1 [lsort -index 0 $group_rows]]
+
 # branch wire
 set routed {}
 foreach net [concat {*}[dict values $branch_nets]] {
@@ -807,6 +863,12 @@ if {$used} {
 }
 lappend lines {*}$forwarded
 
+set group_cells [tcl::mathop::+ 0 {*}[lmap row $group_rows {lindex $row 4}]]
+set subtree_rows [lmap row $group_rows {expr {[string match *clock_subtree* [lindex $row 3]] ? $row : [continue]}}]
+set subtree_cells [tcl::mathop::+ 0 {*}[lmap row $subtree_rows {lindex $row 4}]]
+lappend lines [format "balancing: %d groups, %d cells (branches %d groups, %d cells; subtrees %d groups, %d cells),\
+  in delay_groups_%s.tsv" [llength $group_rows] $group_cells [expr {[llength $group_rows] - [llength $subtree_rows]}] \
+  [expr {$group_cells - $subtree_cells}] [llength $subtree_rows] $subtree_cells $corner]
 lappend lines "" "sinks"
 foreach row $spread_rows {
   lassign $row clock count first low high last spread
