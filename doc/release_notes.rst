@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Binturong-DPU is the commit that brought these notes (its message begins "Release 1.1:"). Its design files (RTL, testbench, constraints, flow, sign-off configuration and scripts) equal those of commit ``1ef6820``, from which the thirteenth sign-off run built the chip, apart from the clock report's table of balancing chains, which reads the layout and does not build it; the commits after ``1ef6820`` change documents, run records, that report and ``signoff/pending``. Against release 1.0.1 it changes the flow's clock tree and scan order and no RTL:
+
+- ``CLOCK_PLAN=sized`` is the default. The tree builder picks ``sg13g2_buf_2``, ``_4`` or ``_8`` by load, with no repeater spacing and no dummy loads, in place of ``sg13g2_buf_16`` throughout. A ``sg13g2_buf_8`` beside each clock gate drives its loads. Delay cells go in below each gate or pad, ahead of the branch's first buffer, so that whole branches meet the latest branch's mean, and ahead of subtree buffers that are early against a sibling. Leaves spread over more than 400 um are copied on their parent's net, registers more than 250 um from their tree buffer get a buffer of their own, and buffers that clock only the top row's fixed registers are fixed in that row. The vote memories are clocked under their lane's first tree buffer. ``CLOCK_PLAN=flat`` still builds release 1.0.1's tree, whose database written as DEF was checked byte for byte against release 1.0.1's.
+- The scan chains are ordered by clock gate, so that chain neighbours share a branch: the hold cells on scan links fell from 1,241 to 7.
+- The hold margin before routing is 0.10 ns (0.15 ns before), and the repair on the routed layout aims at +0.15 ns of setup (0.03 ns before).
+- ``make clock-report`` measures the clock network, branch arrivals, balancing chains, hold cells and their power on the final layout; ``make clock-image`` draws the clock network.
+
+The thirteenth whole sign-off run built the chip with ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``1ef6820``, with ``build/`` empty, at the command's own thread counts and with the locked files beside the checkout. It ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and the project's own checks passed in the same run. ``signoff run --release`` on that layout ended ``SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The eleventh run, the first whole run of the sized tree, failed the clock slew limit at five registers, and the twelfth was stopped after its tree for the same reason; each run has its record in ``runs/``.
+
+=====================================  ==================================  ==================================  ===============================
+figure                                 release 1.0.1 (tenth run)           release 1.1 (thirteenth run)        release 1.1 target
+=====================================  ==================================  ==================================  ===============================
+hold cells                             2,514                               701                                 at most 1,257, met
+clock network cells                    84,952 um2                          35,491 um2                          at most 42,476, met
+clock delay cells                      274                                 75, and 120 ``buf_2`` steps         named, partly shown needed
+``clk_core`` rising spread, slow       0.870 ns                            0.453 ns                            at most 0.35, missed
+clock power on the workload            15.63 mW                            7.64 mW                             at most 10.42, met
+core power on the workload             31.87 mW                            23.74 mW (-25.5%)                   15% lower, met
+power on the workload (estimate)       44.96 mW, 13.09 mW in the pads      36.83 mW, 13.09 mW in the pads
+cell area                              775,759 um2                         695,521 um2                         lower, met
+setup WNS, slow / typical / fast       +0.113 / +2.746 / +3.013 ns         +0.206 / +1.947 / +2.464 ns         at least +0.113 at slow, met
+hold WNS func, slow / typical / fast   +0.121 / +0.218 / +0.093 ns         +0.135 / +0.129 / +0.051 ns         met
+hold WNS shift, slow / typical / fast  +0.357 / +0.218 / +0.093 ns         +0.191 / +0.129 / +0.051 ns         met
+slew, capacitance, fanout              0 pins over at every corner         0 pins over at every corner
+clock slew                             120.5 ps at typical (at most 150)   106.9 ps at typical (at most 150)
+antenna                                0 nets                              0 nets
+DRC / LVS                              0 counted / 26 of 26                0 counted / 26 of 26
+static IR drop                         0.18% on VDD, 0.18% on VSS          0.14% on VDD, 0.13% on VSS
+largest core supply pad current        6.05 mA                             4.52 mA
+depth bus hold at the pads, slow       +1.784 ns                           +0.438 ns
+=====================================  ==================================  ==================================  ===============================
+
+Sign-off's split of the workload power (mW), 1.0.1 to 1.1: clock network 15.63 to 7.64, registers 9.92 to 9.95, combinational logic 3.29 to 3.12, memories 3.03 to 3.03, pad cells 13.09 to 13.09. The clock report names each of the 101 chains of balancing cells with its branch, the step that made it and its delay; every one of the 56 branch chains is still needed on the routed layout, and the 45 subtree chains were not measured there (thirteenth run's record).
+
+Not met: the ``clk_core`` rising-register spread of 0.35 ns at slow, 0.453 ns after three attempts (the eleventh run's branch balancing and leaf trim, trial H's gate buffers and subtree balancing, a leaf trim on the routed layout). It is listed in the README and in ``signoff/pending``. Moved for the board: the forwarded ``depth_clk`` now passes the ungated branch's balancing delay, so the depth bus hold at the pads fell from +1.784 to +0.438 ns at slow and its setup rose from +4.165 to +5.313 ns. The hold is met up to a ``clk_core`` high phase of 55.0% at slow, against 70.5% before, which still covers the board's range of 45% to 51%. The board timing sheet and the integration notes were taken again from the thirteenth run's layout.
+
+The views were built again from the thirteenth run's layout in ``build/views``; each timing model is within 0.010 ns of flat timing at its corner. What sign-off does not cover is listed in the integration notes (section Limitations), as for release 1.0.1.
+
 Release 1.0.1
 -------------
 

@@ -172,11 +172,13 @@ lane cells inside the channel            all                1,229 (94.4%), the f
 read registers from their DOUT pins      up to 100 um       median 55 to 68 um
 =======================================  =================  ==========================================
 
-The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. After the clock tree, routing and the repair on the routed layout, the fifth sign-off run (commit ``e079f53``) gives +0.113 ns of setup and +0.121 ns of hold at the slow corner, with propagated clocks and sign-off's extraction.
+The whole placed design has +0.55 ns of setup slack at the slow corner with ideal clocks. Its worst hold slack, -0.63 ns, is on SRAM address and data inputs, whose hold padding comes after the clock tree. After the clock tree, routing and the repair on the routed layout, the fifth sign-off run (commit ``e079f53``) gave +0.113 ns of setup and +0.121 ns of hold at the slow corner, with propagated clocks and sign-off's extraction, and the thirteenth (commit ``1ef6820``, release 1.1) gives +0.206 ns and +0.135 ns.
 
-The tree builder balances the branches behind the clock gates only by its own estimate, which left the registers of ``clk_core`` between 1.6 and 4.0 ns after the first tree (slow corner). The flow therefore puts delay cells ahead of each branch (a clock gate, or a leaf buffer of its own) that is more than 0.25 ns early against the 80th percentile of its clock's arrivals. After the second tree the registers of ``clk_core`` lie between 2.93 and 3.64 ns at the slow corner and 1.47 and 1.95 ns at the fast corner, with parasitics estimated from placement. Each memory takes its clock from a buffer of its own, a sibling of the nearest leaf of its gated clock, so that it is clocked with the registers at its pins. A buffer of the gated trees whose loads' middle lies more than 250 um from it is moved there after the tree is built (the tree builder had left vote lane 2's leaf buffers up to 740 um from their registers, over the clock slew limit); the trees at the clock pads keep their places.
+The clock tree is built for the strip by the flow's sized plan (``CLOCK_PLAN=sized``, the default from release 1.1). The tree builder picks ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` by load, with no repeater spacing and no dummy loads, and clusters the registers of each gate within 100 um. After the tree is built, a ``sg13g2_buf_8`` beside each clock gate drives all of the gate's loads, since the weak ``sg13g2_slgcp_1`` into a long wire was what the estimates before routing got most wrong; a leaf whose registers lie more than 400 um apart is copied on its parent's net, one copy for each set of nearby registers; registers more than 250 um from the tree buffer that drives them get a buffer of their own; and a buffer that clocks only registers fixed in the top row is fixed in that row beside them. Delay cells then go in below each gate, or below the pad for the ungated registers, ahead of the first buffer of the branch, until each branch's mean arrival is within 0.1 ns of the latest branch's (placement estimate, ``sg13g2_buf_2`` as the finest step), so that a gate nested in a branch keeps its place in it. Each tree buffer whose latest register is more than 0.1 ns early against the latest register under a sibling buffer is delayed in the same way, and the branches are balanced again. The six vote memories take their clock under the first buffer of their lane's tree, ahead of the lane's registers, which gives their inputs hold margin; the line-buffer memories keep a clock buffer of their own beside their pins. Release 1.0.1's tree, with the builder's ``sg13g2_buf_16`` throughout and each early leaf delayed on its own, is still built by ``CLOCK_PLAN=flat``.
 
-``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The ``depth_clk`` divider and the depth output registers sit beside their pads on one branch of the core tree, within 300 ps of their mean clock arrival. The divider register and the depth output registers are fixed in the top row under their pads. The divider's clock inverter is fixed beside it, and since commit ``4affa2d`` its other loads hang on a buffer of their own beside it, so that the register drives only the ``depth_clk`` pad (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow, and the fifth sign-off run's layout, with it, meets it by 1.784 ns).
+On the thirteenth sign-off run's layout (commit ``1ef6820``, the flow's extracted SPEF of each corner) the clock network has 1,609 cells and 35,491 um2, among them 75 delay cells and 120 ``sg13g2_buf_2``, against 84,952 um2 in release 1.0.1. The branch means of ``clk_core`` lie from 2.955 to 3.123 ns at slow, and its rising registers from 2.805 to 3.258 ns at slow (0.453 ns) and from 1.138 to 1.370 ns at fast. The spread of 0.35 ns at slow that release 1.1 aimed for is not reached: what is left lies inside the large branches (the ungated registers at the pad, the array's load and match branches), whose subtrees keep long wires that the estimates before routing do not show. Release 1.0.1's registers lay from 2.659 to 3.529 ns at slow (0.870 ns).
+
+``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The depth output registers and the ``depth_clk`` divider register are fixed in the top row under their pads. The output registers sit on the branch of their own clock gate, and the sized plan fixes the buffers that clock them in the top row beside them. The divider takes the falling edge of ``clk_core`` through an inverter fixed beside it, on the pad's ungated branch, and since commit ``4affa2d`` it drives only the ``depth_clk`` pad, its other loads hanging on a buffer of their own beside it (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow). On the thirteenth run's layout the depth output registers are clocked 3.022 to 3.258 ns after the rising edge at slow, and the divider 4.311 ns after the falling edge, against 2.974 ns in release 1.0.1: its edge now passes the delay cells that balance the ungated branch. The depth bus hold at the pads is therefore +0.438 ns at slow, against +1.784 ns in release 1.0.1, and its setup +5.313 ns, against +4.165 ns (board timing sheet).
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
 
@@ -196,7 +198,7 @@ cells         30,000 cells, about 4,000 flops, at 115 MHz               about 20
 total                                                                   about 43 mW
 ============  ========================================================  ===========
 
-That is about 36 mA at 1.2 V, and the grid is sized for 80 mA. In the fifth sign-off run (commit ``e079f53``) the ``workload_room_scene`` case takes 44.96 mW at the typical corner, 13.09 mW of it in the pad cells, which leaves about 31.9 mW (26.6 mA) for the core. This figure is an estimate too, since it rests on typical parasitics and leaves out glitch power. The chip is one level, so its static IR drop limit of 36 mV (3% of 1.2 V) per rail is shared out only between the parts of the grid:
+That is about 36 mA at 1.2 V, and the grid is sized for 80 mA. In the thirteenth sign-off run (commit ``1ef6820``, release 1.1) the ``workload_room_scene`` case takes 36.83 mW at the typical corner, 13.09 mW of it in the pad cells, which leaves about 23.7 mW (19.8 mA) for the core, 7.64 mW of it in the clock network. Release 1.0.1's clock tree took 15.63 mW, and the core 31.9 mW. This figure is an estimate too, since it rests on typical parasitics and leaves out glitch power. The chip is one level, so its static IR drop limit of 36 mV (3% of 1.2 V) per rail is shared out only between the parts of the grid:
 
 =============================================  =======  ===================
 Part                                           Budget   Estimate at 80 mA
@@ -206,6 +208,6 @@ TopMetal1 and TopMetal2 straps                 18 mV    3 mV
 via stacks, Metal1 rails, Metal5 SRAM straps   8 mV     1 mV
 =============================================  =======  ===================
 
-The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case gives a static drop of 2.12 mV (0.18%) on VDD and 2.21 mV (0.18%) on VSS in the tenth sign-off run (commit ``74d9db2``), against 3.36 mV and 2.95 mV in the fifth run, before the supply pads had straps of their own. It reports the whole drop only and does not split it between the parts of the grid.
+The strap estimate takes a uniform load fed from the ring on three sides, with 0.318 ohm per square for the TopMetal1 straps and 0.219 ohm per square for the TopMetal2 straps as seen through their pitch. The sign-off IR check at the power of the ``workload_room_scene`` case gives a static drop of 1.65 mV (0.14%) on VDD and 1.55 mV (0.13%) on VSS in the thirteenth sign-off run (commit ``1ef6820``, release 1.1), 2.12 mV and 2.21 mV in the tenth (release 1.0.1), and 3.36 mV and 2.95 mV in the fifth, before the supply pads had straps of their own. It reports the whole drop only and does not split it between the parts of the grid.
 
-Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads therefore stay far within their limits. The project's own check confirms this per pad from the currents of the IR run, and in the tenth sign-off run the largest core pad carries 6.05 mA (east 12).
+Each VDD pad carries about 13 mA at 80 mA. Its core-side pin is 70 um wide on Metal2 to TopMetal2, and the technology LEF's DC limit on TopMetal2 alone is 16 mA/um, 1,120 mA for the pin. The supply pads therefore stay far within their limits. The project's own check confirms this per pad from the currents of the IR run, and in the thirteenth sign-off run the largest core pad carries 4.52 mA (east 12), 6.05 mA in the tenth.

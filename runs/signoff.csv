@@ -1,16 +1,16 @@
 name,figure,value
 binturong,bench_core_cycles_per_pixel,2
-binturong,cell_area_um2,775759
+binturong,cell_area_um2,695521
 binturong,core_area_um2,3.31138e+06
 binturong,die_area_um2,6.81674e+06
-binturong,excepted_endpoints,12268
+binturong,excepted_endpoints,12260
 binturong,exceptions,26
-binturong,hold_slack_ns,0.093019
+binturong,hold_slack_ns,0.050539
 binturong,max_delays_ns,158.695
 binturong,multicycles,3
 binturong,period_ns,8.695
-binturong,power_mw,44.9633
-binturong,setup_slack_ns,0.112951
+binturong,power_mw,36.8316
+binturong,setup_slack_ns,0.206311
 binturong,synth_cells,38396
-binturong,timed_endpoints,37809
-binturong,wire_length_um,3.29471e+06
+binturong,timed_endpoints,37805
+binturong,wire_length_um,3.23825e+06
