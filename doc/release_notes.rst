@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of Binturong-DPU is the commit that brought these notes (its message begins "Release 1.1:"). Its design files (RTL, testbench, constraints, flow, sign-off configuration and scripts) equal those of commit ``1ef6820``, from which the thirteenth sign-off run built the chip, apart from the clock report's table of balancing chains, which reads the layout and does not build it; the commits after ``1ef6820`` change documents, run records, that report and ``signoff/pending``. Against release 1.0.1 it changes the flow's clock tree and scan order and no RTL:
+Release 1.1 of Binturong-DPU is commit ``3bae78a``. Its design files (RTL, testbench, constraints, flow, sign-off configuration and scripts) equal those of commit ``1ef6820``, from which the thirteenth sign-off run built the chip, apart from the clock report's table of balancing chains, which reads the layout and does not build it; the commits after ``1ef6820`` change documents, run records, that report and ``signoff/pending``. Against release 1.0.1 it changes the flow's clock tree and scan order and no RTL:
 
 - ``CLOCK_PLAN=sized`` is the default. The tree builder picks ``sg13g2_buf_2``, ``_4`` or ``_8`` by load, with no repeater spacing and no dummy loads, in place of ``sg13g2_buf_16`` throughout. A ``sg13g2_buf_8`` beside each clock gate drives its loads. Delay cells go in below each gate or pad, ahead of the branch's first buffer, so that whole branches meet the latest branch's mean, and ahead of subtree buffers that are early against a sibling. Leaves spread over more than 400 um are copied on their parent's net, registers more than 250 um from their tree buffer get a buffer of their own, and buffers that clock only the top row's fixed registers are fixed in that row. The vote memories are clocked under their lane's first tree buffer. ``CLOCK_PLAN=flat`` still builds release 1.0.1's tree, whose database written as DEF was checked byte for byte against release 1.0.1's.
 - The scan chains are ordered by clock gate, so that chain neighbours share a branch: the hold cells on scan links fell from 1,241 to 7.

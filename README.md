@@ -8,7 +8,7 @@ The specification is in [doc/](doc/index.rst): the specification with floorplan 
 
 ## Status
 
-**The chip is signed off.** The thirteenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` at commit `1ef6820` on a fresh clone with `build/` empty, at the command's own thread counts and with the locked files beside the clone, ended `SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed ([run record](runs/signoff_thirteenth.rst)). `signoff run --release` on the same layout, from the same clone, ended `SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 1.1 is the commit that brought this paragraph (its message begins "Release 1.1:") ([release notes](doc/release_notes.rst)); release 1.0.1 is commit `35c6356` and release 1.0 commit `9cc05b8`. `signoff/pending` holds one row of the project's own, the `clk_core` spread target of release 1.1, which sign-off does not judge.
+**The chip is signed off.** The thirteenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` at commit `1ef6820` on a fresh clone with `build/` empty, at the command's own thread counts and with the locked files beside the clone, ended `SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every own check passed ([run record](runs/signoff_thirteenth.rst)). `signoff run --release` on the same layout, from the same clone, ended `SIGNOFF PASS binturong: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Release 1.1 is commit `3bae78a` ([release notes](doc/release_notes.rst)); release 1.0.1 is commit `35c6356` and release 1.0 commit `9cc05b8`. `signoff/pending` holds one row of the project's own, the `clk_core` spread target of release 1.1, which sign-off does not judge.
 
 Release 1.1 takes back the area and power that release 1.0's clock tree and scan order cost. The tree buffers are sized for their loads (no `sg13g2_buf_16` is left), a buffer beside each clock gate drives its loads, whole branches are balanced below their gates and subtrees within them, and the scan chains are ordered by clock gate. Against release 1.0.1: hold cells 2,514 to 701, clock network cells 84,952 to 35,491 um2, clock power 15.63 to 7.64 mW, core power 31.87 to 23.74 mW (-25.5%), cell area 775,759 to 695,521 um2, setup at slow +0.113 to +0.206 ns. The `clk_core` rising-register spread at slow went from 0.870 to 0.453 ns, short of the 0.35 ns aimed for after three attempts. The depth bus hold at the pads fell from +1.784 to +0.438 ns at slow, which still meets the board's duty-cycle range ([board timing sheet](doc/board_timing.rst)). The twelfth run was stopped after its tree, since the routed trial of that tree showed clock slews over sign-off's limit ([run record](runs/signoff_twelfth_stopped.rst)); the eleventh, the first whole run of the sized tree, failed that limit ([run record](runs/signoff_eleventh.rst)).
 
