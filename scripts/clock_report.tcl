@@ -419,6 +419,7 @@ write_table clock_totals.tsv {clock level kind master count area_um2} [lmap key 
 # of one step ahead of one buffer, with its delay at this corner: the late
 # rising arrival at the chain's output less that at its input
 set delay_groups [dict create]
+set branch_means [dict create]
 dict for {name cell} $tree {
   if {![regexp {^(clock_balance|clock_rebalance|clock_subtree)_} $name -> step]} continue
   set inst [dict get $cell inst]
@@ -450,12 +451,65 @@ dict for {name cell} $tree {
     }
   }
   dict set delay_groups [list [dict get $cell clock] [dict get $cell gate] [$current getName] [join $steps +]] \
-    [list [llength $chain] [expr {$end - $start}] [join [lsort $masters] " "]]
+    [list [llength $chain] [expr {$end - $start}] [join [lsort $masters] " "] $inst]
+}
+# whether each chain is still needed on these parasitics, with the balancing's
+# tolerance of 0.1 ns: a branch chain if its branch's mean rising-register
+# latency, less the chain's delay, lies more than that before the clock's
+# latest branch mean; a subtree chain if the latest register under the buffer
+# it feeds, less its delay, lies more than that before the latest register
+# under the chain's siblings
+set tolerance 0.1
+set branch_latencies [dict create]
+set latest_under [dict create]
+dict for {key sink} $sinks {
+  if {[dict get $sink kind] ne "register" || [dict get $sink edge] ne "rise"} continue
+  set latency [dict get $sink latency]
+  dict lappend branch_latencies [list [dict get $sink clock] [dict get $sink gate]] $latency
+  set node [[driver [[[dict get $sink inst] findITerm [dict get $sink pin]] getNet]] getInst]
+  for {set step 0} {$step < 64 && $node ne "" && ![[$node getMaster] isPad]} {incr step} {
+    set name [$node getName]
+    if {![dict exists $latest_under $name] || [dict get $latest_under $name] < $latency} {
+      dict set latest_under $name $latency
+    }
+    set inputs [lmap iterm [$node getITerms] {expr {[direction $iterm] eq "input" && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 && ![string match sg13g2_*lgcp_* [[$node getMaster] getName]]} break
+    if {[string match sg13g2_*lgcp_* [[$node getMaster] getName]]} {
+      set inputs [list [$node findITerm CLK]]
+    }
+    set up [driver [[lindex $inputs 0] getNet]]
+    if {$up eq ""} break
+    set node [$up getInst]
+  }
+}
+set latest_branch [dict create]
+dict for {key values} $branch_latencies {
+  set clock [lindex $key 0]
+  set value [mean $values]
+  dict set branch_means $key $value
+  if {![dict exists $latest_branch $clock] || [dict get $latest_branch $clock] < $value} {
+    dict set latest_branch $clock $value
+  }
 }
 set group_rows {}
 dict for {key value} $delay_groups {
   lassign $key clock gate feeds step
-  lassign $value count delay masters
+  lassign $value count delay masters head
+  set needed unmeasured
+  if {[string match *clock_subtree* $step]} {
+    set siblings {}
+    foreach iterm [loads [[$head findITerm [dict get $tree [$head getName] input]] getNet]] {
+      set sibling [[$iterm getInst] getName]
+      if {$sibling ne [$head getName] && [dict exists $latest_under $sibling]} {
+        lappend siblings [dict get $latest_under $sibling]
+      }
+    }
+    if {$siblings ne {} && [dict exists $latest_under $feeds]} {
+      set needed [expr {[dict get $latest_under $feeds] - $delay < [tcl::mathfunc::max {*}$siblings] - $tolerance ? "yes" : "no"}]
+    }
+  } elseif {[dict exists $branch_means [list $clock $gate]]} {
+    set needed [expr {[dict get $branch_means [list $clock $gate]] - $delay < [dict get $latest_branch $clock] - $tolerance ? "yes" : "no"}]
+  }
   if {[string match *clock_subtree* $step]} {
     set reason "subtree balancing: at the tree (placement estimate) the latest register under this buffer\
       came before the latest under a sibling buffer by more than the tolerance"
@@ -463,9 +517,9 @@ dict for {key value} $delay_groups {
     set reason "branch balancing: at the tree (placement estimate) the registers of this branch came before\
       the clock's target arrival by more than the tolerance"
   }
-  lappend group_rows [list $clock $gate $feeds $step $count [format %.3f $delay] $masters $reason]
+  lappend group_rows [list $clock $gate $feeds $step $count [format %.3f $delay] $needed $masters $reason]
 }
-write_table delay_groups_$corner.tsv {clock gate_or_pad feeds step cells delay_ns masters reason} \
+write_table delay_groups_$corner.tsv {clock gate_or_pad feeds step cells delay_ns needed masters reason} \
   [lsort -index 1 [lsort -index 0 $group_rows]]
 
 # branch wire
@@ -869,6 +923,12 @@ set subtree_cells [tcl::mathop::+ 0 {*}[lmap row $subtree_rows {lindex $row 4}]]
 lappend lines [format "balancing: %d groups, %d cells (branches %d groups, %d cells; subtrees %d groups, %d cells),\
   in delay_groups_%s.tsv" [llength $group_rows] $group_cells [expr {[llength $group_rows] - [llength $subtree_rows]}] \
   [expr {$group_cells - $subtree_cells}] [llength $subtree_rows] $subtree_cells $corner]
+foreach answer {yes no unmeasured} {
+  set rows [lmap row $group_rows {expr {[lindex $row 6] eq $answer ? $row : [continue]}}]
+  set counts($answer) [format "%d groups, %d cells" [llength $rows] [tcl::mathop::+ 0 {*}[lmap row $rows {lindex $row 4}]]]
+}
+lappend lines "balancing still needed on these parasitics (tolerance $tolerance ns): $counts(yes);\
+  not needed: $counts(no); not measured: $counts(unmeasured)"
 lappend lines "" "sinks"
 foreach row $spread_rows {
   lassign $row clock count first low high last spread
