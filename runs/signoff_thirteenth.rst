@@ -49,7 +49,7 @@ hold cells                               2,514                      701         
   scan / memory / functional / port      1,241 / 839 / 368 / 66     7 / 395 / 233 / 66
 clock network cells                      84,952 um2                 35,491 um2                 at most 42,476, met
   ``sg13g2_buf_16``                      1,712                      0
-clock delay cells                        274 delay cells            75 delay cells and 120     named, partly shown needed
+clock delay cells                        274 delay cells            75 delay cells and 120     named, each shown needed, met
                                                                     ``sg13g2_buf_2`` steps
 balancing chains (clock report)          126 groups, 291 cells      101 groups, 195 cells
 ``clk_core`` rising spread, slow         0.870 ns                   0.453 ns                   at most 0.35, missed
@@ -71,7 +71,7 @@ Sign-off's split of the workload power moved as follows (mW): clock network 15.6
 Clock delay cells
 -----------------
 
-``delay_groups_slow.tsv`` of the clock report names each chain of balancing cells with its clock, its gate or pad, the buffer it feeds, the step that made it and its delay. This run has 101 chains of 195 cells: 56 branch chains of 146 cells, each below one clock gate or a pad ahead of the first buffer of its branch, and 45 subtree chains of 49 cells. The longest branch chain is the ungated registers' at the ``clk_core`` pad, 5 cells and 1.955 ns at slow, since that branch has the shallowest tree. On the routed layout every one of the 56 branch chains is still needed: without its delay, each branch's mean register arrival at slow would lie more than 0.1 ns (the balancing tolerance) before the latest branch mean of its clock (3.123 ns for ``clk_core``). The 45 subtree chains were not measured that way on the routes, since the report gives no per-subtree arrival.
+``delay_groups_slow.tsv`` of the clock report names each chain of balancing cells with its clock, its gate or pad, the buffer it feeds, the step that made it, its delay and whether it is still needed. This run has 101 chains of 195 cells: 56 branch chains of 146 cells, each below one clock gate or a pad ahead of the first buffer of its branch, and 45 subtree chains of 49 cells. The longest branch chain is the ungated registers' at the ``clk_core`` pad, 5 cells and 1.955 ns at slow, since that branch has the shallowest tree. The clock report (``dbd5a28`` and the commit after it, run on this run's final database and SPEF after the run; ``make signoff`` here ran the version before) counts a chain as still needed when, without its delay, its branch's mean register latency would lie more than the balancing tolerance of 0.1 ns before the clock's latest branch mean, or, for a subtree chain, the latest register under the buffer it feeds more than 0.1 ns before the latest register under that buffer's siblings. On this layout's extraction at slow every one of the 101 chains is still needed. With a tolerance of 0.5 ns in a scratch copy of the script, 62 chains read as not needed, so the measure does tell them apart. Release 1.0.1's 126 chains (291 cells) also all read as needed, on a weaker footing, since its chains sit ahead of single leaves and the measure compares whole branches.
 
 Spread
 ------
@@ -85,4 +85,4 @@ The forwarded ``depth_clk`` leaves its divider 4.311 ns after the falling edge o
 
 The layout picture of the clock network, ``signoff_thirteenth_clock.png``, was drawn by ``make clock-image`` from this run's final database: the clock nets and buffers in yellow over the vote memories (green), the line-buffer memories (orange) and the pad ring.
 
-Not checked in this run: the 45 subtree chains on the routes (above), the typical corner beyond sign-off's own timing and power, and the spread at typical.
+Not checked in this run: the typical corner beyond sign-off's own timing and power, and the spread at typical.

@@ -58,7 +58,6 @@ Nothing fails sign-off. Beyond it:
 - The kit's DRC deck marks the recommended exit length (`Pad.fR`, 7 um) at each of the 71 places where a bond pad abuts its I/O pad. Sign-off does not count these markers, since they lie inside the kit's cells; clearing them needs a gap between the bond pads and the pad ring. With the deck's extra rules, `make padring-drc` also shows the recommended `Pad.d1R` and `Pad.kR` markers at the bond pads and 12 `metal1_pin_Offgrid` markers of the pad cells, with or without the supply straps.
 - The `clk_core` rising-register spread target of release 1.1, 0.35 ns at slow, is missed: 0.453 ns on the thirteenth run's layout. Three attempts missed it (the eleventh run's branch balancing and leaf trim, 0.591 ns; trial H's gate buffers and subtree balancing, 0.476 ns; a leaf trim on the routed layout, stopped at 228 delay cells). What is left lies inside the large branches, whose subtrees keep long wires that the estimates before routing do not show ([trials](runs/clock_sized_trials.rst)). It stands in `signoff/pending` under a key of the project's own.
 - The depth bus hold at the pads moves with the `clk_core` duty cycle (`depth_clk` is divided on the falling edge). On the thirteenth run's layout it holds up to a high phase of 55.0% at slow (70.5% in release 1.0.1, since the divider's edge now passes the ungated branch's balancing delay); the board timing sheet asks for 45% to 51%. The constraints time `clk_core` at 50% only.
-- Of the clock tree's 101 balancing chains, the 56 branch chains were each shown still needed on the routed layout; the 45 subtree chains (49 cells) were not measured there.
 - The platform's copy of the SRAM Liberty gives a `max_capacitance` of 6.4e-14 in pF units, which stops every repair step; the flow reads run-time copies with 0.064 pF. The kit's own file gives 0.064. The SRAM timing is an abstract model, so memory read paths are estimates.
 - The supply rails inside the pad cells are not checked by the IR run or the pad current check. No test patterns are made and no fault coverage is measured.
 - The repair on the routed layout holds the nets into the output pads, since the flow's mixed-corner view reads false hold misses on the forwarded `depth_clk`; sign-off, one corner at a time, finds those outputs met.
