@@ -71,7 +71,7 @@ Sign-off's split of the workload power moved as follows (mW): clock network 15.6
 Clock delay cells
 -----------------
 
-``delay_groups_slow.tsv`` of the clock report names each chain of balancing cells with its clock, its gate or pad, the buffer it feeds, the step that made it, its delay and whether it is still needed. This run has 101 chains of 195 cells: 56 branch chains of 146 cells, each below one clock gate or a pad ahead of the first buffer of its branch, and 45 subtree chains of 49 cells. The longest branch chain is the ungated registers' at the ``clk_core`` pad, 5 cells and 1.955 ns at slow, since that branch has the shallowest tree. The clock report (``dbd5a28`` and the commit after it, run on this run's final database and SPEF after the run; ``make signoff`` here ran the version before) counts a chain as still needed when, without its delay, its branch's mean register latency would lie more than the balancing tolerance of 0.1 ns before the clock's latest branch mean, or, for a subtree chain, the latest register under the buffer it feeds more than 0.1 ns before the latest register under that buffer's siblings. On this layout's extraction at slow every one of the 101 chains is still needed. With a tolerance of 0.5 ns in a scratch copy of the script, 62 chains read as not needed, so the measure does tell them apart. Release 1.0.1's 126 chains (291 cells) also all read as needed, on a weaker footing, since its chains sit ahead of single leaves and the measure compares whole branches.
+``delay_groups_slow.tsv`` of the clock report names each chain of balancing cells with its clock, its gate or pad, the buffer it feeds, the step that made it, its delay and whether it is still needed. This run has 101 chains of 195 cells: 56 branch chains of 146 cells, each below one clock gate or a pad ahead of the first buffer of its branch, and 45 subtree chains of 49 cells. The longest branch chain is the ungated registers' at the ``clk_core`` pad, 5 cells and 1.955 ns at slow, since that branch has the shallowest tree. The clock report (``dbd5a28`` and ``cb3941f``, run on this run's final database and SPEF after the run; ``make signoff`` here ran the version before) counts a chain as still needed when, without its delay, its branch's mean register latency would lie more than the balancing tolerance of 0.1 ns before the clock's latest branch mean, or, for a subtree chain, the latest register under the buffer it feeds more than 0.1 ns before the latest register under that buffer's siblings. On this layout's extraction at slow every one of the 101 chains is still needed. With a tolerance of 0.5 ns in a scratch copy of the script, 62 chains read as not needed, so the measure does tell them apart. Release 1.0.1's 126 chains (291 cells) also all read as needed, on a weaker footing, since its chains sit ahead of single leaves and the measure compares whole branches.
 
 Spread
 ------
