@@ -453,75 +453,6 @@ dict for {name cell} $tree {
   dict set delay_groups [list [dict get $cell clock] [dict get $cell gate] [$current getName] [join $steps +]] \
     [list [llength $chain] [expr {$end - $start}] [join [lsort $masters] " "] $inst]
 }
-# whether each chain is still needed on these parasitics, with the balancing's
-# tolerance of 0.1 ns: a branch chain if its branch's mean rising-register
-# latency, less the chain's delay, lies more than that before the clock's
-# latest branch mean; a subtree chain if the latest register under the buffer
-# it feeds, less its delay, lies more than that before the latest register
-# under the chain's siblings
-set tolerance 0.1
-set branch_latencies [dict create]
-set latest_under [dict create]
-dict for {key sink} $sinks {
-  if {[dict get $sink kind] ne "register" || [dict get $sink edge] ne "rise"} continue
-  set latency [dict get $sink latency]
-  dict lappend branch_latencies [list [dict get $sink clock] [dict get $sink gate]] $latency
-  set node [[driver [[[dict get $sink inst] findITerm [dict get $sink pin]] getNet]] getInst]
-  for {set step 0} {$step < 64 && $node ne "" && ![[$node getMaster] isPad]} {incr step} {
-    set name [$node getName]
-    if {![dict exists $latest_under $name] || [dict get $latest_under $name] < $latency} {
-      dict set latest_under $name $latency
-    }
-    set inputs [lmap iterm [$node getITerms] {expr {[direction $iterm] eq "input" && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
-    if {[llength $inputs] != 1 && ![string match sg13g2_*lgcp_* [[$node getMaster] getName]]} break
-    if {[string match sg13g2_*lgcp_* [[$node getMaster] getName]]} {
-      set inputs [list [$node findITerm CLK]]
-    }
-    set up [driver [[lindex $inputs 0] getNet]]
-    if {$up eq ""} break
-    set node [$up getInst]
-  }
-}
-set latest_branch [dict create]
-dict for {key values} $branch_latencies {
-  set clock [lindex $key 0]
-  set value [mean $values]
-  dict set branch_means $key $value
-  if {![dict exists $latest_branch $clock] || [dict get $latest_branch $clock] < $value} {
-    dict set latest_branch $clock $value
-  }
-}
-set group_rows {}
-dict for {key value} $delay_groups {
-  lassign $key clock gate feeds step
-  lassign $value count delay masters head
-  set needed unmeasured
-  if {[string match *clock_subtree* $step]} {
-    set siblings {}
-    foreach iterm [loads [[$head findITerm [dict get $tree [$head getName] input]] getNet]] {
-      set sibling [[$iterm getInst] getName]
-      if {$sibling ne [$head getName] && [dict exists $latest_under $sibling]} {
-        lappend siblings [dict get $latest_under $sibling]
-      }
-    }
-    if {$siblings ne {} && [dict exists $latest_under $feeds]} {
-      set needed [expr {[dict get $latest_under $feeds] - $delay < [tcl::mathfunc::max {*}$siblings] - $tolerance ? "yes" : "no"}]
-    }
-  } elseif {[dict exists $branch_means [list $clock $gate]]} {
-    set needed [expr {[dict get $branch_means [list $clock $gate]] - $delay < [dict get $latest_branch $clock] - $tolerance ? "yes" : "no"}]
-  }
-  if {[string match *clock_subtree* $step]} {
-    set reason "subtree balancing: at the tree (placement estimate) the latest register under this buffer\
-      came before the latest under a sibling buffer by more than the tolerance"
-  } else {
-    set reason "branch balancing: at the tree (placement estimate) the registers of this branch came before\
-      the clock's target arrival by more than the tolerance"
-  }
-  lappend group_rows [list $clock $gate $feeds $step $count [format %.3f $delay] $needed $masters $reason]
-}
-write_table delay_groups_$corner.tsv {clock gate_or_pad feeds step cells delay_ns needed masters reason} \
-  [lsort -index 1 [lsort -index 0 $group_rows]]
-
 # branch wire
 set routed {}
 foreach net [concat {*}[dict values $branch_nets]] {
@@ -572,6 +503,9 @@ set branch_rows {}
 dict for {group keys} $groups {
   lassign $group clock head edge
   set latencies [lsort -real [lmap key $keys {dict get $sinks $key latency}]]
+  if {$edge eq "rise"} {
+    dict set branch_means [list $clock $head] [mean $latencies]
+  }
   set stages [lsort -integer [lmap key $keys {dict get $sinks $key stages}]]
   set xs {}
   set ys {}
@@ -590,6 +524,71 @@ dict for {group keys} $groups {
 write_table branches_$corner.tsv \
   {clock head head_kind edge registers min_ns mean_ns max_ns stages_min stages_max manhattan_um wire_um wire_source} \
   [lsort -index 1 [lsort -index 0 $branch_rows]]
+
+
+# whether each chain is still needed on these parasitics, with the balancing's
+# tolerance of 0.1 ns: a branch chain if its branch's mean rising-register
+# latency (from the branch arrivals above), less the chain's delay, lies more than that before the clock's
+# latest branch mean; a subtree chain if the latest register under the buffer
+# it feeds, less its delay, lies more than that before the latest register
+# under the chain's siblings
+set tolerance 0.1
+set latest_under [dict create]
+dict for {key sink} $sinks {
+  if {[dict get $sink kind] ne "register" || [dict get $sink edge] ne "rise"} continue
+  set latency [dict get $sink latency]
+  set node [[driver [[[dict get $sink inst] findITerm [dict get $sink pin]] getNet]] getInst]
+  for {set step 0} {$step < 64 && $node ne "" && ![[$node getMaster] isPad]} {incr step} {
+    set name [$node getName]
+    if {![dict exists $latest_under $name] || [dict get $latest_under $name] < $latency} {
+      dict set latest_under $name $latency
+    }
+    set inputs [lmap iterm [$node getITerms] {expr {[direction $iterm] eq "input" && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1 && ![string match sg13g2_*lgcp_* [[$node getMaster] getName]]} break
+    if {[string match sg13g2_*lgcp_* [[$node getMaster] getName]]} {
+      set inputs [list [$node findITerm CLK]]
+    }
+    set up [driver [[lindex $inputs 0] getNet]]
+    if {$up eq ""} break
+    set node [$up getInst]
+  }
+}
+set latest_branch [dict create]
+dict for {key value} $branch_means {
+  set clock [lindex $key 0]
+  if {![dict exists $latest_branch $clock] || [dict get $latest_branch $clock] < $value} {
+    dict set latest_branch $clock $value
+  }
+}
+set group_rows {}
+dict for {key value} $delay_groups {
+  lassign $key clock gate feeds step
+  lassign $value count delay masters head
+  set needed unmeasured
+  if {[string match *clock_subtree* $step]} {
+    set reason "subtree balancing: at the tree (placement estimate) the latest register under this buffer\
+      came before the latest under a sibling buffer by more than the tolerance"
+    set siblings {}
+    foreach iterm [loads [[$head findITerm [dict get $tree [$head getName] input]] getNet]] {
+      set sibling [[$iterm getInst] getName]
+      if {$sibling ne [$head getName] && [dict exists $latest_under $sibling]} {
+        lappend siblings [dict get $latest_under $sibling]
+      }
+    }
+    if {$siblings ne {} && [dict exists $latest_under $feeds]} {
+      set needed [expr {[dict get $latest_under $feeds] - $delay < [tcl::mathfunc::max {*}$siblings] - $tolerance ? "yes" : "no"}]
+    }
+  } else {
+    set reason "branch balancing: at the tree (placement estimate) the registers of this branch came before\
+      the clock's target arrival by more than the tolerance"
+    if {[dict exists $branch_means [list $clock $gate]]} {
+      set needed [expr {[dict get $branch_means [list $clock $gate]] - $delay < [dict get $latest_branch $clock] - $tolerance ? "yes" : "no"}]
+    }
+  }
+  lappend group_rows [list $clock $gate $feeds $step $count [format %.3f $delay] $needed $masters $reason]
+}
+write_table delay_groups_$corner.tsv {clock gate_or_pad feeds step cells delay_ns needed masters reason} \
+  [lsort -index 1 [lsort -index 0 $group_rows]]
 
 # memory clock pins
 set memory_rows {}
