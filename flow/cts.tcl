@@ -231,6 +231,20 @@ if {$tree_moved} {
   repair_clock_nets
 }
 
+# a clock cell fixed in the top row at x: the blockage over the row's free
+# sites gives way to it, and it is kept from resizing, which would widen it
+# into the blockage; its supplies are connected first, since global_connect
+# passes over it once it is marked
+proc ::fix_in_top_row {inst top_row x} {
+  set row_box [$top_row getBBox]
+  ::open_row_blockage [ord::get_db_block] $x [expr {$x + [[$inst getMaster] getWidth]}] [$row_box yMin] [$row_box yMax]
+  $inst setOrient [$top_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  global_connect
+  $inst setDoNotTouch 1
+}
+
 # clock drivers of the fixed registers in the top row
 # the depth pads' registers are fixed in the top row behind L1, whose free
 # sites placement blocks. The inverter that the tree stage clones for the
@@ -276,16 +290,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$free} {
-      # the blockage over the free sites of the row gives way to the driver
-      ::open_row_blockage $block $x [expr {$x + $width}] [$row_box yMin] [$row_box yMax]
-      $driver setOrient [$top_row getOrient]
-      $driver setLocation $x [$row_box yMin]
-      $driver setPlacementStatus FIRM
-      # kept from resizing, which would widen it into the blockage; its
-      # supplies are connected first, since global_connect passes over it
-      # once it is marked
-      global_connect
-      $driver setDoNotTouch 1
+      ::fix_in_top_row $driver $top_row $x
       utl::info FLW 73 "[$driver getName] fixed beside [$inst getName], whose clock pin it alone drives"
       incr fixed_drivers
       set placed 1
@@ -734,16 +739,8 @@ if {$::sized_plan} {
       utl::warn FLW 58 "no free site in the top row for [$inst getName]"
       continue
     }
-    ::open_row_blockage $block $best [expr {$best + $width}] [$row_box yMin] [$row_box yMax]
+    ::fix_in_top_row $inst $top_row $best
     lappend taken [list [expr {$best - $margin}] [expr {$best + $width + $margin}]]
-    $inst setOrient [$top_row getOrient]
-    $inst setLocation $best [$row_box yMin]
-    $inst setPlacementStatus FIRM
-    # kept from resizing, which would widen it into the blockage; its
-    # supplies are connected first, since global_connect passes over it
-    # once it is marked
-    global_connect
-    $inst setDoNotTouch 1
     lappend ::top_row_fixed [$inst getName]
     incr top_fixed
     utl::info FLW 59 [format "%s fixed in the top row, %.1f um from the middle of its %d registers" \
