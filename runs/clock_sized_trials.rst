@@ -105,6 +105,6 @@ The spread that trial H kept after routing lies inside the large branches, where
 
 On the late arrivals at slow, with the 5% derate of the constraints, the aim took 228 delay cells, more than the 75 delay cells and 84 ``sg13g2_buf_2`` cells of trial H's whole clock network, and the session then stopped on the parasitics of the new nets. The trial was not pursued and its code was not kept. It counts as the third attempt at the spread, after the branch balancing and leaf trim of the eleventh run (0.591 ns) and trial H's gate buffers and subtree balancing (0.476 ns).
 
-Decision: D became ``CLOCK_PLAN=sized`` (``86dfa3a``) and was run as a whole from a clean checkout (eleventh run). F, G and H then replaced it in the flow, G and H after that run, and with the route repair's setup aim of +0.15 ns (``b3562f6``) the sized plan became the flow's default (``855799d``). The twelfth run of that default was stopped after its tree, when trial H's routes showed the clock slews of trial J, and J went into the flow (``1ef6820``). The thirteenth run of ``1ef6820`` signed off and is release 1.1 (``signoff_thirteenth.rst``). With ``CLOCK_PLAN=flat`` the placement and clock tree stages were re-run from release 1.0.1's floorplan at ``86dfa3a``, ``cdc00a5`` and ``1ef6820``, and each time the tree's database written as DEF was identical to release 1.0.1's byte for byte.
+Decision: D became ``CLOCK_PLAN=sized`` (``86dfa3a``) and was run as a whole from a clean checkout (eleventh run). F, G and H then replaced it in the flow, G and H after that run, and with the route repair's setup aim of +0.15 ns (``b3562f6``) the sized plan became the flow's default (``855799d``). The twelfth run of that default was stopped after its tree, when trial H's routes showed the clock slews of trial J, and J went into the flow (``1ef6820``). The thirteenth run of ``1ef6820`` signed off and is release 1.1 (``signoff_thirteenth.rst``). With ``CLOCK_PLAN=flat`` the placement and clock tree stages were re-run from release 1.0.1's floorplan at ``86dfa3a``, ``cdc00a5`` and ``1ef6820``, and each time the tree's database written as DEF was identical to release 1.0.1's byte for byte. After the release, the top-row fixing of the clock tree stage was made one procedure; with it the tree's database written as DEF is byte-identical to the thirteenth run's with ``CLOCK_PLAN=sized`` and to release 1.0.1's with ``CLOCK_PLAN=flat``.
 
 Not checked: the workload power of any trial, since sign-off's power needs the routed layout. Timing beyond the flow's setup figure and the clock report's arrivals was not read. The line-buffer memories' hold cells were not counted apart from the vote memories'.
