@@ -8,6 +8,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include flow/signoff.mk
 include flow/views.mk
+include eco/depth.mk
 
 .PHONY: help cases model-test bench function early-check floorplan-check scan-check ci
 

@@ -1,0 +1,25 @@
+# depth_clk tap ECO (depth_clk.tcl)
+# a flow variant of its own, depth, on release 1.1's final database (the
+# route repair's variant eco), finished like that variant
+depth_mk_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+depth_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/depth
+$(eval $(call stage_stamp,depth,eco,eco/depth_clk.tcl eco/depth.mk))
+
+.PHONY: depth
+depth: $(stamps)/depth.done
+$(stamps)/depth.done: $(stamps)/depth.sha1 | $(stamps)/eco.done
+	rm -rf $(depth_results)
+	mkdir -p $(depth_results)
+	cp $(eco_results)/6_final.odb $(depth_results)/5_depth_start.odb
+	cp $(eco_results)/6_final.sdc $(depth_results)/5_depth_start.sdc
+	$(backend_orfs) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=depth run RUN_SCRIPT=$(depth_mk_dir)/depth_clk.tcl RUN_LOG_NAME_STEM=5_depth
+	test -f $(depth_results)/5_depth.ok
+	$(MAKE) --no-print-directory BACKEND_VARIANT=depth eco-finish
+	cp $< $@
+
+# layout picture of the ECO's wiring
+.PHONY: depth-image
+depth-image:
+	mkdir -p $(CHECKS_WORK)
+	DEPTH_IMAGE_ODB=$(depth_results)/6_final.odb DEPTH_IMAGE=$(CHECKS_WORK)/depth_image.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash $(depth_mk_dir)/depth_image.tcl

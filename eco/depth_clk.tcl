@@ -1,0 +1,254 @@
+# depth_clk tap: ECO on release 1.1's final database
+#
+# The register that makes the forwarded depth_clk toggles on the falling edge
+# of clk_core, through an inverter fixed beside it in the top row. In release
+# 1.1 that inverter hangs on a leaf of clk_core's ungated branch, behind all
+# the delay cells that balance that branch against the gated ones, while the
+# depth output registers sit behind a clock gate of their own. Its edge
+# therefore passes 2.14 ns of balancing delay (falling edge, slow corner) that
+# the data registers' edge does not, and depth_clk reaches its pad late
+# against the data: hold at the pads +0.438 ns at slow (thirteenth run).
+#
+# This ECO hangs the inverter on the input of the last delay cell of that
+# chain instead, through one new buffer placed beside that cell, which drives
+# the wire to the inverter. The tap skips that delay cell, the branch's root
+# buffer and three tree levels, and adds the new buffer and its wire. A
+# gated point is no candidate, since the divider toggles in reset, outside
+# frames and during BIST; the walk from the inverter back to the pad fails on
+# any clock gate. The chain's other nets were not taken: a tap one delay cell
+# earlier moves depth_clk about 0.6 ns further, past the setup target, and
+# the chain's end (the root buffer's input) skips too little; connecting the
+# inverter to a chain net directly, with no new cell, would hang the 1.2 mm
+# wire on that net's delay cell and move all the ungated registers behind it.
+#
+# Steps, with every cell of the start locked: the new buffer is placed by the
+# detailed placer in a window freed of filler cells beside the tap, the
+# window is filled again, the touched nets' wires are destroyed, and global
+# and detailed routing run incrementally, with the antenna rounds of the
+# route stage. The result is written as 5_route.odb of this variant, which
+# the final stage and GDS steps then finish like the route repair's.
+#
+# ECO_DEPTH_BUFFER  master of the new buffer (default sg13g2_buf_4)
+# ECO_DEPTH_SKIP    delay cells of the chain that the tap skips (default 1)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_depth_start.odb 5_depth_start.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc ::eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+proc ::um {dbu} {
+  return [format %.2f [ord::dbu_to_microns $dbu]]
+}
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+proc ::is_clock_gate {master} {
+  return [string match *lgcp* [$master getName]]
+}
+
+set buffer_master [$db findMaster [::eco_setting ECO_DEPTH_BUFFER sg13g2_buf_4]]
+set skip [::eco_setting ECO_DEPTH_SKIP 1]
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 120 "no master [::eco_setting ECO_DEPTH_BUFFER sg13g2_buf_4]"
+}
+
+# the divider register: the fixed register that drives depth_clk's pad
+set bterm [$block findBTerm depth_clk]
+if {$bterm eq "NULL"} {
+  utl::error FLW 121 "no depth_clk port"
+}
+set pad {}
+foreach iterm [[$bterm getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set pad [$iterm getInst]
+  }
+}
+set driver [::net_driver [[$pad findITerm c2p] getNet]]
+if {$driver eq {} || ![[[$driver getInst] getMaster] isSequential]} {
+  utl::error FLW 122 "the pad of depth_clk is not driven by a register"
+}
+set divider [$driver getInst]
+set clock_pin [$divider findITerm CLK]
+set inverter_out [::net_driver [$clock_pin getNet]]
+set inverter [$inverter_out getInst]
+if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
+  utl::error FLW 123 "the clock of [$divider getName] is not driven by an inverter"
+}
+set inverter_in [$inverter findITerm A]
+set old_net [$inverter_in getNet]
+
+# walk from the inverter back to clk_core's pad; every cell on the way is a
+# buffer or a balancing delay cell, and none is a clock gate
+set path {}
+set net $old_net
+while {1} {
+  set iterm [::net_driver $net]
+  if {$iterm eq {}} {
+    utl::error FLW 124 "net [$net getName] on the way to clk_core has no driver"
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isPad]} {
+    break
+  }
+  if {[::is_clock_gate $master]} {
+    utl::error FLW 125 "[$inst getName] on the way from the divider to clk_core is a clock gate"
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    utl::error FLW 126 "[$inst getName] ([$master getName]) on the way to clk_core has no input A"
+  }
+  lappend path $inst
+  set net [$input getNet]
+}
+if {[[[$iterm getInst] findITerm p2c] getNet] ne $net || [$iterm getInst] ne [$block findInst u_pad_clk_core]} {
+  utl::error FLW 127 "the way back from the divider does not end at clk_core's pad"
+}
+
+# the balancing chain: the delay cells named by the tree stage, nearest the
+# tree first
+set chain {}
+foreach inst $path {
+  if {[string match clock_balance_* [$inst getName]]} {
+    lappend chain $inst
+  }
+}
+utl::info FLW 128 "depth_clk: divider [$divider getName], inverter [$inverter getName] on [$old_net getName]; [llength $path] cells back to the pad, [llength $chain] of them balancing cells"
+foreach inst $path {
+  set box [$inst getBBox]
+  utl::info FLW 129 [format "depth_clk: way back: %s (%s) at (%s, %s) on %s" [$inst getName] \
+    [[$inst getMaster] getName] [::um [$box xMin]] [::um [$box yMin]] [[[$inst findITerm A] getNet] getName]]
+}
+if {[llength $chain] <= $skip} {
+  utl::error FLW 130 "the balancing chain has [llength $chain] cells; the tap skips $skip"
+}
+set skipped [lindex $chain [expr {$skip - 1}]]
+set tap [[$skipped findITerm A] getNet]
+set tap_driver [[::net_driver $tap] getInst]
+utl::info FLW 131 "depth_clk: tap [$tap getName], the input of [$skipped getName] ([[$skipped getMaster] getName]), driven by [$tap_driver getName] ([[$tap_driver getMaster] getName])"
+
+# placement window beside the tap's driver, freed of filler cells
+set anchor [$tap_driver getBBox]
+set x0 [$anchor xMin]
+set y0 [$anchor yMin]
+set half_width [ord::microns_to_dbu 30]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  if {[$box xMax] > $x0 - $half_width && [$box xMin] < $x0 + $half_width &&
+      [$box yMax] > $y0 - 2 * $row_height && [$box yMin] < $y0 + 3 * $row_height} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::info FLW 132 "depth_clk: $removed filler cells removed around ([::um $x0], [::um $y0])"
+
+global_route -start_incremental
+
+# the new buffer and net; the net takes the old clock net's routing rule
+set buffer [odb::dbInst_create $block $buffer_master depth_clk_tap_buffer]
+set new_net [odb::dbNet_create $block depth_clk_tap]
+$new_net setSigType CLOCK
+if {[$old_net getNonDefaultRule] ne "NULL"} {
+  $new_net setNonDefaultRule [$old_net getNonDefaultRule]
+}
+# the inverter and the clock nets carry the tree stage's dont_touch, lifted
+# for the reconnection only
+set touched [list $inverter $tap $old_net]
+set lifted {}
+foreach object $touched {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend lifted $object
+  }
+}
+[$buffer findITerm A] connect $tap
+[$buffer findITerm X] connect $new_net
+$inverter_in disconnect
+$inverter_in connect $new_net
+foreach object $lifted {
+  $object setDoNotTouch 1
+}
+$buffer setLocation $x0 $y0
+$buffer setPlacementStatus PLACED
+
+# only the new buffer moves
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set box [$buffer getBBox]
+utl::info FLW 133 [format "depth_clk: %s (%s) placed at (%s, %s)" [$buffer getName] [$buffer_master getName] \
+  [::um [$box xMin]] [::um [$box yMin]]]
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# supplies of the new cells, with the dont_touch marks lifted around them
+set marked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend marked $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $marked {
+  $inst setDoNotTouch 1
+}
+
+# the touched nets are routed again
+foreach net [list $tap $old_net $new_net] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+utl::info FLW 134 "depth_clk: nets routed again: [$tap getName] [$old_net getName] [$new_net getName]"
+
+# detailed route and the route stage's antenna rounds
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_depth_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze_depth.log -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+# the diodes need free sites, which the filler cells of the start take, so
+# the fillers are lifted for the rounds and placed again after them
+set rounds 0
+if {[check_antennas -report_file $::env(REPORTS_DIR)/5_depth_antennas_routed.log]} {
+  remove_fillers
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_depth_antennas.log]
+utl::info FLW 135 "depth_clk: $rounds antenna rounds, $antennas nets in violation"
+if {![design_is_routed]} {
+  utl::error FLW 136 "depth_clk: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+close [open $::env(RESULTS_DIR)/5_depth.ok w]
