@@ -1,0 +1,81 @@
+# Layout picture of the depth_clk tap ECO (make depth-image)
+#
+# Reads DEPTH_IMAGE_ODB, the ECO's final database, and writes DEPTH_IMAGE,
+# about 900 pixels wide, framed on the ECO's wiring: the new buffer, the new
+# net from it to the divider's clock inverter (yellow), the tap net that feeds
+# the buffer (red), and the other routing hidden. The divider register, its
+# inverter and the new buffer are marked, and the depth output registers in a
+# colour of their own. Fails if the ECO's buffer or net is missing.
+
+foreach name {DEPTH_IMAGE_ODB DEPTH_IMAGE} {
+  if {![info exists ::env($name)]} {
+    puts stderr "depth_image: $name is not set"
+    exit 1
+  }
+}
+if {![file exists $::env(DEPTH_IMAGE_ODB)]} {
+  puts stderr "depth_image: no database at $::env(DEPTH_IMAGE_ODB)"
+  exit 1
+}
+read_db $::env(DEPTH_IMAGE_ODB)
+set block [ord::get_db_block]
+
+set buffer [$block findInst depth_clk_tap_buffer]
+set new_net [$block findNet depth_clk_tap]
+if {$buffer eq "NULL" || $new_net eq "NULL"} {
+  puts stderr "depth_image: no depth_clk_tap_buffer or depth_clk_tap net; not the ECO's layout"
+  exit 1
+}
+set tap [[$buffer findITerm A] getNet]
+set marked [list [$buffer getName]]
+set registers {}
+foreach iterm [$new_net getITerms] {
+  lappend marked [[$iterm getInst] getName]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_core.u_depth_out.depth_clk$*} $name]} {
+    lappend marked $name
+  } elseif {[string match u_core.u_depth_out.depth_* $name] && [[$inst getMaster] isSequential]} {
+    lappend registers $name
+  }
+}
+
+# frame: the new net's pins and the depth output registers, with a margin
+set x0 {}
+foreach name [concat $marked $registers] {
+  set box [[$block findInst $name] getBBox]
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {$x0 eq {}} {
+      lassign [list $x $y $x $y] x0 y0 x1 y1
+    }
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+}
+set margin [ord::microns_to_dbu 60]
+set frame [lmap v [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] \
+  {ord::dbu_to_microns $v}]
+puts [format "depth_image: tap %s, new net %s, frame (%.0f, %.0f) to (%.0f, %.0f) um" \
+  [$tap getName] [$new_net getName] {*}$frame]
+
+set ::depth_frame $frame
+set ::depth_marked $marked
+set ::depth_registers $registers
+set ::depth_nets [list [$new_net getName] [$tap getName]]
+set resolution [expr {([lindex $frame 2] - [lindex $frame 0]) / 900.0}]
+gui::show "
+  gui::set_display_controls {Layers/*} visible true
+  gui::set_display_controls {Layers/TopMetal1} visible false
+  gui::set_display_controls {Layers/TopMetal2} visible false
+  gui::set_display_controls {Nets/*} visible false
+  gui::set_display_controls {Instances/Physical/*} visible false
+  gui::zoom_to {*}\$::depth_frame
+  gui::highlight_net [lindex \$::depth_nets 0] 1
+  gui::highlight_net [lindex \$::depth_nets 1] 0
+  foreach name \$::depth_marked { gui::highlight_inst \$name 1 }
+  foreach name \$::depth_registers { gui::highlight_inst \$name 4 }
+  save_image -resolution $resolution -area {\$::depth_frame} $::env(DEPTH_IMAGE)
+" false
