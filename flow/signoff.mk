@@ -151,21 +151,49 @@ eco-finish:
 	$(gds_steps)
 
 # sign-off
-# the ECO's layout is the one signed off (SIGNOFF_VARIANT = base reads the
-# layout before it). Both the command and the project's own checks run, and
-# either failing fails the target, as does the clock report, and the hand-off
-# views are built from the same layout. SIGNOFF_ARGS = --record renews runs/signoff.csv.
-SIGNOFF_VARIANT ?= eco
+# Two layouts are signed off, each by the command and the project's own
+# checks: release 1.1's (the route repair's variant eco) under
+# SIGNOFF_CONFIG, and the depth_clk ECO's (variant depth, eco/depth.mk) under
+# DEPTH_SIGNOFF_CONFIG, whose [frozen] table starts from release 1.1's final
+# database. The two command runs go side by side at SIGNOFF_PAIR_CORES
+# threads each, the base one's lines following the ECO's. The clock report
+# is the ECO layout's, and the hand-off views are SIGNOFF_VARIANT's, by
+# default the ECO's layout.
+# Any failure fails the target. SIGNOFF_ARGS = --record renews runs/signoff.csv
+# for both configurations.
+DEPTH_SIGNOFF_CONFIG := signoff/binturong_depth.toml
+DEPTH_SIGNOFF_OUT ?= $(backend_repo)/build/signoff/binturong-depth
+SIGNOFF_PAIR_CORES ?= 7
+SIGNOFF_VARIANT ?= depth
 signoff_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(SIGNOFF_VARIANT)
-signoff: $(stamps)/$(if $(filter eco,$(SIGNOFF_VARIANT)),eco,gds).done
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D work=$(BACKEND_WORK) -D variant=$(SIGNOFF_VARIANT) \
-	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory FINAL_ODB=$(signoff_results)/6_final.odb FLAT_NETLIST=$(signoff_results)/6_final.v \
-	  FLAT_SPEF_slow=$(signoff_results)/6_final_slow.spef FLAT_SPEF_fast=$(signoff_results)/6_final_fast.spef \
-	  PLACED_ODB=$(backend_results)/3_place.odb SIGNOFF_IR=$(SIGNOFF_OUT)/ir own-checks || status=1; \
-	$(MAKE) --no-print-directory FINAL_ODB=$(signoff_results)/6_final.odb \
-	  FLAT_SPEF_slow=$(signoff_results)/6_final_slow.spef FLAT_SPEF_fast=$(signoff_results)/6_final_fast.spef \
-	  CLOCK_POWER=$(SIGNOFF_OUT)/power/instances.tsv clock-report || status=1; \
+variant_results = $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(1)
+
+# own checks of one variant's layout: variant, sign-off folder, checks folder
+define own_checks_of
+	$(MAKE) --no-print-directory FINAL_ODB=$(call variant_results,$(1))/6_final.odb \
+	  FLAT_NETLIST=$(call variant_results,$(1))/6_final.v \
+	  FLAT_SPEF_slow=$(call variant_results,$(1))/6_final_slow.spef \
+	  FLAT_SPEF_fast=$(call variant_results,$(1))/6_final_fast.spef \
+	  PLACED_ODB=$(backend_results)/3_place.odb SIGNOFF_IR=$(2)/ir CHECKS_WORK=$(3) own-checks
+endef
+
+signoff: $(stamps)/depth.done
+	status=0; base=0; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(BACKEND_WORK) -D variant=eco \
+	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT).log 2>&1 & base_run=$$!; \
+	signoff run $(DEPTH_SIGNOFF_CONFIG) -D work=$(BACKEND_WORK) -D variant=depth \
+	  --out $(DEPTH_SIGNOFF_OUT) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_ARGS) || status=1; \
+	wait $$base_run || status=1; \
+	cat $(SIGNOFF_OUT).log; \
+	echo "own checks of release 1.1's layout (variant eco)"; \
+	$(call own_checks_of,eco,$(SIGNOFF_OUT),$(backend_repo)/build/checks) || status=1; \
+	echo "own checks of the depth_clk ECO's layout (variant depth)"; \
+	$(call own_checks_of,depth,$(DEPTH_SIGNOFF_OUT),$(backend_repo)/build/checks-depth) || status=1; \
+	$(MAKE) --no-print-directory FINAL_ODB=$(call variant_results,depth)/6_final.odb \
+	  FLAT_SPEF_slow=$(call variant_results,depth)/6_final_slow.spef \
+	  FLAT_SPEF_fast=$(call variant_results,depth)/6_final_fast.spef \
+	  CHECKS_WORK=$(backend_repo)/build/checks-depth \
+	  CLOCK_POWER=$(DEPTH_SIGNOFF_OUT)/power/instances.tsv clock-report || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
