@@ -93,3 +93,35 @@ if {$mode eq "func"} {
     report_worst depth_clk_divider $sense -to [get_pins {u_core.u_depth_out.depth_clk$_DFF_NN0_/D}]
   }
 }
+# the forwarded clock against its data: clock arrival at the divider's clock
+# pin (the falling edge of clk_core, inverted), at the depth output
+# registers' clock pins (rising edge), and depth_clk's rising edge at its pad,
+# each counted from the clk_core edge at its pad that makes it
+if {$mode eq "func"} {
+  set half [expr {[get_property [get_clocks clk_core] period] * ($high eq "" ? 0.5 : $high)}]
+  set divider [get_pins {u_core.u_depth_out.depth_clk$_DFF_NN0_/CLK}]
+  if {[llength $divider] != 1} {
+    fail "no clock pin of the depth_clk divider"
+  }
+  set registers [get_pins -quiet {u_core.u_depth_out.depth_data*/CLK u_core.u_depth_out.depth_valid*/CLK u_core.u_depth_out.depth_frame_start*/CLK}]
+  if {[llength $registers] != 10} {
+    fail "[llength $registers] clock pins of depth output registers, not 10"
+  }
+  set early ""
+  set late ""
+  foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$early eq "" || $arrival < $early} { set early $arrival }
+    if {$late eq "" || $arrival > $late} { set late $arrival }
+  }
+  puts [format "%-20s %-5s %8.3f ns  after the falling edge of clk_core" depth_clk_divider clock \
+    [expr {[get_property $divider arrival_max_rise] - $half}]]
+  puts [format "%-20s %-5s %8.3f to %.3f ns  after the rising edge of clk_core" depth_registers clock $early $late]
+  puts [format "%-20s %-5s %8.3f ns  after the falling edge of clk_core" depth_clk_pad rise \
+    [expr {[get_property [get_pins u_pad_depth_clk/pad] arrival_max_rise] - $half}]]
+}
+# the whole chip in this mode: worst setup and hold of any path, which bound
+# the duty cycle where no port row does. Pulse width is not given: OpenSTA
+# reports no pulse-width check for a clock that an exception starts from.
+report_worst chip max
+report_worst chip min
