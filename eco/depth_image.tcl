@@ -3,9 +3,10 @@
 # Reads DEPTH_IMAGE_ODB, the ECO's final database, and writes DEPTH_IMAGE,
 # about 900 pixels wide, framed on the ECO's wiring: the new buffer, the new
 # net from it to the divider's clock inverter (yellow), the tap net that feeds
-# the buffer (red), and the other routing hidden. The divider register, its
-# inverter and the new buffer are marked, and the depth output registers in a
-# colour of their own. Fails if the ECO's buffer or net is missing.
+# the buffer (red), and the other routing and cells hidden. The new buffer,
+# the cells on the new net (the divider's inverter and any antenna diode) and
+# the divider register are marked in yellow, the depth output registers in
+# orange. Fails if the ECO's buffer or net is missing.
 
 foreach name {DEPTH_IMAGE_ODB DEPTH_IMAGE} {
   if {![info exists ::env($name)]} {
@@ -64,7 +65,8 @@ puts [format "depth_image: tap %s, new net %s, frame (%.0f, %.0f) to (%.0f, %.0f
 set ::depth_frame $frame
 set ::depth_marked $marked
 set ::depth_registers $registers
-set ::depth_nets [list [$new_net getName] [$tap getName]]
+set ::depth_new_net [$new_net getName]
+set ::depth_tap_net [$tap getName]
 set resolution [expr {([lindex $frame 2] - [lindex $frame 0]) / 900.0}]
 gui::show "
   gui::set_display_controls {Layers/*} visible true
@@ -72,10 +74,12 @@ gui::show "
   gui::set_display_controls {Layers/TopMetal2} visible false
   gui::set_display_controls {Nets/*} visible false
   gui::set_display_controls {Instances/Physical/*} visible false
+  gui::set_display_controls {Instances/StdCells/*} visible false
+  gui::set_display_controls {Blockages/*} visible false
   gui::zoom_to {*}\$::depth_frame
-  gui::highlight_net [lindex \$::depth_nets 0] 1
-  gui::highlight_net [lindex \$::depth_nets 1] 0
+  gui::highlight_net \$::depth_new_net 1
+  gui::highlight_net \$::depth_tap_net 0
   foreach name \$::depth_marked { gui::highlight_inst \$name 1 }
   foreach name \$::depth_registers { gui::highlight_inst \$name 4 }
-  save_image -resolution $resolution -area {\$::depth_frame} $::env(DEPTH_IMAGE)
+  save_image -resolution $resolution -area \$::depth_frame $::env(DEPTH_IMAGE)
 " false
