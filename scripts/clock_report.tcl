@@ -427,11 +427,18 @@ dict for {name cell} $tree {
   if {[regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [[$before getInst] getName]]} continue
   # the chain from its first cell to the cell it feeds, which is either not
   # a balancing cell or one that drives a group of its own (the flat plan's
-  # *_own buffers)
+  # *_own buffers). A link with loads beside the next balancing cell (the
+  # depth_clk tap ECO's buffer) keeps the chain going through that cell.
   set chain {}
   set current $inst
   while {[regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [$current getName]]} {
     set next [loads [[lindex [outputs $current] 0] getNet]]
+    if {[llength $next] > 1} {
+      set next [lmap load $next {
+        if {![regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [[$load getInst] getName]]} continue
+        set load
+      }]
+    }
     if {[llength $next] != 1} break
     lappend chain $current
     set current [[lindex $next 0] getInst]
