@@ -28,7 +28,14 @@
 # route stage. The result is written as 5_route.odb of this variant, which
 # the final stage and GDS steps then finish like the route repair's.
 #
-# ECO_DEPTH_BUFFER  master of the new buffer (default sg13g2_buf_4)
+# The new buffer is an sg13g2_buf_8, the tree's own buffer for long nets. A
+# first build with an sg13g2_buf_4 met the targets (depth bus hold +1.265 ns
+# and setup +4.565 ns at slow) but drove the 1.2 mm wire with 0.51 ns of
+# output slew at slow, 0.60 ns at the inverter, and kept the hold only 65 ps
+# above its target; the same routes timed with an sg13g2_buf_8 read +1.385
+# and +4.456 ns, nearer the middle of the window the targets leave.
+#
+# ECO_DEPTH_BUFFER  master of the new buffer (default sg13g2_buf_8)
 # ECO_DEPTH_SKIP    delay cells of the chain that the tap skips (default 1)
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -57,10 +64,10 @@ proc ::is_clock_gate {master} {
   return [string match *lgcp* [$master getName]]
 }
 
-set buffer_master [$db findMaster [::eco_setting ECO_DEPTH_BUFFER sg13g2_buf_4]]
+set buffer_master [$db findMaster [::eco_setting ECO_DEPTH_BUFFER sg13g2_buf_8]]
 set skip [::eco_setting ECO_DEPTH_SKIP 1]
 if {$buffer_master eq "NULL"} {
-  utl::error FLW 120 "no master [::eco_setting ECO_DEPTH_BUFFER sg13g2_buf_4]"
+  utl::error FLW 120 "no master [::eco_setting ECO_DEPTH_BUFFER sg13g2_buf_8]"
 }
 
 # the divider register: the fixed register that drives depth_clk's pad
