@@ -1,7 +1,7 @@
 Board timing sheet
 ==================
 
-The budgets below are given at the chip's pads, against the pad of the port's clock, as the constraints of each mode set them. The board must meet them with 10 pF on each output and input edges of at most 1.0 ns (10% to 90%). Beside each budget stands the margin that the chip leaves inside it. The margins come from flat timing through the pad cells of the layout of the thirteenth sign-off run, a clean ``make signoff`` at commit ``1ef6820`` (release 1.1), and ``scripts/board_margins.tcl`` gives each row from that run's final netlist and SPEF. They are taken at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the flow's extracted SPEF, propagated clocks, 5% OCV and the uncertainties of the SDC. The column Run names the run behind each figure, where ``1ef6820`` stands for the thirteenth sign-off run's layout. Release 1.1's clock tree moved the margins against release 1.0.1's (the tenth run's layout, whose margins equalled the fifth run's): the depth bus by more than 1 ns, as the section Depth bus explains, the setup of the register ring's and scan inputs by up to 0.8 ns of their tens of ns, and every other margin by less than 0.3 ns.
+The budgets below are given at the chip's pads, against the pad of the port's clock, as the constraints of each mode set them. The board must meet them with 10 pF on each output and input edges of at most 1.0 ns (10% to 90%). Beside each budget stands the margin that the chip leaves inside it. The margins come from flat timing through the pad cells of the ``depth_clk`` tap ECO's layout (release 1.1.1), which the fifteenth sign-off run built with a clean ``make signoff`` at commit ``1907fc2``, and ``scripts/board_margins.tcl`` gives each row from that layout's final netlist and SPEF. They are taken at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the flow's extracted SPEF, propagated clocks, 5% OCV and the uncertainties of the SDC. The column Run names the run behind each figure, where ``1907fc2`` stands for that layout. Release 1.1.1's ECO moves the depth bus margins by 1.05 ns at slow and 0.41 ns at fast, as the section Depth bus explains, and every other margin by at most 0.10 ns against release 1.1 (the thirteenth run's layout, commit ``1ef6820``).
 
 Clocks
 ------
@@ -9,7 +9,7 @@ Clocks
 ==============  =========  ========  ===========================  ====================  ===================
 Clock           Frequency  Period    Duty cycle at the pad        Setup uncertainty     Hold uncertainty
 ==============  =========  ========  ===========================  ====================  ===================
-``clk_core``    115 MHz    8.695 ns  45% to 51%, see Depth bus    0.26 ns               0.05 ns
+``clk_core``    115 MHz    8.695 ns  20% to 67%, see Depth bus    0.26 ns               0.05 ns
 ``ts_clk``      100 MHz    10 ns     rising edge only             0.30 ns               0.05 ns
 ``ring_clk``    10 MHz     100 ns    rising edge only             0.26 ns               0.05 ns
 shift clock     25 MHz     40 ns     rising edge only             0.26 ns, 0.30 ns on   0.05 ns
@@ -38,100 +38,121 @@ Input budgets give the time after the rising edge of the clock at its pad within
      - ts_clk
      - setup
      - valid at most 4.5 ns after the edge
-     - 3.760
+     - 3.761
      - 4.213
-     - flat timing, ``1ef6820``
+     - flat timing, ``1907fc2``
    * - ``ts_data[19:0]``
      - ts_clk
      - hold
      - changes no earlier than 1.0 ns after the edge
-     - 0.135
-     - 0.577
-     - flat timing, ``1ef6820``
+     - 0.134
+     - 0.576
+     - flat timing, ``1907fc2``
    * - ``ts_valid``, ``ts_line_start``, ``ts_shot_start``
      - ts_clk
      - setup
      - valid at most 4.5 ns after the edge
-     - 4.109
+     - 4.110
      - 4.377
-     - flat timing, ``1ef6820``
+     - flat timing, ``1907fc2``
    * - ``ts_valid``, ``ts_line_start``, ``ts_shot_start``
      - ts_clk
      - hold
      - changes no earlier than 1.0 ns after the edge
-     - 0.369
+     - 0.368
      - 0.643
-     - flat timing, ``1ef6820``
+     - flat timing, ``1907fc2``
    * - ``depth_data[7:0]``, ``depth_valid``, ``depth_frame_start``
      - depth_clk
      - setup
      - valid 7.0 ns before the edge
-     - 5.313
-     - 6.072
-     - flat timing, ``1ef6820``
+     - 4.364
+     - 5.701
+     - flat timing, ``1907fc2``
    * - ``depth_data[7:0]``, ``depth_valid``, ``depth_frame_start``
      - depth_clk
      - hold
      - held 1.5 ns after the edge
-     - 0.438
-     - 1.113
-     - flat timing, ``1ef6820``
+     - 1.486
+     - 1.524
+     - flat timing, ``1907fc2``
    * - ``ring_in``, ``ring_strobe``
      - ring_clk
      - setup
      - valid at most 45 ns after the edge
-     - 48.776
-     - 52.027
-     - flat timing, ``1ef6820``
+     - 48.771
+     - 52.028
+     - flat timing, ``1907fc2``
    * - ``ring_in``, ``ring_strobe``
      - ring_clk
      - hold
      - changes no earlier than 0 ns after the edge
      - 0.952
      - 0.331
-     - flat timing, ``1ef6820``
+     - flat timing, ``1907fc2``
    * - ``ring_out``
      - ring_clk
      - setup
      - valid 45 ns before the edge
-     - 48.011
-     - 51.917
-     - flat timing, ``1ef6820``
+     - 48.010
+     - 51.916
+     - flat timing, ``1907fc2``
    * - ``ring_out``
      - ring_clk
      - hold
      - held 0 ns after the edge
      - 5.561
      - 2.104
-     - flat timing, ``1ef6820``
+     - flat timing, ``1907fc2``
    * - ``rst_n``
      - none
      - bound
      - reaches the reset synchronizers within 8.695 ns, no hold check
      - 7.182
      - 7.639
-     - flat timing, ``1ef6820``
+     - flat timing, ``1907fc2``
 
-Every functional budget is met. The smallest margin is the timestamp hold at the slow corner, 0.135 ns on ``ts_data[11]`` (0.121 ns on ``ts_data[13]`` in release 1.0.1). The sensor's 1.0 ns minimum therefore holds at the chip's pads, after any skew that the board adds between ``ts_clk`` and the data.
+Every functional budget is met. The smallest margin is the timestamp hold at the slow corner, 0.134 ns on ``ts_data[11]`` (0.135 ns in release 1.1, 0.121 ns on ``ts_data[13]`` in release 1.0.1). The sensor's 1.0 ns minimum therefore holds at the chip's pads, after any skew that the board adds between ``ts_clk`` and the data.
 
 The register ring's host gives 45 ns in each direction and no hold margin. ``scan_in``, ``scan_en`` and ``test_mode`` are held at 0 in this mode and ``scan_out`` stays at 0, so they have no budget here.
 
 Depth bus
 ---------
 
-``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period later. At its pad ``depth_clk`` follows the falling edge of ``clk_core`` at its pad by 9.546 ns at the slow corner and 4.491 ns at the fast corner (late arrival, flat timing of the thirteenth sign-off run's layout, commit ``1ef6820``). From the margins above, the data at the pads are valid from 12.31 ns before a rising edge of ``depth_clk`` to 1.94 ns after it at the slow corner, and from 13.07 ns before to 2.61 ns after it at the fast corner, with the uncertainties already taken. The register that makes ``depth_clk`` drives only its pad, and its other loads hang on a buffer of their own beside it; on the fourth route's layout (commit ``a7bb8fc``), where the same register also drove logic 200 um away, the hold at the slow corner was -0.139 ns. In release 1.0.1 (the fifth and tenth runs' layouts) ``depth_clk`` followed the falling edge by 8.159 ns at slow, with a hold margin of 1.784 ns and a setup margin of 4.165 ns. Release 1.1's clock tree balances the branches of ``clk_core`` with delay cells below each gate and below the pad, and the divider's inverter hangs on the pad's ungated branch, whose delay cells (2.14 ns on the falling edge at slow) its edge now passes, while the depth output registers sit on a branch of their own. The forwarded edge therefore reaches its pad 1.39 ns later than in release 1.0.1, which takes the hold at slow from 1.784 to 0.438 ns and the setup from 4.165 to 5.313 ns.
+``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period later. At its pad ``depth_clk`` follows the falling edge of ``clk_core`` at its pad by 8.502 ns at the slow corner and 4.080 ns at the fast corner (late arrival, flat timing of the ECO's layout, commit ``1907fc2``). From the margins above, the data at the pads are valid from 11.36 ns before a rising edge of ``depth_clk`` to 2.99 ns after it at the slow corner, and from 12.70 ns before to 3.02 ns after it at the fast corner, with the uncertainties already taken.
 
-The hold margin depends on the high phase of ``clk_core``, since a longer high phase brings ``depth_clk`` closer to the next data change. The same flat timing was repeated with the ``clk_core`` waveform of the SDC set to a 45% and a 55% high phase:
+The divider register that makes ``depth_clk`` is clocked through an inverter beside it. In release 1.1 that inverter hung on a leaf of the ungated branch of ``clk_core``, behind the five delay cells that balance that branch against the gated ones (2.14 ns on the falling edge at slow), while the depth output registers sit behind a clock gate of their own, so ``depth_clk`` reached its pad 1.39 ns later than in release 1.0.1 and the hold at slow fell to 0.438 ns. Release 1.1.1 takes the inverter's clock from the input of the last of those delay cells instead, through a buffer of its own placed beside that cell (``depth_clk_tap_buffer``, an ``sg13g2_buf_8`` on net ``clock_balance_clk_core_45_46_net15878``, the ECO of ``eco/depth_clk.tcl``). The point is ungated, so the divider still toggles in reset, outside frames and during BIST. The clock edges at the flip-flops, after the ``clk_core`` edge at its pad that makes each (flat timing, ``board_margins.tcl``):
 
-==========  ===============  ==============  ===============  ==============  =========================
-High phase  Setup, slow      Hold, slow      Setup, fast      Hold, fast      Run
-==========  ===============  ==============  ===============  ==============  =========================
-45%         4.879            0.873           5.638            1.548           flat timing, ``1ef6820``
-50%         5.313            0.438           6.072            1.113           flat timing, ``1ef6820``
-55%         5.748            0.004           6.507            0.679           flat timing, ``1ef6820``
-==========  ===============  ==============  ===============  ==============  =========================
+=======================================  ===============  ===============  ===============  ===============
+Clock pin                                Slow, 1.1        Slow, 1.1.1      Fast, 1.1        Fast, 1.1.1
+=======================================  ===============  ===============  ===============  ===============
+divider (falling edge)                   4.526            3.459            2.299            1.879
+depth output registers (rising edge)     3.173 to 3.421   3.174 to 3.426   1.311 to 1.403   1.310 to 1.404
+``depth_clk`` at its pad                 9.546            8.502            4.491            4.080
+=======================================  ===============  ===============  ===============  ===============
 
-The margin moves by the full shift of the falling edge, so the hold is met up to a high phase of 50% + 0.438 / 8.695 = 55.0% of the period at the slow corner and 50% + 1.113 / 8.695 = 62.8% at the fast corner. Flat timing at the edges of that range agrees: the hold is +0.000 ns at 55.04% and -0.001 ns at 55.05% at the slow corner, and +0.000 ns at 62.80% and -0.001 ns at 62.82% at the fast corner. The board is asked to keep the duty cycle of ``clk_core`` between 45% and 51%, including its jitter. That range was set on the third route's layout (commit ``d7616cb``), where the hold was +0.115 ns at 50% and the high phase could reach 51.3%. On the thirteenth sign-off run's layout it leaves 4 points of high phase before the hold limit at slow (release 1.0.1: about 19), and 4.879 ns of setup at 45%. Below 45% was not timed. Inside the chip, the divider register's own toggle path keeps 6.837 ns of setup and 1.233 ns of hold at the slow corner and 7.843 and 0.430 ns at the fast corner, at every high phase above. It is timed from falling edge to falling edge, so the high phase does not move it.
+The forwarded edge moves 1.044 ns earlier at slow and 0.411 ns at fast while its data stay where they were, which takes the hold at slow from 0.438 to 1.486 ns and the setup from 5.313 to 4.364 ns, and at fast the hold from 1.113 to 1.524 ns and the setup from 6.072 to 5.701 ns. In release 1.0.1 (the tenth run's layout) ``depth_clk`` followed the falling edge by 8.159 ns at slow, with a hold margin of 1.784 ns and a setup margin of 4.165 ns. On the fourth route's layout (commit ``a7bb8fc``), where the divider register also drove logic 200 um away, the hold at slow was -0.139 ns; since then the register drives only its pad, and its other loads hang on a buffer beside it.
+
+The margins depend on the high phase of ``clk_core``: a longer high phase brings ``depth_clk`` closer to the next data change, and a shorter one closer to the data it samples. The same flat timing was repeated with the ``clk_core`` waveform of the SDC set to high phases from 20% to 67.5%. The columns Chip give the worst setup and hold of every functional path of the chip at the same high phase:
+
+==========  ============  ============  =============  ============  ============  =============  =========================
+High phase  Setup, slow   Hold, slow    Chip, slow     Setup, fast   Hold, fast    Chip, fast     Run
+==========  ============  ============  =============  ============  ============  =============  =========================
+20%         1.756         4.095         0.081, 0.134   3.092         4.133         1.325, 0.051   flat timing, ``1907fc2``
+25%         2.190         3.660         0.206, 0.134   3.527         3.698         1.760, 0.051   flat timing, ``1907fc2``
+30%         2.625         3.225         0.206, 0.134   3.962         3.263         2.194, 0.051   flat timing, ``1907fc2``
+35%         3.060         2.791         0.206, 0.134   4.396         2.828         2.629, 0.051   flat timing, ``1907fc2``
+40%         3.495         2.356         0.206, 0.134   4.831         2.394         3.064, 0.051   flat timing, ``1907fc2``
+45%         3.929         1.921         0.206, 0.134   5.266         1.959         3.265, 0.051   flat timing, ``1907fc2``
+50%         4.364         1.486         0.206, 0.134   5.701         1.524         2.830, 0.051   flat timing, ``1907fc2``
+55%         4.799         1.052         0.206, 0.134   6.135         1.089         2.396, 0.051   flat timing, ``1907fc2``
+60%         5.234         0.617         0.206, 0.134   6.570         0.655         1.961, 0.051   flat timing, ``1907fc2``
+65%         5.668         0.182         0.206, 0.134   7.005         0.220         1.526, 0.051   flat timing, ``1907fc2``
+67%         5.842         0.008         0.206, 0.008   7.179         0.046         1.352, 0.046   flat timing, ``1907fc2``
+67.5%       5.886         -0.035        0.206, -0.035  7.222         0.003         1.309, 0.003   flat timing, ``1907fc2``
+==========  ============  ============  =============  ============  ============  =============  =========================
+
+The depth bus margins move by the full shift of the falling edge, 0.087 ns a point of high phase. The hold is met up to a high phase of 50% + 1.486 / 8.695 = 67.1% of the period at the slow corner and 50% + 1.524 / 8.695 = 67.5% at the fast corner; flat timing at the slow edge agrees, with +0.004 ns at 67.05% and -0.000 ns at 67.10%. The setup keeps +1.756 ns at 20%. At the low end the divider's reset recovery binds instead: the reset is released by a synchronizer on the rising edge and the divider takes it on the falling edge, so the path has the high phase, and at 20% it keeps +0.081 ns at slow, which runs out at about 19.1%. From 20% to 67% the worst setup of the rest of the chip stays +0.206 ns at slow and at least +1.325 ns at fast, and its worst hold +0.134 ns at slow and +0.051 ns at fast, except at 67%, where the depth bus hold itself is the worst. The board is asked to keep the duty cycle of ``clk_core`` between 20% and 67%, including its jitter: the widest range in whole points that both ends carry at both corners. In release 1.1 the range was 45% to 51%, with the hold limit at 55.0% at slow. Pulse widths are not in the table: OpenSTA reports no pulse-width check for a clock that an exception starts from, and sign-off checks them at 50% only. The memories' Liberty asks for 0.4 ns of pulse width at slow, against 1.74 ns of high phase at 20% at the pad. Inside the chip, the divider register's own toggle path keeps 6.821 ns of setup and 1.250 ns of hold at the slow corner and 7.837 and 0.436 ns at the fast corner (release 1.1: 6.837 and 1.233 ns, 7.843 and 0.430 ns) at every high phase above. It is timed from falling edge to falling edge, so the high phase does not move it.
 
 Shift mode
 ----------
@@ -151,39 +172,39 @@ Shift mode
      - shift clock
      - setup
      - valid at most 10 ns after the edge
-     - 26.041
-     - 27.903
-     - flat timing, shift, ``1ef6820``
+     - 26.043
+     - 27.904
+     - flat timing, shift, ``1907fc2``
    * - ``scan_in[3:0]``
      - shift clock
      - hold
      - changes no earlier than 0 ns after the edge
-     - 1.092
-     - 0.399
-     - flat timing, shift, ``1ef6820``
+     - 1.095
+     - 0.361
+     - flat timing, shift, ``1907fc2``
    * - ``scan_out[3:0]``
      - shift clock
      - setup
      - valid 10 ns before the edge
-     - 19.882
-     - 25.720
-     - flat timing, shift, ``1ef6820``
+     - 19.785
+     - 25.682
+     - flat timing, shift, ``1907fc2``
    * - ``scan_out[3:0]``
      - shift clock
      - hold
      - held 0 ns after the edge
-     - 6.345
-     - 2.369
-     - flat timing, shift, ``1ef6820``
+     - 6.348
+     - 2.371
+     - flat timing, shift, ``1907fc2``
    * - ``rst_n``
      - none
      - bound
      - reaches the registers within 40 ns, no hold check
-     - 32.243
-     - 37.139
-     - flat timing, shift, ``1ef6820``
+     - 32.244
+     - 37.140
+     - flat timing, shift, ``1907fc2``
 
-These rows come from the same flat timing read with the shift constraints. Every shift-mode budget is met. The smallest margin is the ``scan_in`` hold at the fast corner, 0.399 ns, since the flow repairs the scan inputs' hold against an input 0.3 ns earlier than the tester's edge. The tester holds the functional inputs and masks the functional outputs while it shifts, so they have no budget in this mode. ``test_mode`` and ``scan_en`` are static, at 1 during shift, and the tester changes them only while the clocks are stopped.
+These rows come from the same flat timing read with the shift constraints. Every shift-mode budget is met. The smallest margin is the ``scan_in`` hold at the fast corner, 0.361 ns (0.399 ns in release 1.1), since the flow repairs the scan inputs' hold against an input 0.3 ns earlier than the tester's edge. The tester holds the functional inputs and masks the functional outputs while it shifts, so they have no budget in this mode. ``test_mode`` and ``scan_en`` are static, at 1 during shift, and the tester changes them only while the clocks are stopped.
 
 Reset
 -----
@@ -198,21 +219,21 @@ Every output pad drives 10 pF. At the slow corner the ``sg13g2_IOPadOut30mA`` ce
 Board-level timing models
 -------------------------
 
-The timing models of the hand-off views carry no OCV, so a board timer that reads them reports the margins below rather than those above. Each is the flat timing of the views check without OCV, which the models reproduce within 0.010 ns. At the depth bus hold and setup and the ``ring_out`` hold, the models are 0.015 to 0.049 ns more optimistic still, as the integration notes, section Hand-off views, state. The differences from the tables above are largest on the depth bus (at the slow corner, setup 6.175 against 5.313 ns and hold 1.247 against 0.438 ns), because the 5% OCV acts on the long pad and wire delays of the forwarded clock's path.
+The timing models of the hand-off views carry no OCV, so a board timer that reads them reports the margins below rather than those above. Each is the flat timing of the views check without OCV, which the models reproduce within 0.010 ns. At the depth bus hold and setup and the ``ring_out`` hold, the models are 0.015 to 0.049 ns more optimistic still, as the integration notes, section Hand-off views, state. The differences from the tables above are largest on the depth bus (at the slow corner, setup 5.176 against 4.364 ns and hold 2.245 against 1.486 ns), because the 5% OCV acts on the long pad and wire delays of the forwarded clock's path.
 
 ==============================  =======  ===============  ===============  ===============  =================================
 Ports                           Check    Slow             Typical          Fast             Run
 ==============================  =======  ===============  ===============  ===============  =================================
-``ts_data``                     setup    4.002            4.190            4.325            views check, no OCV, ``1ef6820``
-``ts_data``                     hold     0.268            0.512            0.639            views check, no OCV, ``1ef6820``
-timestamp controls              setup    4.324            4.417            4.484            views check, no OCV, ``1ef6820``
-timestamp controls              hold     0.530            0.639            0.709            views check, no OCV, ``1ef6820``
-depth bus                       setup    6.175            6.365            6.456            views check, no OCV, ``1ef6820``
-depth bus                       hold     1.247            1.325            1.467            views check, no OCV, ``1ef6820``
-``ring_in``, ``ring_strobe``    setup    49.161           51.116           52.199           views check, no OCV, ``1ef6820``
-``ring_in``, ``ring_strobe``    hold     1.121            0.651            0.400            views check, no OCV, ``1ef6820``
-``ring_out``                    setup    48.331           50.812           52.051           views check, no OCV, ``1ef6820``
-``ring_out``                    hold     5.856            3.375            2.217            views check, no OCV, ``1ef6820``
+``ts_data``                     setup    4.003            4.191            4.325            views check, no OCV, ``1907fc2``
+``ts_data``                     hold     0.267            0.512            0.639            views check, no OCV, ``1907fc2``
+timestamp controls              setup    4.325            4.417            4.484            views check, no OCV, ``1907fc2``
+timestamp controls              hold     0.529            0.639            0.708            views check, no OCV, ``1907fc2``
+depth bus                       setup    5.176            5.756            6.065            views check, no OCV, ``1907fc2``
+depth bus                       hold     2.245            1.933            1.858            views check, no OCV, ``1907fc2``
+``ring_in``, ``ring_strobe``    setup    49.155           51.117           52.200           views check, no OCV, ``1907fc2``
+``ring_in``, ``ring_strobe``    hold     1.121            0.650            0.400            views check, no OCV, ``1907fc2``
+``ring_out``                    setup    48.331           50.812           52.051           views check, no OCV, ``1907fc2``
+``ring_out``                    hold     5.856            3.375            2.217            views check, no OCV, ``1907fc2``
 ==============================  =======  ===============  ===============  ===============  =================================
 
 The typical figures rest on the nominal extraction and are estimates.

@@ -3,7 +3,7 @@ Integration notes
 
 Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``).
 
-The released layout (release 1.1) is that of the thirteenth sign-off run, a clean ``make signoff`` at commit ``1ef6820``, which ended ``SIGNOFF PASS binturong``. Its clock tree and scan order differ from release 1.0.1's (the tenth run's layout), so the supply currents, the power, the board margins and the views below were taken again on the thirteenth run's layout, called the released layout below. Figures that depend only on the RTL, the pad ring or the floorplan, and were not taken again, name the layout they come from: the fifth sign-off run's (a clean ``make signoff`` at commit ``e079f53``), the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). Every figure names the run that made it.
+The released layout (release 1.1.1) is that of the ``depth_clk`` tap ECO on release 1.1's layout, which the fifteenth sign-off run built with a clean ``make signoff`` at commit ``1907fc2`` and signed off under ``signoff/binturong_depth.toml``; the same run built release 1.1's layout, the thirteenth run's, again and signed it off under ``signoff/binturong.toml``. The ECO adds one buffer to the clock tree, moves the ``depth_clk`` divider's clock inverter onto it and reroutes the nets around it, and leaves every other cell where it was. The supply currents, the power, the board margins and the views below were taken again on the ECO's layout, called the released layout below. Figures that depend only on the RTL, the pad ring or the floorplan, and were not taken again, name the layout they come from: the fifth sign-off run's (a clean ``make signoff`` at commit ``e079f53``), the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). Every figure names the run that made it.
 
 Supplies
 --------
@@ -22,15 +22,15 @@ The core supply pads carry the currents of the sign-off IR run, at the typical c
 =======  ====  ========  ======================  ==============  ===============================================
 Rail     Pads  Total     Largest pad             Share of limit  Run
 =======  ====  ========  ======================  ==============  ===============================================
-VDD      6     19.78 mA  4.45 mA, east 11        0.4%            pad current check, thirteenth run, ``1ef6820``
-VSS      6     19.79 mA  4.52 mA, east 12        0.4%            pad current check, thirteenth run, ``1ef6820``
-IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, thirteenth run, ``1ef6820``
-IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, thirteenth run, ``1ef6820``
+VDD      6     19.80 mA  4.46 mA, east 11        0.4%            pad current check, fifteenth run, ``1907fc2``
+VSS      6     19.81 mA  4.52 mA, east 12        0.4%            pad current check, fifteenth run, ``1907fc2``
+IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, fifteenth run, ``1907fc2``
+IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, fifteenth run, ``1907fc2``
 =======  ====  ========  ======================  ==============  ===============================================
 
 Every core supply pad has a strap of its own to the core ring, so the six pairs share the core current. On the released layout each core pad carries 2.51 to 4.52 mA, and the south pads 3.09 to 3.70 mA. In release 1.0.1 (tenth run) the core pads carried 3.40 to 6.05 mA, and before the straps (seventh run) the south pads carried 0.02 to 0.06 mA and the east and west pads up to 8.74 mA.
 
-The core current is that of 23.7 mW at 1.2 V (31.9 mW in release 1.0.1). Sign-off's power figure of 36.83 mW on the same run adds 13.09 mW in the pad cells, which matches the I/O supply current in the table at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together. If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
+The core current is that of 23.8 mW at 1.2 V (23.7 mW in release 1.1, 31.9 mW in release 1.0.1). Sign-off's power figure of 36.86 mW on the same layout adds 13.09 mW in the pad cells, which matches the I/O supply current in the table at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together. If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
 
 Pads and clocks
 ---------------
@@ -87,7 +87,7 @@ Four chains run from ``scan_in[i]`` to ``scan_out[i]``. From release 1.1 each ch
 Hand-off views
 --------------
 
-``make views`` builds the views from the signed layout (the results of ``SIGNOFF_VARIANT``, by default the ECO's layout) into ``build/views``, and ``make signoff`` builds them after the sign-off run. Each input can be given on its own with the ``VIEWS_*`` variables. The target fails when a timing model differs from flat timing of its corner by more than 0.010 ns at any compared port figure. ``make pad-table`` writes the pad table from the same database and checks the pad order. The views below were built from the released layout (commit ``1ef6820``).
+``make views`` builds the views from the signed layout (the results of ``SIGNOFF_VARIANT``, by default the ECO's layout) into ``build/views``, and ``make signoff`` builds them after the sign-off run. Each input can be given on its own with the ``VIEWS_*`` variables. The target fails when a timing model differs from flat timing of its corner by more than 0.010 ns at any compared port figure. ``make pad-table`` writes the pad table from the same database and checks the pad order. The views below were built from the released layout (commit ``1907fc2``).
 
 .. list-table::
    :header-rows: 1
@@ -126,12 +126,12 @@ Hand-off views
      - the constraints of both modes
      - copy
 
-The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.049 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the released layout, commit ``1ef6820``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
+The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.049 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the released layout, commit ``1907fc2``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
 
 Tools and kit
 -------------
 
-The released layout, the fifth run's, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there. The thirteenth run's log reports the same Yosys, OpenROAD and ``signoff`` versions as the table; its KLayout version was not read from it.
+The released layout, the fifth run's, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there. The fifteenth run's log reports the same Yosys, OpenROAD and ``signoff`` versions as the table; its KLayout version was not read from it.
 
 ======================================  ===========================================  ========================================
 Tool or library                         Version                                      Use
@@ -165,7 +165,7 @@ Limitations
      - Effect
      - State
    * - Sign-off verdict
-     - The thirteenth sign-off run, a clean ``make signoff`` at commit ``1ef6820``, ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, and ``signoff run --release`` on the same layout passed as well (release notes). ``signoff/pending`` holds only a row of the project's own for the clock spread target, which sign-off does not judge. Setup is met at every corner (+0.206 ns at slow), hold is met (func +0.135 ns slow, +0.129 ns typical, +0.051 ns fast), the depth bus hold at the pads is +0.438 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (106.9 ps), DRC, LVS and IR pass. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds.
+     - The fifteenth sign-off run, a clean ``make signoff`` at commit ``1907fc2``, ended ``SIGNOFF PASS binturong-depth: 30 passed; not applicable: rebuilt, levels, faults, record`` on the released layout (the ECO's) and ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` on release 1.1's, and ``signoff run --release`` on the released layout ended ``SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, faults`` (release notes). ``signoff/pending`` holds only a row of the project's own for the clock spread target, which sign-off does not judge. Setup is met at every corner (+0.206 ns at slow), hold is met (func +0.134 ns slow, +0.102 ns typical, +0.051 ns fast), the depth bus hold at the pads is +1.486 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (106.9 ps), DRC, LVS and IR pass. The flow repairs slew, capacitance, setup and hold on the routed layout in the detailed router's session, before the antenna rounds; the ECO adds no repair.
      - signed off
    * - Antenna net at a memory input buffer
      - On the fifth run's layout one net broke the antenna rule: from the hold delay cell ``hold18637`` to the memory input buffer ``place12376`` (``sg13g2_buf_1``) at the BIST address of a line-buffer memory, 181 um of Metal2 at ratio 209.99 against 200. The diode rounds placed diodes beside the gate, but the router joined them above Metal2, where they do not count for that layer.
@@ -186,7 +186,7 @@ Limitations
      - Late-only clock-to-output arcs and no OCV, as given under Hand-off views.
      - open
    * - ``clk_core`` duty cycle
-     - The SDC times ``clk_core`` at 50%. On the released layout the depth bus hold is met up to a high phase of 55.0% of the period at slow and 62.8% at fast, as the board timing sheet shows, against the board's range of 45% to 51%. In release 1.0.1 it was met up to 70.5%; release 1.1's clock tree delays the forwarded ``depth_clk`` against the depth bus data.
+     - The SDC times ``clk_core`` at 50%. On the released layout the depth bus hold is met up to a high phase of 67.1% of the period at slow and 67.5% at fast, and at 20% the divider's reset recovery keeps +0.081 ns at slow, as the board timing sheet shows; the board's range is 20% to 67%. Release 1.1 met the hold up to 55.0% only, since its divider's clock passed the ungated branch's balancing delay; release 1.1.1's ECO takes that clock from ahead of the last delay cell. Pulse widths were not timed away from 50%.
      - board requirement, not in the SDC
    * - I/O ring rails
      - The supply rails inside the pad cells are not checked by the IR run or the pad current check, which covers each supply pad's own pin only.

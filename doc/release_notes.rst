@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 of Binturong-DPU is the commit that brought these notes (its message begins "Release 1.1.1:"). Its design files (RTL, testbench, constraints, flow, ECO, sign-off configurations and scripts) equal those of commit ``1907fc2``, from which the fifteenth sign-off run built the chip; the commits after ``1907fc2`` change documents, run records and the wording of the reason in ``signoff/pending``. It is an ECO on release 1.1's layout and changes no RTL, constraint or flow stage of release 1.1, whose database ``make`` still builds exactly:
+
+- ``eco/depth_clk.tcl`` (``make depth``, flow variant ``depth``) starts from release 1.1's final database. It adds one ``sg13g2_buf_8``, ``depth_clk_tap_buffer``, beside the last balancing delay cell of ``clk_core``'s ungated branch, on that cell's input net ``clock_balance_clk_core_45_46_net15878``, and moves the ``depth_clk`` divider's clock inverter (``_46240__15762``, beside the divider in the top row) from the branch's leaf ``clknet_4_15_0_clk_core_p2c_regs`` to the new buffer's net ``depth_clk_tap``. Every other cell is locked in place. Filler cells give way to the buffer in a window beside it, and all of them are lifted for the antenna round and placed again after it. The three touched nets are routed again by incremental global routing and a detailed route in a new session, whose antenna round added two diodes (``ANTENNA_137``, ``ANTENNA_138``). The result is finished like release 1.1's route repair variant: final report, extraction, netlist, seal ring, fill and GDS.
+- ``signoff/binturong_depth.toml`` signs the ECO's layout off with the same configuration and locked limits, and a ``[frozen]`` table that starts from release 1.1's final database and keeps ports, logic, the clock tree (the inverter and the new buffer excepted, with a written reason), placement, pins, pin order and outline.
+- ``make signoff`` builds both layouts, runs both configurations side by side and the own checks on each, and builds the hand-off views and the clock report from the ECO's layout.
+- ``scripts/board_margins.tcl`` also gives the forwarded clock's edges and the whole chip's worst setup and hold, for the duty-cycle table; the clock report follows a balancing chain past a side load; ``make depth-image`` draws the ECO's wiring.
+- ``signoff/pending``: the spread target's row has the key ``clk_core_spread_target``, without a colon, since ``NAME:CHECK`` keys are sign-off's.
+
+The fifteenth whole sign-off run built the chip with ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``1907fc2``, with ``build/`` empty, at the command's own thread counts and with the locked files beside the checkout. It ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` on release 1.1's layout and ``SIGNOFF PASS binturong-depth: 30 passed; not applicable: rebuilt, levels, faults, record`` on the ECO's, and the project's own checks passed on both. ``signoff run --release`` on the ECO's layout ended ``SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, faults``. A first build of the ECO with an ``sg13g2_buf_4`` met the targets with less margin and a slower edge; the fourteenth run, of that build, was stopped before its ECO stage (``runs/eco_depth_clk.rst``).
+
+=====================================  ==================================  ==================================  ===============================
+figure                                 release 1.1 (thirteenth run)        release 1.1.1 (fifteenth run)       release 1.1.1 target
+=====================================  ==================================  ==================================  ===============================
+depth bus hold at the pads, slow       +0.438 ns                           +1.486 ns                           at least +1.2, met
+depth bus setup at the pads, slow      +5.313 ns                           +4.364 ns                           at least +4.0, met
+depth bus hold / setup, fast           +1.113 / +6.072 ns                  +1.524 / +5.701 ns                  met
+high phase where the hold runs out     55.0% slow, 62.8% fast              67.1% slow, 67.5% fast              at least 62% at slow, met
+board's ``clk_core`` duty cycle        45% to 51%                          20% to 67%                          widest both ends carry
+divider clock pin after the fall       4.526 ns slow, 2.299 ns fast        3.459 ns slow, 1.879 ns fast
+divider toggle setup / hold, slow      +6.837 / +1.233 ns                  +6.821 / +1.250 ns                  no worse but the moved clock
+[frozen] against release 1.1           -                                   1 cell added, 0 removed, resized    removed, resized, moved 0, met
+                                                                           or moved, 537 nets rerouted
+setup WNS, slow / typical / fast       +0.206 / +1.947 / +2.464 ns         +0.206 / +2.512 / +2.830 ns         no worse, met
+hold WNS func, slow / typical / fast   +0.135 / +0.129 / +0.051 ns         +0.134 / +0.102 / +0.051 ns         moved load, named
+hold WNS shift, slow / typical / fast  +0.191 / +0.129 / +0.051 ns         +0.162 / +0.102 / +0.051 ns         moved load, named
+``clk_core`` rising spread, slow       0.453 ns                            0.526 ns                            moved load, named
+clock slew                             106.9 ps at typical                 106.9 ps at typical                 at most 150
+clock network cells                    35,491 um2                          35,515 um2
+power on the workload (estimate)       36.83 mW, 13.09 mW in the pads      36.86 mW, 13.09 mW in the pads
+static IR drop                         0.14% on VDD, 0.13% on VSS          0.14% on VDD, 0.13% on VSS
+DRC / LVS                              0 counted / 26 of 26                0 counted / 26 of 26
+=====================================  ==================================  ==================================  ===============================
+
+Moved by the ECO's load: the new buffer's input sits on the output of a weak delay cell that also feeds the ungated branch, whose 376 registers come 0.087 ns later on their mean at slow. The ``clk_core`` rising spread widens from 0.453 to 0.526 ns, and the hold of paths into that branch falls by up to 0.029 ns (shift mode at slow, +0.162 ns) and 0.027 ns at typical; the functional worst hold at slow and fast does not move. The ``scan_in`` hold at the pads falls from 0.399 to 0.361 ns at fast and every other port margin moves by less than 0.10 ns. A first build with an ``sg13g2_buf_4`` moved the branch by less (spread 0.477 ns) but met the depth bus hold by 0.065 ns only and drove the 1.2 mm wire with a 0.5 ns edge at slow (``runs/eco_depth_clk.rst``). The board timing sheet, the integration notes, the specification's clocking section and the views were taken again from the ECO's layout.
+
 Release 1.1
 -----------
 

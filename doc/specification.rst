@@ -176,9 +176,9 @@ The whole placed design has +0.55 ns of setup slack at the slow corner with idea
 
 The clock tree is built for the strip by the flow's sized plan (``CLOCK_PLAN=sized``, the default from release 1.1). The tree builder picks ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` by load, with no repeater spacing and no dummy loads, and clusters the registers of each gate within 100 um. After the tree is built, a ``sg13g2_buf_8`` beside each clock gate drives all of the gate's loads, since the weak ``sg13g2_slgcp_1`` into a long wire was what the estimates before routing got most wrong; a leaf whose registers lie more than 400 um apart is copied on its parent's net, one copy for each set of nearby registers; registers more than 250 um from the tree buffer that drives them get a buffer of their own; and a buffer that clocks only registers fixed in the top row is fixed in that row beside them. Delay cells then go in below each gate, or below the pad for the ungated registers, ahead of the first buffer of the branch, until each branch's mean arrival is within 0.1 ns of the latest branch's (placement estimate, ``sg13g2_buf_2`` as the finest step), so that a gate nested in a branch keeps its place in it. Each tree buffer whose latest register is more than 0.1 ns early against the latest register under a sibling buffer is delayed in the same way, and the branches are balanced again. The six vote memories take their clock under the first buffer of their lane's tree, ahead of the lane's registers, which gives their inputs hold margin; the line-buffer memories keep a clock buffer of their own beside their pins. Release 1.0.1's tree, with the builder's ``sg13g2_buf_16`` throughout and each early leaf delayed on its own, is still built by ``CLOCK_PLAN=flat``.
 
-On the thirteenth sign-off run's layout (commit ``1ef6820``, the flow's extracted SPEF of each corner) the clock network has 1,609 cells and 35,491 um2, among them 75 delay cells and 120 ``sg13g2_buf_2``, against 84,952 um2 in release 1.0.1. The branch means of ``clk_core`` lie from 2.955 to 3.123 ns at slow, and its rising registers from 2.805 to 3.258 ns at slow (0.453 ns) and from 1.138 to 1.370 ns at fast. The spread of 0.35 ns at slow that release 1.1 aimed for is not reached: what is left lies inside the large branches (the ungated registers at the pad, the array's load and match branches), whose subtrees keep long wires that the estimates before routing do not show. Release 1.0.1's registers lay from 2.659 to 3.529 ns at slow (0.870 ns).
+On the thirteenth sign-off run's layout (commit ``1ef6820``, the flow's extracted SPEF of each corner) the clock network has 1,609 cells and 35,491 um2, among them 75 delay cells and 120 ``sg13g2_buf_2``, against 84,952 um2 in release 1.0.1. The branch means of ``clk_core`` lie from 2.955 to 3.123 ns at slow, and its rising registers from 2.805 to 3.258 ns at slow (0.453 ns) and from 1.138 to 1.370 ns at fast. The spread of 0.35 ns at slow that release 1.1 aimed for is not reached: what is left lies inside the large branches (the ungated registers at the pad, the array's load and match branches), whose subtrees keep long wires that the estimates before routing do not show. Release 1.0.1's registers lay from 2.659 to 3.529 ns at slow (0.870 ns). On release 1.1.1's layout (the ECO's, fifteenth sign-off run, commit ``1907fc2``) the clock network has one cell more, the ECO's ``sg13g2_buf_8`` (1,610 cells, 35,515 um2). That buffer's load on the ungated branch's balancing chain makes the branch's 376 registers later by 0.087 ns on their mean at slow (3.088 to 3.175 ns, now the latest branch), so the rising registers of ``clk_core`` lie from 2.808 to 3.334 ns at slow (0.526 ns) and from 1.139 to 1.406 ns at fast.
 
-``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The depth output registers and the ``depth_clk`` divider register are fixed in the top row under their pads. The output registers sit on the branch of their own clock gate, and the sized plan fixes the buffers that clock them in the top row beside them. The divider takes the falling edge of ``clk_core`` through an inverter fixed beside it, on the pad's ungated branch, and since commit ``4affa2d`` it drives only the ``depth_clk`` pad, its other loads hanging on a buffer of their own beside it (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow). On the thirteenth run's layout the depth output registers are clocked 3.022 to 3.258 ns after the rising edge at slow, and the divider 4.311 ns after the falling edge, against 2.974 ns in release 1.0.1: its edge now passes the delay cells that balance the ungated branch. The depth bus hold at the pads is therefore +0.438 ns at slow, against +1.784 ns in release 1.0.1, and its setup +5.313 ns, against +4.165 ns (board timing sheet).
+``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The depth output registers and the ``depth_clk`` divider register are fixed in the top row under their pads. The output registers sit on the branch of their own clock gate, and the sized plan fixes the buffers that clock them in the top row beside them. The divider takes the falling edge of ``clk_core`` through an inverter fixed beside it, and since commit ``4affa2d`` it drives only the ``depth_clk`` pad, its other loads hanging on a buffer of their own beside it (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow). In release 1.1 the inverter hung on a leaf of the pad's ungated branch, so its edge passed the five delay cells that balance that branch (2.14 ns on the falling edge at slow), which the depth output registers' edge does not, and the depth bus hold at the pads fell to +0.438 ns at slow. Release 1.1.1 is an ECO on release 1.1's layout (``eco/depth_clk.tcl``, flow variant ``depth``) that takes the inverter's clock from the input of the last of those delay cells, an ungated point, through a buffer of its own beside that cell (``depth_clk_tap_buffer``, ``sg13g2_buf_8``, on net ``clock_balance_clk_core_45_46_net15878``), with every other cell where it was. On the ECO's layout (fifteenth sign-off run, commit ``1907fc2``; flat timing by ``board_margins.tcl``, counted from the ``clk_core`` edge at its pad) the divider's clock pin sees the falling edge 3.459 ns after it at slow and 1.879 ns at fast (release 1.1: 4.526 and 2.299 ns), and the depth output registers' clock pins see the rising edge 3.174 to 3.426 ns after it at slow and 1.310 to 1.404 ns at fast. The depth bus hold at the pads is +1.486 ns at slow and +1.524 ns at fast, and its setup +4.364 and +5.701 ns (release 1.1: +0.438, +1.113, +5.313 and +6.072 ns), and the board may run ``clk_core`` at a high phase of 20% to 67% (board timing sheet). The new buffer's load on the chain moves the 376 ungated registers 0.087 ns later at slow, on their mean.
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
 
