@@ -4,7 +4,7 @@ Release notes
 Release 1.1.1
 -------------
 
-Release 1.1.1 of Binturong-DPU is the commit that brought these notes (its message begins "Release 1.1.1:"). Its design files (RTL, testbench, constraints, flow, ECO, sign-off configurations and scripts) equal those of commit ``1907fc2``, from which the fifteenth sign-off run built the chip; the commits after ``1907fc2`` change documents, run records and the wording of the reason in ``signoff/pending``. It is an ECO on release 1.1's layout and changes no RTL, constraint or flow stage of release 1.1, whose database ``make`` still builds exactly:
+Release 1.1.1 of Binturong-DPU is commit ``7382e91``. Its design files (RTL, testbench, constraints, flow, ECO, sign-off configurations and scripts) equal those of commit ``1907fc2``, from which the fifteenth sign-off run built the chip; the commits after ``1907fc2`` change documents, run records and the wording of the reason in ``signoff/pending``. It is an ECO on release 1.1's layout and changes no RTL, constraint or flow stage of release 1.1, whose database ``make`` still builds exactly:
 
 - ``eco/depth_clk.tcl`` (``make depth``, flow variant ``depth``) starts from release 1.1's final database. It adds one ``sg13g2_buf_8``, ``depth_clk_tap_buffer``, beside the last balancing delay cell of ``clk_core``'s ungated branch, on that cell's input net ``clock_balance_clk_core_45_46_net15878``, and moves the ``depth_clk`` divider's clock inverter (``_46240__15762``, beside the divider in the top row) from the branch's leaf ``clknet_4_15_0_clk_core_p2c_regs`` to the new buffer's net ``depth_clk_tap``. Every other cell is locked in place. Filler cells give way to the buffer in a window beside it, and all of them are lifted for the antenna round and placed again after it. The three touched nets are routed again by incremental global routing and a detailed route in a new session, whose antenna round added two diodes (``ANTENNA_137``, ``ANTENNA_138``). The result is finished like release 1.1's route repair variant: final report, extraction, netlist, seal ring, fill and GDS.
 - ``signoff/binturong_depth.toml`` signs the ECO's layout off with the same configuration and locked limits, and a ``[frozen]`` table that starts from release 1.1's final database and keeps ports, logic, the clock tree (the inverter and the new buffer excepted, with a written reason), placement, pins, pin order and outline.

@@ -10,7 +10,7 @@ The specification is in [doc/](doc/index.rst): the specification with floorplan 
 
 ## Status
 
-**The chip is signed off.** Release 1.1.1 is an ECO on release 1.1's layout that re-centres the forwarded `depth_clk` on its data. The fifteenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` at commit `1907fc2` on a fresh clone with `build/` empty, at the command's own thread counts and with the locked files beside the clone, built release 1.1's layout and the ECO's and ended `SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on release 1.1's layout and `SIGNOFF PASS binturong-depth: 30 passed; not applicable: rebuilt, levels, faults, record` on the ECO's; every own check passed on both ([run record](runs/signoff_fifteenth.rst)). `signoff run --release` on the ECO's layout, from the same clone, ended `SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, faults`. Release 1.1.1 is the commit that brought this paragraph (its message begins "Release 1.1.1:"; [release notes](doc/release_notes.rst)); release 1.1 is commit `3bae78a`, release 1.0.1 commit `35c6356` and release 1.0 commit `9cc05b8`. `signoff/pending` holds one row of the project's own, the `clk_core` spread target of release 1.1, which sign-off does not judge.
+**The chip is signed off.** Release 1.1.1 is an ECO on release 1.1's layout that re-centres the forwarded `depth_clk` on its data. The fifteenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` at commit `1907fc2` on a fresh clone with `build/` empty, at the command's own thread counts and with the locked files beside the clone, built release 1.1's layout and the ECO's and ended `SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` on release 1.1's layout and `SIGNOFF PASS binturong-depth: 30 passed; not applicable: rebuilt, levels, faults, record` on the ECO's; every own check passed on both ([run record](runs/signoff_fifteenth.rst)). `signoff run --release` on the ECO's layout, from the same clone, ended `SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, faults`. Release 1.1.1 is commit `7382e91` ([release notes](doc/release_notes.rst)); release 1.1 is commit `3bae78a`, release 1.0.1 commit `35c6356` and release 1.0 commit `9cc05b8`. `signoff/pending` holds one row of the project's own, the `clk_core` spread target of release 1.1, which sign-off does not judge.
 
 Release 1.1.1 changes no RTL, constraint or flow stage of release 1.1, whose database `make` still builds exactly. In release 1.1 the `depth_clk` divider's clock inverter hung on a leaf of `clk_core`'s ungated branch, behind that branch's five balancing delay cells, while the depth output registers sit behind a clock gate of their own, so the depth bus hold at the pads was only +0.438 ns at slow. The ECO (`eco/depth_clk.tcl`, `make depth`, flow variant `depth`) adds one `sg13g2_buf_8`, `depth_clk_tap_buffer`, beside the last of those delay cells, on its input net `clock_balance_clk_core_45_46_net15878`, and hangs the inverter on it. Every cell of release 1.1 stays where it is, filler cells apart, which give way to the buffer and are placed again after the antenna round; the touched nets are routed again in a new detailed-route session, with one antenna round that added two diodes. Sign-off's `[frozen]` check of the ECO's configuration (`signoff/binturong_depth.toml`) against release 1.1's final database counts one cell added (the buffer; the check does not count the two diodes), none removed, resized or moved, and 537 nets rerouted, most of them neighbours that the router moved. On the ECO's layout the depth bus hold at the pads is +1.486 ns at slow and +1.524 ns at fast, and its setup +4.364 and +5.701 ns; the hold now runs out at a `clk_core` high phase of 67.1% at slow (55.0% before), and the board may run `clk_core` at 20% to 67% ([board timing sheet](doc/board_timing.rst)). The buffer's load on the balancing chain makes the 376 ungated registers 0.087 ns later at slow, which widens the `clk_core` rising spread from 0.453 to 0.526 ns and takes the worst hold at typical from +0.129 to +0.102 ns and in shift mode at slow from +0.191 to +0.162 ns; the worst setup and the functional hold at slow and fast do not move. The choice of tap and buffer, with a first build on an `sg13g2_buf_4`, is in the [ECO record](runs/eco_depth_clk.rst).
 
