@@ -98,6 +98,11 @@ ungated registers' mean, slow (clock report)   3.088            3.175
 
 The ``sg13g2_buf_8`` puts the depth bus in the middle of the window that the targets leave (hold 1.2 to 1.75 ns at slow, with setup at least 4.0 ns), and its wire's edge is faster. Its input load, 8 fF on the weak output of the delay cell ahead of it, costs more than the ``sg13g2_buf_4``'s: the ungated branch's 376 registers come 0.087 ns later at slow on their mean, which makes it the latest branch of ``clk_core`` and widens the rising spread from 0.453 to 0.526 ns. Sign-off's worst setup and hold do not move with it in functional mode (+0.206 and +0.134 ns at slow); in shift mode the worst hold at slow falls from +0.191 to +0.162 ns on a path into the ungated branch. A small buffer at the tap driving the large one would have cut that load to about a third, at the cost of a second cell; the ECO keeps to one.
 
+Failure paths
+-------------
+
+The ECO script was run once with ``ECO_DEPTH_SKIP=9`` on release 1.1's final database, a skip longer than the chain, and stopped with ``[ERROR FLW-0130] the balancing chain has 5 cells; the tap skips 9``. ``make depth-image``'s script ended with status 1 on release 1.1's final database (``depth_image: no depth_clk_tap_buffer or depth_clk_tap net; not the ECO's layout``) and without ``DEPTH_IMAGE_ODB``. The script's other stops (no ``depth_clk`` port, no register at its pad, no inverter at the divider's clock, a clock gate on the way back to the pad, a way back that ends elsewhere than ``clk_core``'s pad) were not provoked.
+
 Not checked
 -----------
 
