@@ -420,22 +420,23 @@ write_table clock_totals.tsv {clock level kind master count area_um2} [lmap key 
 # rising arrival at the chain's output less that at its input
 set delay_groups [dict create]
 set branch_means [dict create]
+set balancing_name {^(clock_balance|clock_rebalance|clock_subtree)_}
 dict for {name cell} $tree {
-  if {![regexp {^(clock_balance|clock_rebalance|clock_subtree)_} $name -> step]} continue
+  if {![regexp $balancing_name $name -> step]} continue
   set inst [dict get $cell inst]
   set before [driver [[$inst findITerm [dict get $cell input]] getNet]]
-  if {[regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [[$before getInst] getName]]} continue
+  if {[regexp $balancing_name [[$before getInst] getName]]} continue
   # the chain from its first cell to the cell it feeds, which is either not
   # a balancing cell or one that drives a group of its own (the flat plan's
   # *_own buffers). A link with loads beside the next balancing cell (the
   # depth_clk tap ECO's buffer) keeps the chain going through that cell.
   set chain {}
   set current $inst
-  while {[regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [$current getName]]} {
+  while {[regexp $balancing_name [$current getName]]} {
     set next [loads [[lindex [outputs $current] 0] getNet]]
     if {[llength $next] > 1} {
       set next [lmap load $next {
-        if {![regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [[$load getInst] getName]]} continue
+        if {![regexp $balancing_name [[$load getInst] getName]]} continue
         set load
       }]
     }
@@ -452,7 +453,7 @@ dict for {name cell} $tree {
   set masters [lmap link $chain {[$link getMaster] getName}]
   set steps {}
   foreach link $chain {
-    regexp {^(clock_balance|clock_rebalance|clock_subtree)_} [$link getName] -> link_step
+    regexp $balancing_name [$link getName] -> link_step
     if {$link_step ni $steps} {
       lappend steps $link_step
     }
