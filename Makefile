@@ -10,6 +10,7 @@ include flow/signoff.mk
 include flow/views.mk
 include eco/depth.mk
 include eco/rev1.mk
+include flow/grade133.mk
 
 .PHONY: help cases model-test bench function early-check floorplan-check scan-check ci
 

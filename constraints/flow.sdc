@@ -4,7 +4,12 @@ if {![file exists [file join $constraints binturong_func.sdc]]} {
   set constraints [file dirname [file normalize $::env(SDC_FILE)]]
 }
 
-source [file join $constraints binturong_func.sdc]
+# the speed grade's functional constraints (FUNC_SDC), by default the 115 MHz part's
+set func_sdc binturong_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+source [file join $constraints $func_sdc]
 
 # test controls
 # the flow leaves the test pins free, so that the scan paths, the scan enable

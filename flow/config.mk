@@ -11,6 +11,14 @@ export NUM_CORES = 4
 export VERILOG_FILES = $(sort $(wildcard $(repo_dir)/rtl/*.sv))
 export SDC_FILE = $(repo_dir)/constraints/flow.sdc
 
+# 133 MHz speed grade (SPEED_GRADE=133, grade133.mk): release 1.2's function
+# from its patched copy, its own functional constraints, and spare cells
+ifeq ($(SPEED_GRADE),133)
+export VERILOG_FILES = $(sort $(wildcard $(REV1_SRC)/rtl/*.sv))
+export FUNC_SDC = binturong_133_func.sdc
+export SPARE_CELLS = 1
+endif
+
 # memories
 # the Liberty files are run-time copies that flow.mk makes with a usable output
 # load limit, since the kit's files state 6.4e-14 under a pF unit

@@ -141,6 +141,8 @@ def main():
                                                            "platforms", "ihp-sg13g2"))
     parser.add_argument("--synth-report")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--die-height", type=float,
+                        help="keep this die height instead of sizing the core from the cell area")
     args = parser.parse_args()
 
     lef = Path(args.platform) / "lef"
@@ -163,9 +165,13 @@ def main():
     core_y0 = snap(pad_offset + CORE_GAP, ROW_HEIGHT, math.ceil)
     core_width = snap(die_width - pad_offset - CORE_GAP - core_x0, SITE_WIDTH)
 
-    # height from the starting utilization
-    core_height = snap((macro_area + cells) / UTILIZATION / core_width, ROW_HEIGHT, math.ceil)
-    die_height = math.ceil(core_y0 + core_height + CORE_GAP + pad_offset)
+    # height from the starting utilization, or the core that a given die holds
+    if args.die_height:
+        core_height = snap(args.die_height - pad_offset - CORE_GAP - core_y0, ROW_HEIGHT)
+        die_height = math.ceil(args.die_height)
+    else:
+        core_height = snap((macro_area + cells) / UTILIZATION / core_width, ROW_HEIGHT, math.ceil)
+        die_height = math.ceil(core_y0 + core_height + CORE_GAP + pad_offset)
     utilization = (macro_area + cells) / (core_width * core_height)
 
     # bands from south to north

@@ -39,16 +39,26 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
 
+# the 133 MHz speed grade synthesises release 1.2's patched copy and keeps
+# the 115 MHz part's die height
+ifeq ($(SPEED_GRADE),133)
+flow_rtl = $(wildcard $(REV1_SRC)/rtl/*.sv)
+floorplan_args := --die-height 1812
+else
+flow_rtl = $(wildcard $(repo_dir)/rtl/*.sv)
+floorplan_args :=
+endif
+
 # stages
 # ORFS tracks its own netlist and databases only, so a changed script, setting
 # or constraint clears the stage it feeds
-$(FLOW_RESULTS)/1_synth.odb: $(sram_libs) $(wildcard $(repo_dir)/rtl/*.sv) $(wildcard $(repo_dir)/constraints/*.sdc) \
+$(FLOW_RESULTS)/1_synth.odb: $(sram_libs) $(flow_rtl) $(wildcard $(repo_dir)/constraints/*.sdc) \
     $(flow_dir)/config.mk $(flow_dir)/layer_rc.tcl $(flow_dir)/synth.mk $(wildcard $(flow_dir)/synth.tcl)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
 $(FLOW_WORK)/floorplan/floorplan.mk: $(FLOW_RESULTS)/1_synth.odb $(flow_dir)/floorplan.py
-	python3 $(flow_dir)/floorplan.py --synth-report $(FLOW_REPORTS)/synth_stat.txt --out $(@D)
+	python3 $(flow_dir)/floorplan.py --synth-report $(FLOW_REPORTS)/synth_stat.txt --out $(@D) $(floorplan_args)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan/floorplan.mk $(flow_dir)/pad.tcl $(flow_dir)/floorplan.tcl \
     $(flow_dir)/macro_place.tcl $(flow_dir)/tapcell.tcl $(flow_dir)/pdn.tcl $(flow_dir)/pad_straps.tcl \

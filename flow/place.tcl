@@ -111,3 +111,8 @@ foreach edge [lsort -real -index 0 $edges] {
 if {$from < $band_x1} {
   create_blockage -region [list $from $row_y0 $band_x1 $row_y1]
 }
+
+# spare cells of the 133 MHz speed grade
+if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
+  source [file join [file dirname [file normalize [info script]]] spares.tcl]
+}

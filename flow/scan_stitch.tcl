@@ -65,6 +65,7 @@ proc ::place_beside {inst other} {
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   lassign [::source_of [[$inst findITerm CLK] getNet]] root inverted gate
   dict set gate_of $inst $gate
   dict lappend domains [list $root $inverted] $inst

@@ -31,12 +31,22 @@ $(stamps)/$(1).sha1: $(if $(2),$(stamps)/$(2).sha1) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
+# the 133 MHz speed grade starts from release 1.2's patched copy (rev1.mk),
+# whose stamp covers the RTL and the patches
+ifeq ($(SPEED_GRADE),133)
+$(eval $(call stage_stamp,synth,rev1_src,$(wildcard constraints/*.sdc) \
+  flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth.tcl,SPEED_GRADE=133))
+grade_place_inputs := flow/spares.tcl
+else
 $(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
   flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth.tcl))
+grade_place_inputs :=
+endif
 $(eval $(call stage_stamp,floorplan,synth,flow/floorplan.py flow/pad.tcl flow/floorplan.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_replace.tcl))
 $(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-  flow/global_place_post.tcl flow/macro_inputs.tcl flow/depth_clock_driver.tcl flow/row_blockage.tcl,$(if $(filter-out flat,$(CLOCK_PLAN)),CLOCK_PLAN=$(CLOCK_PLAN))))
+  flow/global_place_post.tcl flow/macro_inputs.tcl flow/depth_clock_driver.tcl flow/row_blockage.tcl \
+  $(grade_place_inputs),$(if $(filter-out flat,$(CLOCK_PLAN)),CLOCK_PLAN=$(CLOCK_PLAN))))
 $(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl flow/row_blockage.tcl))
 $(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl))
 $(eval $(call stage_stamp,route,grt,flow/route_repair.tcl flow/extraction.tcl))
@@ -56,7 +66,7 @@ $(stamps)/$(1).done: $(stamps)/$(1).sha1 $(if $(2),| $(stamps)/$(2).done)
 	cp $$< $$@
 endef
 
-$(eval $(call flow_stage,synth,,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow_stage,synth,$(if $(filter 133,$(SPEED_GRADE)),rev1_src),$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call flow_stage,floorplan,synth,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/floorplan/floorplan.mk))
 $(eval $(call flow_stage,place,floorplan,$(PLACED_ODB)))
 

@@ -9,6 +9,9 @@ export SYNTH_SCRIPT = $(synth_dir)/synth.tcl
 # pads are barred, or ABC takes input pads for buffers
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8695
+ifeq ($(SPEED_GRADE),133)
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+endif
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # the buffers that ABC leaves are removed at the floorplan, so that repair

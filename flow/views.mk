@@ -24,7 +24,7 @@ views_sta = sta -no_init -no_splash -exit
 views_files := binturong_chip.gds binturong_chip.lef binturong_chip.v binturong_chip_physical.v \
   $(foreach corner,$(views_corners),binturong_chip_$(corner).lib) \
   binturong_chip_slow.spef binturong_chip_fast.spef \
-  binturong_func.sdc binturong_shift.sdc binturong_common.sdc
+  $(or $(FUNC_SDC),binturong_func.sdc) binturong_func_common.sdc binturong_shift.sdc binturong_common.sdc
 
 views: $(addprefix $(VIEWS_OUT)/,$(views_files)) views-timing
 	@cd $(VIEWS_OUT) && ls -l $(views_files)

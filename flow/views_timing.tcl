@@ -3,7 +3,11 @@ set step $::env(VIEWS_STEP)
 set corner $::env(VIEWS_CORNER)
 set out $::env(VIEWS_OUT)
 set work $out/check
-set sdc $root/constraints/binturong_func.sdc
+set func_sdc binturong_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set sdc $root/constraints/$func_sdc
 
 proc fail {message} {
   puts "FAIL timing views $::step $::corner: $message"
@@ -139,7 +143,7 @@ switch $step {
     }
     puts "timing model $corner: $dropped set_driving_cell command(s) taken out of the constraints"
     set clock_tree_built 1
-    read_sdc $model_sdc/binturong_func.sdc
+    read_sdc $model_sdc/$::func_sdc
 
     # depth_clk as an output
     # as a generated clock on its own port it would leave the model only arcs

@@ -14,7 +14,11 @@ set spef [setting CLOCK_SPEF_[string toupper $corner] ""]
 set estimate [setting CLOCK_PARASITICS placement]
 set power [setting CLOCK_POWER ""]
 set reports [setting CLOCK_REPORTS $root/build/checks/clock_report/$corner]
-set sdc $root/constraints/binturong_func.sdc
+set func_sdc binturong_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set sdc $root/constraints/$func_sdc
 set rc $root/flow/layer_rc.tcl
 
 set libraries [timing_libraries $corner]

@@ -13,7 +13,11 @@ set placed [setting FLAT_PLACED ""]
 set netlist [setting FLAT_NETLIST $results/6_final.v]
 set spef [setting FLAT_SPEF $results/6_final_$corner.spef]
 set reports [setting FLAT_REPORTS $root/build/checks/flat_timing/$corner]
-set sdc $root/constraints/binturong_func.sdc
+set func_sdc binturong_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set sdc $root/constraints/$func_sdc
 
 # libraries by corner, as timing_libraries.tcl gives them
 set libraries [timing_libraries $corner]

@@ -12,7 +12,11 @@ set results [setting PULSE_RESULTS $root/build/flow/results/ihp-sg13g2/binturong
 set database [setting PULSE_DB $results/6_final.odb]
 set spef [setting PULSE_SPEF $results/6_final_$corner.spef]
 set duties [setting PULSE_DUTY "0.20 0.67"]
-set sdc $root/constraints/binturong_func.sdc
+set func_sdc binturong_func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
+set sdc $root/constraints/$func_sdc
 
 # inputs
 set libraries [timing_libraries $corner]
