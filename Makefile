@@ -12,10 +12,11 @@ include eco/depth.mk
 include eco/rev1.mk
 include flow/grade133.mk
 
-.PHONY: help cases model-test bench function early-check floorplan-check scan-check ci
+.PHONY: help cases model-test bench function early-check floorplan-check scan-check ci ci-base
 
 help:
-	@echo "make ci          checks run on every landing (function, model, flow to placement, early sign-off, floorplan)"
+	@echo "make ci          checks run on every landing (function, model, flow to placement, early sign-off, floorplan;"
+	@echo "                 the 133 MHz speed grade to placement and its early sign-off)"
 	@echo "make bench       the testbench runs on the RTL"
 	@echo "make function    bench, coverage and mutants"
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -49,4 +50,8 @@ $(PLACED_NETLIST): $(PLACED_ODB)
 scan-check: $(PLACED_NETLIST)
 	python3 scripts/scan_shift_sim.py $< --folder build/scan_shift
 
-ci: model-test function place-checks early-check floorplan-check scan-check
+# the 115 MHz part's checks and the speed grade's early check side by side
+ci:
+	$(MAKE) --no-print-directory -j2 -Otarget ci-base early-check-133
+
+ci-base: model-test function place-checks early-check floorplan-check scan-check

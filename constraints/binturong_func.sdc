@@ -1,3 +1,4 @@
 # 115 MHz part
+set constraints [file dirname [file normalize [info script]]]
 set clk_core_period 8.695
-source [file join [file dirname [file normalize [info script]]] binturong_func_common.sdc]
+source [file join $constraints binturong_func_common.sdc]

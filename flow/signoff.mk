@@ -31,10 +31,11 @@ $(stamps)/$(1).sha1: $(if $(2),$(stamps)/$(2).sha1) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# the 133 MHz speed grade starts from release 1.2's patched copy (rev1.mk),
-# whose stamp covers the RTL and the patches
+# the 133 MHz speed grade synthesises release 1.2's patched copy (rev1.mk), so
+# its stamp takes the RTL and the RTL patch, and a change to the bench or the
+# cases alone makes only the copy again
 ifeq ($(SPEED_GRADE),133)
-$(eval $(call stage_stamp,synth,rev1_src,$(wildcard constraints/*.sdc) \
+$(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) eco/rev1/rtl.patch $(wildcard constraints/*.sdc) \
   flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth.tcl,SPEED_GRADE=133))
 grade_place_inputs := flow/spares.tcl
 else

@@ -265,6 +265,9 @@ for {set round 0} {[llength $uncovered] > 0} {incr round} {
   set uncovered $left
 }
 
+# supplies first, since global_connect passes over dont_touch instances
+global_connect
+
 # kept through repair, the tree and every ECO
 # the flop stays free of dont_touch, on which the tree builder stops (ODB-0370)
 foreach inst [$block getInsts] {

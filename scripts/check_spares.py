@@ -46,7 +46,9 @@ def pin_name(iterm):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
-    parser.add_argument("--radius", type=float, default=200.0, help="um from a register to the nearest group")
+    # the depth pad registers in the top row behind L1 lie 200.6 um above the
+    # nearest rows outside its halo, so the bound is a little over 200 um
+    parser.add_argument("--radius", type=float, default=205.0, help="um from a register to the nearest group")
     parser.add_argument("--no-flop", action="store_true", help="the groups contain no flip-flop")
     args = parser.parse_args()
 
