@@ -13,10 +13,12 @@ FLAT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 FLAT_SPEF_slow ?= $(FLOW_RESULTS)/6_final_slow.spef
 FLAT_SPEF_fast ?= $(FLOW_RESULTS)/6_final_fast.spef
 FLAT_PLACED ?=
+FLAT_TREE ?= 0
 
-own_checks := reset-x-check scan-shift-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast
+own_checks := reset-x-check scan-shift-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast \
+  $(if $(filter 133,$(SPEED_GRADE)),spares-check)
 
-.PHONY: own-checks flat-timing clock-report clock-image $(own_checks)
+.PHONY: own-checks flat-timing clock-report clock-image spares-check $(own_checks)
 
 # every check runs, and any failure fails the whole
 own-checks:
@@ -42,14 +44,19 @@ pad-order-check:
 utilization-check: $(PLACED_ODB)
 	python3 $(checks_repo)/scripts/check_utilization.py $(PLACED_ODB)
 
+# the speed grade gives its own limits and functional constraints
+PAD_CURRENT_ARGS ?=
 pad-current-check:
-	python3 $(checks_repo)/scripts/check_pad_current.py $(SIGNOFF_IR) --database $(FINAL_ODB)
+	python3 $(checks_repo)/scripts/check_pad_current.py $(SIGNOFF_IR) --database $(FINAL_ODB) $(PAD_CURRENT_ARGS)
+
+spares-check:
+	python3 $(checks_repo)/scripts/check_spares.py $(FINAL_ODB)
 
 flat-timing: flat-timing-slow flat-timing-fast
 
 flat-timing-slow flat-timing-fast: flat-timing-%:
 	mkdir -p $(CHECKS_WORK)/flat_timing
-	FLAT_CORNER=$* FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$*) FLAT_PLACED=$(FLAT_PLACED) \
+	FLAT_CORNER=$* FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF=$(FLAT_SPEF_$*) FLAT_PLACED=$(FLAT_PLACED) FLAT_TREE=$(FLAT_TREE) \
 	  FLAT_REPORTS=$(CHECKS_WORK)/flat_timing/$* \
 	  $(if $(FLAT_PLACED),openroad -threads 4,sta) -no_init -no_splash -exit $(checks_repo)/scripts/flat_timing.tcl
 

@@ -50,13 +50,14 @@ foreach library $libraries {
   read_liberty $library
 }
 if {$placed ne ""} {
-  # placement estimate with ideal clocks, for work before the final SPEF exists
+  # placement estimate, for work before the final SPEF exists, with ideal
+  # clocks unless FLAT_TREE says that the database holds the clock tree
   read_db $placed
-  set clock_tree_built 0
+  set clock_tree_built [setting FLAT_TREE 0]
   read_sdc $sdc
   source $rc
   estimate_parasitics -placement
-  set source "estimated from placement of [file tail $placed], ideal clocks"
+  set source "estimated from placement of [file tail $placed], [expr {$clock_tree_built ? "propagated" : "ideal"}] clocks"
 } else {
   read_verilog $netlist
   link_design binturong_chip
