@@ -53,7 +53,7 @@ The bench has twelve cases, and all 23 frames that they produce are compared in 
      - Reset value of every register and of unused addresses, field widths, writes to read-only registers, frames cut after 1, 8, 12 and 23 bits, SNAPSHOT, DROPPED counting, a half pixel before a shot start, and W1C of every STATUS bit.
      - register ring
    * - ``status_clear_and_reset_edges``
-     - With ``clk_core`` stretched to 40 us and the FIFO full, each pixel with the shot flag overruns at a known ``ts_clk`` edge. Two reads, one loading at the set edge of OVERRUN and one an edge after it, place that edge. A W1C executed at that edge leaves the bit set, and one executed an edge later clears it. A BIST START as the first ring frame after ``rst_n``, and one directly after the write that releases CORE_HOLD, wait for the clear (BUSY 0) and run when it ends (BUSY 1). After CORE_HOLD and after ``rst_n`` a shot start one ``ts_clk`` edge before the first one allowed is dropped (DROPPED reads 1), and the shot at that edge is taken and makes an exact frame.
+     - With ``clk_core`` stretched to 60 us and the FIFO full, each pixel with the shot flag overruns at a known ``ts_clk`` edge. Two reads, one loading at the set edge of OVERRUN and one an edge after it, place that edge. A W1C executed at that edge leaves the bit set, and one executed an edge later clears it. A BIST START as the first ring frame after ``rst_n``, and one directly after the write that releases CORE_HOLD, wait for the clear (BUSY 0) and run when it ends (BUSY 1). After CORE_HOLD and after ``rst_n`` a shot start one ``ts_clk`` edge before the first one allowed is dropped (DROPPED reads 1), and the shot at that edge is taken and makes an exact frame.
      - W1C against a new event, BIST start during a clear, first transfers after ``rst_n`` and CORE_HOLD
 
 The specification places a STATUS event anywhere within 3 ``ring_clk`` cycles, so the case that clears OVERRUN at the edge of a new overrun measures that edge in the same run. Because ``ts_clk`` and ``ring_clk`` are locked at 10 to 1 in the bench, the same pixel timing gives the same set edge in every trial. The sensor's delay from the end of the preceding ring frame to the overrun pixel (52 idle ``ts_clk`` cycles) was chosen on the RTL, where 47 to 56 pass. A delay one ring cycle off in either direction fails one of the placing reads and one of the W1C checks. Only OVERRUN is cleared at the edge of its event. The events of SHORT_SHOT and LINE_ERROR come from ``clk_core``, which is not locked to ``ring_clk``.
@@ -178,3 +178,179 @@ The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive.
    * - ``reg_ring.sv`` line 291: the BIST result taken in every ``ring_clk`` cycle
      - caught
      - ``bist_mid_shot_and_after_shot_start``. While the BIST after the injected one runs, BIST reads BUSY, DONE and FAIL, and BIST_FAIL reads 0x7FF, until BUSY falls. The mutant shows the cleared result of the running BIST.
+
+Other mutant draws
+~~~~~~~~~~~~~~~~~~
+
+The check draws its mutants from a seed, and sign-off and CI use the default draw. The draws of seeds 2 to 5 were run on the chip's sign-off configuration (``signoff run --only mutants --seed N``) before and after the cases were extended for their survivors. Before, seed 2 missed the bar in control logic, and seeds 3 and 5 the bar over all modules. No survivor of any draw fell into the tool's set-aside class. The table gives the mutants caught, against bars of 26 of 30 and 14 of 20, and the mutants that the tool proved equivalent and replaced:
+
+=======  =============================  ===============================  ======
+Draw     All modules, before and after  Control logic, before and after  Proved
+=======  =============================  ===============================  ======
+default  30, 30 of 30                   20, 20 of 20                     2
+2        28, 28 of 30                   12, 13 of 20                     1
+3        23, 26 of 30                   15, 15 of 20                     0
+4        27, 28 of 30                   16, 16 of 20                     1
+5        25, 26 of 30                   16, 16 of 20                     4
+=======  =============================  ===============================  ======
+
+Seed 2 still misses the control bar by one mutant. Its two real survivors in control logic cannot be caught by a passing case: one acts only with ``test_mode`` at 1, which the testbench, locked for sign-off, holds at 0, and the other is a vote that the RTL itself loses (see below). Its other five control survivors change no output.
+
+Every survivor is listed below by draw and by its number in the check's list. A real survivor changes an output. "Caught" names the case that now fails on it, and a real survivor that stays changes an output that no passing case can reach. "Not observable" marks a mutant whose equivalence the tool left undecided but which changes no output in any sequence that the chip's inputs can produce, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 12 48
+
+   * - Draw
+     - Mutant
+     - Result
+     - Test or reason
+   * - 2, 10
+     - ``line_buffer.sv`` line 91: ``col_valid`` without reset
+     - not observable
+     - A core reset lasts at least two core edges, and the first of them loads the reset value of ``read_pending``, which is 0.
+   * - 2, 22
+     - ``window.sv`` line 138: ``window_clear`` stuck at 0 for ``lag``
+     - not observable
+     - ``lag`` is at most 130. After the clear at the end of a frame it is already 0, because the 130 flush pixels count it down. After the clear of a BIST, whose March leaves no start tag in the line buffers, the next start tag reaches the centre only on the 131st pixel, by which time ``lag`` is 0 as well.
+   * - 2, 96
+     - ``reset_sync.sv`` line 22, core domain: the bypassed reset stuck at 0
+     - real, stays
+     - Changes the core only with ``test_mode`` at 1. The testbench holds ``test_mode`` at 0 and has no operation to change it.
+   * - 2, 97
+     - ``window.sv`` line 118: ``end_delay[0]`` left out of ``boundary_pending``
+     - real, stays
+     - Shows only when the start tag of a shot's pixel (0,0) reaches the centre in the cycle after an early end. The RTL then keeps that centre cancelled, and the mutant lets it vote, as the specification does (next paragraph).
+   * - 2, 98; 5, 101
+     - ``vote_lane.sv`` line 68, lane 0: the clock gate's enable stuck at 1
+     - not observable
+     - The lane's registers load every cycle values that nothing reads, and the macro keeps ``A_DOUT`` between accesses.
+   * - 2, 101
+     - ``vote_lane.sv`` line 88, lane 3: ``fetch_readout`` stuck at 0
+     - not observable
+     - A readout read waits in the lane during the cycle after the lane's read slot, so with the mutant it waits one cycle more. The result still reaches ``readout`` within its 4 cycles per pixel.
+   * - 2, 102
+     - ``vote_lane.sv`` line 88, lane 0: ``fetch_readout`` stuck at 1
+     - not observable
+     - A vote waits in the lane during the lane's read slot, so it is issued on the same edge as before. The read slot and the vote pipe both count from the core reset (measured on three cases).
+   * - 2, 104
+     - ``mbist.sv`` line 103: the address zeroed in the first two cycles of ENTER instead of the third
+     - not observable
+     - Nothing reads the address before MARCH begins, and it is 0 by then.
+   * - 2, 106
+     - ``line_buffer.sv`` line 50: ``rotation[1]`` inverted at its output
+     - not observable
+     - The register reloads its own output in every cycle without a pixel, so the bit flips back in every odd gap. Pixels arrive an even number of cycles apart, the first after each reset at a fixed phase, so every pixel sees the right rotation.
+   * - 2, 107
+     - ``frame_control.sv`` line 202: ``!bist_pending`` stuck at 1 in ``fifo_read``
+     - caught
+     - ``status_clear_and_reset_edges``. A BIST START is written in the low phase of the stretched core cycle, while the FIFO is full. The BIST toggle and the FIFO's write pointer reach the first synchronizer stage at the same core edge, so the core sees both in the same cycle and takes the BIST in the first slot after the stretched cycle. The pixel waiting in that slot is not accepted, and PIXELS reads 0 on the testbench of either speed grade. The mutant pops and counts that pixel and reads 1.
+   * - 3, 0
+     - ``lb_ram.sv`` line 31, macro 0: ``bist_men`` stuck at 1 in the clock gate's enable
+     - not observable
+     - The macro's clock runs in every cycle, and the macro keeps ``A_DOUT`` between accesses.
+   * - 3, 2
+     - ``vote_lane.sv`` line 149, lane 3: count bit 5 of candidate 0 stuck at 0 in its comparison with candidate 3
+     - caught
+     - ``vote_count_255``. The first 40 shots run to pixel (42,19). Pixel (24,15) ends with candidate 0 at count 32 over three candidates at 2, and the mutant finds no leading candidate.
+   * - 3, 5
+     - ``vote_ram.sv`` line 28, lane 0: the macro's clock inverted
+     - not observable
+     - The macro takes each access half a cycle earlier from the same registered inputs. This is a timing fault, which static timing judges, and zero-delay simulation cannot show it.
+   * - 3, 15
+     - ``clock_gate.sv`` line 8: the BIST controller's clock inverted
+     - real, stays
+     - The controller runs a cycle ahead of the macros and samples their mismatch bits one cycle late. Only a macro fault would show it, and the bench can make none but INJECT, which fails every read of the last March element.
+   * - 3, 19
+     - ``reset_sync.sv`` line 22: the FIFO read side's reset stuck inactive
+     - caught
+     - ``ring_registers``. SENSOR_HOLD is set and cleared after 401 pixels have passed the FIFO, and a snapshot must give SLOTS and PIXELS 0. The mutant's read side pops 15 cleared words.
+   * - 3, 26
+     - ``frame_control.sv`` line 484: ``!take_bist`` stuck at 1 in ``pix_valid``
+     - not observable
+     - The pixel decoded before the BIST slot also reaches the line buffer and the window, but the window clear of the BIST and its March erase it, together with any vote it causes.
+   * - 3, 27
+     - ``coincidence_array.sv`` line 108: bit 1 of neighbour hit 13 (row -2, column +1, t1) stuck at 1
+     - caught
+     - ``settings_mid_shot_and_edges``, frame 2. Every hit is at 0, with WINDOW 0 and THRESHOLD 96, so an interior centre votes only if all 96 neighbour hits equal its own. Any neighbour bit stuck at 1 loses every interior vote.
+   * - 3, 92; 4, 108
+     - ``mbist.sv`` line 91: ``inject`` loaded in every idle cycle
+     - not observable
+     - ``inject`` is read only during a test, which loads it at its start.
+   * - 3, 98
+     - ``frame_control.sv`` line 300: ``clear_count`` counting in every state
+     - not observable
+     - It is read only in CLEAR, which only a reset enters, and the reset clears it.
+   * - 3, 99
+     - ``lb_ram.sv`` line 70, macro 0: ``access_last`` without reset
+     - not observable
+     - As for draw 2, mutant 10.
+   * - 3, 106
+     - ``frame_control.sv`` line 349: ``readout_start`` in every cycle of the drain
+     - not observable
+     - The readout starts up to 24 cycles early. Its reads use the cycles that votes never use (measured on three cases), and it reaches the last rows long after their last votes.
+   * - 3, 108
+     - ``reg_ring.sv`` line 227: ``core_settle`` without reset
+     - not observable
+     - ``rst_n`` also resets every sender of a toggle, so no event can differ in the four cycles that the settle would skip.
+   * - 4, 4
+     - ``line_buffer.sv`` line 66: macro 1 not written by the clear
+     - not observable
+     - After every core reset the first shot's row 1 overwrites macro 1 before any read of it reaches a centre that is neither masked nor cancelled.
+   * - 4, 12
+     - ``window.sv`` line 124: bit 0 of ``lag_next`` stuck at 0 in the cancellation
+     - caught
+     - ``early_end_cancellation``, frame 3. At threshold 0 the frame ends with a shot of pixel (0,0) alone, ended by the time-out. Its start tag reaches the centre with the last flush pixel, while ``lag`` is 1, and it must not vote. The mutant counts pixel (0,0) twice.
+   * - 4, 17
+     - ``reset_sync.sv`` line 11: ``stage2`` of the FIFO read side without reset
+     - real, stays
+     - The read side enters reset one core cycle after the write side. Only a pop in that cycle shows it, which needs a pixel waiting in the FIFO at the core edge where a hold begins.
+   * - 4, 98
+     - ``readout.sv`` line 49: ``~issue_wait`` inverted
+     - not observable
+     - Every readout read moves two cycles later, which only delays the start of the frame on the depth bus.
+   * - 4, 99
+     - ``cluster_scorer.sv`` line 161: ``~count_hits_valid[1]`` stuck at 0
+     - not observable
+     - An invalid hit matches nothing, so its count is 0 and ``a_above_b`` holds whenever the second hit is invalid.
+   * - 4, 106
+     - ``sync_bit.sv`` line 12: the snapshot toggle's first stage inverted
+     - not observable
+     - The inversion is taken up by the core's settle after each reset, and every later toggle is seen as a change.
+   * - 5, 4
+     - ``frame_control.sv`` line 288: ``quiet`` stuck at 1
+     - not observable
+     - The busy levels from the window to the lanes overlap without a gap, and the drains wait 24 and 28 cycles before they test them.
+   * - 5, 19
+     - ``binturong_core.sv`` line 38: CORE_HOLD acting in test mode
+     - real, stays
+     - As for draw 2, mutant 96.
+   * - 5, 22
+     - ``coincidence_array.sv`` line 187: ``match_row`` without reset
+     - not observable
+     - It is loaded with every centre before the scorer reads it.
+   * - 5, 29
+     - ``coincidence_array.sv`` line 130: bit 5 of the window stuck at 0 for t0 and t1
+     - caught
+     - ``settings_mid_shot_and_edges``, frame 3. A checkerboard of hits at 0 and 1022, in t0 and t1 in one shot and in t2 and t3 in the next, with WINDOW 1022 and THRESHOLD 48. Every neighbour hit lies on the window's edge or at the centre's own time, so a window narrower by any of bits 1 to 9, for either pair of hits, loses the vote.
+   * - 5, 30
+     - ``frame_control.sv`` line 415: ``cfg_load`` stuck at 1
+     - not observable
+     - The window's pending settings reload in every cycle, but the core's copy changes only at a shot start, where they are loaded anyway.
+   * - 5, 91
+     - ``reg_ring.sv`` line 227: bit 0 of ``sensor_settle`` inverted
+     - real, stays
+     - The ring settles for 2 instead of 4 ``ring_clk`` cycles after SENSOR_HOLD. Only an overrun in the third or fourth ring cycle after the release shows it, which needs an overrun placed within a ring cycle of the release.
+   * - 5, 97
+     - ``reg_ring.sv`` line 84: ``frame_active`` stuck at 1
+     - not observable
+     - It only keeps the clock gate of the ring's frame logic open.
+   * - 5, 108
+     - ``frame_control.sv`` line 378: ``entry_valid`` without reset
+     - not observable
+     - As for draw 2, mutant 10.
+
+A case whose first shot in a frame has 131 pixels and is cut by the next shot start in the following slot fails on the RTL at pixel (0,0), which reads bin 130 count 1 where the model gives bin 111 count 1. The start tag of that shot's pixel (0,0) reaches the centre in the cycle after the early end, and ``boundary_pending`` still holds the cancellation. The interface specification (Processing) cancels only the last 130 pixels before an early end, and pixel (0,0) is the 131st, so the RTL loses one vote that the specification keeps. With a slot between the two shots the vote is kept. The case is not among the twelve, because the bench must pass, and the outcome stays open until the RTL or the specification changes. Mutant 97 of draw 2 passes that case.
+
+The extended cases keep to twelve runs. Together they take 1,366,656 core cycles by the generator's estimate, against 1,144,045 before. Run one after another from one build of the bench, they take 11.0 s, against 9.3 s for the cases before, and the bench check, which runs them side by side, passes in 18 s. SENSOR_HOLD now also runs in ``ring_registers``, whose second shot has 201 pixels so that the FIFO's write pointer is not a multiple of 16. The runs on the synthesized and final netlists were not repeated for the extended cases.

@@ -52,8 +52,10 @@ CLEAR_END_EDGE = 520
 OVERRUN_AT_EDGE_8 = 52
 RING_TS_CYCLES = RING_PS // TS_PS
 
-# a core clock period whose high phase outlasts the STATUS trials, so that the full FIFO stays full
-TRIAL_STALL_PS = 40000000
+# a core clock period whose low phase outlasts the STATUS trials and the BIST START after them, so
+# that the full FIFO stays full. The FIFO's write pointer and the BIST toggle then cross at the one
+# rising edge of the stretched cycle, and the core sees both in the same cycle at either period.
+TRIAL_STALL_PS = 60000000
 
 # opcodes
 PIXEL = 0x10
@@ -922,6 +924,10 @@ def settings_mid_shot_and_edges(case):
     # written again between the two shots, and the second shot starts about 1.5 us after a
     # write frame to ID has begun, in the middle of its edges 8 to 24; it must take both new
     # settings, because only a write to WINDOW, THRESHOLD or SHOTS holds the settings copy.
+    # Frame 2: every hit at 0 with WINDOW 0 and THRESHOLD 96, so only a centre whose 96 neighbour
+    # hits all equal its own votes. Frame 3: a checkerboard of hits at 0 and 1022, in t0 and t1
+    # in one shot and in t2 and t3 in the next, with WINDOW 1022 and THRESHOLD 48, so that every
+    # neighbour hit lies on the window's edge or at the centre's own time.
     rng = random.Random(18)
     case.start([(SHOTS, 2), (THRESHOLD, 0), (WINDOW, 8)])
     written = case.event()
@@ -965,8 +971,50 @@ def settings_mid_shot_and_edges(case):
     second = case.chip.frames[1]
     assert sum(1 for column in range(COLUMNS) if pixel_at(second, 47, column)[1]) > 20
     case.read(STATUS)
+
+    # frame 2: every hit at 0, WINDOW 0, THRESHOLD 96
+    case.write(SHOTS, 1)
+    case.write(WINDOW, 0)
+    case.write(THRESHOLD, 96)
+    coincidence_frame(case, [exact_image(lambda row, column: [0] * 4)])
+    interior = coincidence_interior(case.chip.frames[2])
+    assert interior == {(0, 1)}
+
+    # frame 3: neighbour hits on the window's edge, t0 and t1 first, then t2 and t3
+    def board(row, column):
+        return 1022 if (row + column) % 2 else 0
+
+    case.write(SHOTS, 2)
+    case.write(WINDOW, 1022)
+    case.write(THRESHOLD, 48)
+    coincidence_frame(case, [
+        exact_image(lambda row, column: [board(row, column)] * 2),
+        exact_image(lambda row, column: [NO_HIT] * 2 + [board(row, column)] * 2)])
+    assert coincidence_interior(case.chip.frames[3]) == {(0, 2), (255, 2)}
     case.host_end()
     case.sensor_end()
+
+
+def coincidence_frame(case, shots):
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(150)
+    for words in shots:
+        case.shot(words)
+    case.wait_frames(len(case.chip.frames))
+
+
+def coincidence_interior(frame):
+    """The results of the centres with a whole neighbourhood; every other pixel must read 0."""
+    inside = set()
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            if 2 <= row < ROWS - 2 and 2 <= column < COLUMNS - 2:
+                inside.add(pixel_at(frame, row, column))
+            else:
+                assert pixel_at(frame, row, column) == (0, 0)
+    return inside
 
 
 def early_end_cancellation(case):
@@ -980,6 +1028,8 @@ def early_end_cancellation(case):
     # own slot). The first cut shot is not the frame's last, so the next shot starts at that
     # pixel, and the second is, so the frame ends and the shot start is lost with its shot.
     # Each cut shot ends early once and counts once. All frames exact, whichever comes first.
+    # Frame 3, at threshold 0, ends with a shot of pixel (0,0) alone, ended by the timeout: that
+    # pixel's start reaches the centre with the last flush pixel, and it must not vote.
     rng = random.Random(19)
     case.start([(SHOTS, 4)], idle=5, seed=0x1234)
     case.shot(scene(rng, room()))
@@ -1016,6 +1066,21 @@ def early_end_cancellation(case):
     case.shot(scene(extra, room(wall=150)), count=200, race=True)
     case.wait_frames(3)
     assert case.read(STATUS) == SHORT_SHOT
+
+    # frame 3: a last shot of one pixel at threshold 0
+    case.write(SHOTS, 2)
+    case.write(THRESHOLD, 0)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    full = scene(extra, room(shift=2, wall=610))
+    full[0] = pixel_word([521])
+    case.shot(full)
+    case.shot([pixel_word([522])], count=1)
+    case.fifo_dry()
+    case.wait_frames(4)
+    assert case.chip.frames[3][0] == (130, 1)
     case.host_end()
     case.sensor_end()
 
@@ -1051,20 +1116,52 @@ def leader_sequences():
     return bins
 
 
+# the first shots also run to pixel (42,19), so that pixels up to (40,17) in vote banks 3 to 5
+# reach counts of 32 and more
+DEEP_SHOTS = 40
+DEEP_SHOT_PIXELS = 40 * COLUMNS + 18 + FLUSH_PIXELS
+
+
+def deep_sequences():
+    """For pixels (8k,12) to (8k,16) of banks 3 to 5, the bin each deep shot votes (None for a
+    dark pixel). Columns 12 to 14 end with the leading candidate at index 1, 2 and 3, column 15
+    with candidate 0 at count 32 over three candidates at 2, the first of which a new bin then
+    replaces, and column 16 with candidate 3 at count 32 over three at 2."""
+    sequences = {}
+    for bank in range(3, 6):
+        row = 8 * bank
+        bins = [7 + 30 * label + bank for label in range(5)]
+        for index in (1, 2, 3):
+            sequences[(row, 11 + index)] = bins[:index] + [bins[4]] * (DEEP_SHOTS - index)
+        order = bins[:4] + bins[1:4] + [bins[0]] * 31 + [bins[4]]
+        sequences[(row, 15)] = order + [None] * (DEEP_SHOTS - len(order))
+        order = bins[:4] + bins[:3] + [bins[3]] * 31
+        sequences[(row, 16)] = order + [None] * (DEEP_SHOTS - len(order))
+    return sequences
+
+
 def vote_count_255(case):
     # 255 shots in one frame (SHOTS 255, WINDOW 1023, THRESHOLD 1), each ended early by the next
     # shot start: pixels (0,0) to (0,9) vote once per shot, so counts reach 255 (the largest count
     # a frame can reach), bins 0 and 255 reach it too, and other pixels see candidate replacement
     # with ties on the weakest and the leading candidate. The first 131 shots run to pixel
     # (18,17), so that pixels up to (16,15) vote in them too, and the leading candidate ends at
-    # index 1, 2 and 3 with counts from 128 to 130 in vote banks 0, 1 and 2. The other 124 shots
-    # have 140 pixels.
+    # index 1, 2 and 3 with counts from 128 to 130 in vote banks 0, 1 and 2. The first 40 of them
+    # run on to pixel (42,19), so that pixels up to (40,17) vote in them too. In vote banks 3, 4
+    # and 5 the leading candidate ends at index 1, 2 and 3 with counts from 37 to 39, candidate 0
+    # leads at count 32 over three candidates at 2 after a new bin has replaced the weakest, and
+    # candidate 3 leads at count 32 over three at 2. The other 124 shots have 140 pixels.
     rng = random.Random(20)
     case.start([(SHOTS, 255), (WINDOW, 1023), (THRESHOLD, 1)])
     sequences = vote_sequences(rng)
     leaders = leader_sequences()
+    deep = deep_sequences()
     for shot in range(255):
-        count = LONG_SHOT_PIXELS if shot < LONG_SHOTS else 140
+        count = 140
+        if shot < DEEP_SHOTS:
+            count = DEEP_SHOT_PIXELS
+        elif shot < LONG_SHOTS:
+            count = LONG_SHOT_PIXELS
         words = []
         for index in range(count):
             position = divmod(index, COLUMNS)
@@ -1073,6 +1170,8 @@ def vote_count_255(case):
                 bin_ = sequences[index][shot]
             elif position in leaders and shot < LONG_SHOTS:
                 bin_ = leaders[position][shot]
+            elif position in deep:
+                bin_ = deep[position][shot]
             time = None if bin_ is None else 4 * bin_ + (shot % 3)
             words.append(pixel_word([] if time is None else [time]))
         case.shot(words, count=count)
@@ -1083,9 +1182,15 @@ def vote_count_255(case):
     assert pixel_at(frame, 0, 4) == (255, 255) and pixel_at(frame, 0, 5) == (0, 255)
     assert pixel_at(frame, 0, 2) == (222, 127)
     assert pixel_at(frame, 0, 8) == (99, 1) and pixel_at(frame, 0, 10) == (125, LONG_SHOTS)
-    assert pixel_at(frame, 16, 15) == (125, LONG_SHOTS) and pixel_at(frame, 16, 16) == (0, 0)
+    assert pixel_at(frame, 16, 15) == (125, LONG_SHOTS)
+    assert pixel_at(frame, 16, 16) == (125, DEEP_SHOTS)
+    assert pixel_at(frame, 40, 17) == (125, DEEP_SHOTS) and pixel_at(frame, 40, 18) == (0, 0)
     for (row, column), bins in leaders.items():
         assert pixel_at(frame, row, column) == (bins[-1], LONG_SHOTS + 11 - column)
+    for (row, column), bins in deep.items():
+        votes = [bin_ for bin_ in bins if bin_ is not None]
+        count = 32 if column >= 15 else DEEP_SHOTS + 11 - column
+        assert pixel_at(frame, row, column) == (max(set(votes), key=votes.count), count)
     assert case.read(STATUS) == SHORT_SHOT
     case.host_end()
     case.sensor_end()
@@ -1096,6 +1201,8 @@ def ring_registers(case):
     # writes to read-only registers ignored, frames cut short (after 1, 8, 12 and 23 bits) do
     # nothing, SNAPSHOT counts, DROPPED counting of lone beats and discarded pixels, a half pixel
     # before a shot start dropped silently, and W1C of every STATUS bit.
+    # SENSOR_HOLD empties the FIFO at both ends: after 401 pixels through it, a hold and a
+    # snapshot give SLOTS and PIXELS 0.
     case.core_clock()
     registers = (ID, CONTROL, WINDOW, THRESHOLD, SHOTS, BIST, BIST_FAIL, STATUS, DROPPED,
                  SNAPSHOT, SLOTS_LO, SLOTS_HI, PIXELS_LO, PIXELS_HI, 0x0E, 0x7F)
@@ -1130,7 +1237,7 @@ def ring_registers(case):
     case.beat(0x0FFFF, shot_start=True, line_start=True)
     rng = random.Random(21)
     case.shot(scene(rng, room()), count=200)
-    case.shot(scene(rng, room()), count=200, line_errors={70})
+    case.shot(scene(rng, room()), count=201, line_errors={70})
     case.ts_wait(600)
     case.fifo_dry()
     counted = case.event()
@@ -1138,12 +1245,20 @@ def ring_registers(case):
     case.host_wait(counted)
     assert case.read(DROPPED) == 1234
     case.write(SNAPSHOT, 1)
-    assert case.read(SLOTS_LO) == 400 and case.read(PIXELS_LO) == 400
+    assert case.read(SLOTS_LO) == 401 and case.read(PIXELS_LO) == 401
     case.read(SLOTS_HI)
     case.read(PIXELS_HI)
     case.cut(SNAPSHOT, 1, 23)
     case.read(PIXELS_LO)
     assert case.read(STATUS) == SHORT_SHOT | LINE_ERROR
+
+    # SENSOR_HOLD resets both ends of the FIFO. The 201-pixel shot leaves the write pointer off a
+    # multiple of 16, so a read side that missed the reset would pop cleared words and count them.
+    case.write(CONTROL, SENSOR_HOLD)
+    case.write(CONTROL, 0)
+    case.chip.sensor_settled()
+    case.write(SNAPSHOT, 1)
+    assert case.read(SLOTS_LO) == 0 and case.read(PIXELS_LO) == 0
     go = case.event()
     case.host_signal(go)
     case.sensor_wait(go)
@@ -1193,6 +1308,8 @@ def status_clear_and_reset_edges(case):
     # a plain beat and a shot start at the last two ts_clk edges before the first one allowed
     # (the 2nd after clk_core edge 520) are dropped (DROPPED 1), and the shot whose beat 0 falls
     # on that edge is taken. The first of these shots makes an exact frame.
+    # A BIST START written in the stretched cycle reaches the core together with the full FIFO, so
+    # the BIST is taken in the first slot, no pixel is accepted and PIXELS reads 0.
     rng = random.Random(25)
     case.start([(SHOTS, 1)])
 
@@ -1202,7 +1319,7 @@ def status_clear_and_reset_edges(case):
     stalled = case.event()
     case.host_signal(stalled)
     case.sensor_wait(stalled)
-    case.shot([pixel_word([])] * FIFO_ENTRIES, count=FIFO_ENTRIES)
+    case.shot([pixel_word([])] * FIFO_ENTRIES, count=FIFO_ENTRIES, fed=0)
     assert case.read(STATUS) == 0
 
     def overrun_after(offset):
@@ -1228,9 +1345,18 @@ def status_clear_and_reset_edges(case):
     assert case.read(STATUS) == OVERRUN
     overrun_after(OVERRUN_AT_EDGE_8 + 15 * RING_TS_CYCLES)()
     case.write(STATUS, OVERRUN)
-    assert case.host_time - stall < TRIAL_STALL_PS // 2
     assert case.read(STATUS) == 0
+
+    # BIST start against a full FIFO
+    case.write(BIST, BIST_START)
+    assert case.host_time - stall < TRIAL_STALL_PS // 2
     case.core_clock()
+    case.wait_core(BIST_WAIT_CYCLES)
+    case.chip.finish_bist()
+    case.read(BIST)
+    case.chip.resume()
+    case.write(SNAPSHOT, 1)
+    assert case.read(PIXELS_LO) == 0
 
     # a BIST start in the clear after rst_n, with the first ring frame allowed
     case.reset(40)

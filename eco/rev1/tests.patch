@@ -1,8 +1,8 @@
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -55,6 +55,14 @@
- # a core clock period whose high phase outlasts the STATUS trials, so that the full FIFO stays full
- TRIAL_STALL_PS = 40000000
+@@ -57,6 +57,14 @@
+ # rising edge of the stretched cycle, and the core sees both in the same cycle at either period.
+ TRIAL_STALL_PS = 60000000
  
 +# clk_core locked to ring_clk at 10 to 1, so that a BIST started by the same write timing ends at
 +# the same ring_clk edge in every trial. Core cycles from the end of a BIST START write frame to
@@ -15,7 +15,7 @@
  # opcodes
  PIXEL = 0x10
  IDLE = 0x11
-@@ -506,11 +514,20 @@
+@@ -508,11 +516,20 @@
      # rst_n alone in mid-shot: the frame in progress is abandoned (no output, predictable).
      # The first ring frame after the reset is a write of SHOTS whose first bit is sampled at the
      # first ring_clk edge out of reset; read-back, reset values and the frame after it are exact.
@@ -37,7 +37,7 @@
  
      # pixels of the cut shot before the reset point are accepted and then lost with the frame
      hit = case.event()
-@@ -521,8 +538,9 @@
+@@ -523,8 +540,9 @@
      case.feed(rest)
      case.write(SHOTS, 1)
      assert case.read(SHOTS) == 1
@@ -49,7 +49,7 @@
      case.chip.resume()
      go = case.event()
      case.host_signal(go)
-@@ -604,7 +622,8 @@
+@@ -606,7 +624,8 @@
      # 100 MHz makes the frame exact, with OVERRUN, SHORT_SHOT and one LINE_ERROR. An injected BIST
      # fails every macro. Then CORE_HOLD in mid-shot with an odd number of every event and of
      # BIST starts behind: no false BIST or STATUS event while held or after release, DONE, FAIL
@@ -59,7 +59,7 @@
      # after the release, where a sensor-side reset alone would let it in, is refused because the
      # core is still clearing its memories. The frame after it opens with a shot of 708 pixels,
      # whose last 8 fill the FIFO while the core clock is stretched to 2 us, so the next pixel,
-@@ -646,6 +665,9 @@
+@@ -648,6 +667,9 @@
      assert case.read(STATUS) == 0
      assert case.read(BIST) == 0
      case.read(BIST_FAIL)
@@ -69,7 +69,7 @@
      held = case.event()
      case.host_signal(held)
      case.sensor_wait(held)
-@@ -749,18 +771,23 @@
+@@ -751,18 +773,23 @@
  
  def bist_mid_shot_and_after_shot_start(case):
      # BIST started in mid-shot (the host waits for a pixel's event): BUSY, then DONE with FAIL 0,
@@ -105,7 +105,7 @@
      rng = random.Random(17)
      case.start([(SHOTS, 2)])
      case.shot(scene(rng, room()))
-@@ -796,7 +823,7 @@
+@@ -798,7 +825,7 @@
      rest = case.shot(scene(rng, room(shift=2)), count=300, fed=taken)
      case.write(BIST, BIST_INJECT | BIST_START)
      case.feed(rest)
@@ -114,7 +114,7 @@
      case.wait_core(BIST_WAIT_CYCLES)
      case.chip.finish_bist()
      assert case.read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
-@@ -805,9 +832,19 @@
+@@ -807,9 +834,19 @@
      assert case.read(STATUS) == 0
      case.chip.resume()
  
@@ -136,7 +136,7 @@
      assert case.read(BIST_FAIL) == ALL_MACROS
      case.wait_core(BIST_WAIT_CYCLES)
      case.chip.finish_bist()
-@@ -826,11 +863,12 @@
+@@ -828,11 +865,12 @@
      case.host_wait(ended)
      case.wait_core(2000)
      case.write(BIST, BIST_INJECT | BIST_START)
@@ -151,7 +151,7 @@
      case.wait_core(6000)
      case.chip.finish_bist()
      case.chip.resume()
-@@ -847,13 +885,15 @@
+@@ -849,13 +887,15 @@
      # core reset in the middle of a BIST, with a START and a SNAPSHOT written while held
      case.write(BIST, 0)
      case.write(BIST, BIST_START)
@@ -168,7 +168,7 @@
      case.wait_core(600)
      assert case.read(BIST) == 0
      assert case.read(SLOTS_LO) == SHOT_PIXELS and case.read(PIXELS_LO) == SHOT_PIXELS
-@@ -1092,15 +1132,15 @@
+@@ -1197,17 +1237,17 @@
  
  
  def ring_registers(case):
@@ -180,6 +180,8 @@
 +    # addresses, field widths, writes to read-only registers ignored, frames cut short (after 1, 8,
 +    # 12 and 23 bits) do nothing, SNAPSHOT counts, DROPPED counting of lone beats and discarded
 +    # pixels, a half pixel before a shot start dropped silently, and W1C of every STATUS bit.
+     # SENSOR_HOLD empties the FIFO at both ends: after 401 pixels through it, a hold and a
+     # snapshot give SLOTS and PIXELS 0.
      case.core_clock()
      registers = (ID, CONTROL, WINDOW, THRESHOLD, SHOTS, BIST, BIST_FAIL, STATUS, DROPPED,
                   SNAPSHOT, SLOTS_LO, SLOTS_HI, PIXELS_LO, PIXELS_HI, 0x0E, 0x7F)
@@ -190,7 +192,7 @@
      for address, data in ((WINDOW, 0xFFFF), (THRESHOLD, 0xFFFF), (SHOTS, 0xFFFF),
                            (CONTROL, 0xFFFC), (ID, 0x1234), (BIST_FAIL, 0xFFFF), (DROPPED, 0x5555),
                            (SLOTS_LO, 0xAAAA), (0x0E, 0x1234)):
-@@ -1184,15 +1224,21 @@
+@@ -1299,15 +1339,21 @@
  
  def status_clear_and_reset_edges(case):
      # W1C of STATUS.OVERRUN against a new overrun at the same ring_clk edge, with the core clock
@@ -218,10 +220,10 @@
 +    # edges before the first one allowed (the 2nd after clk_core edge 520) are dropped (DROPPED 1),
 +    # and the shot whose beat 0 falls on that edge is taken. The first of these shots makes an
 +    # exact frame.
+     # A BIST START written in the stretched cycle reaches the core together with the full FIFO, so
+     # the BIST is taken in the first slot, no pixel is accepted and PIXELS reads 0.
      rng = random.Random(25)
-     case.start([(SHOTS, 1)])
- 
-@@ -1243,6 +1289,31 @@
+@@ -1369,6 +1415,31 @@
      assert case.read(BIST) == BIST_DONE
      assert case.read(BIST_FAIL) == 0
      case.chip.resume()
@@ -253,7 +255,7 @@
      case.write(SHOTS, 1)
  
      # and in the clear after CORE_HOLD
-@@ -1376,15 +1447,18 @@
+@@ -1502,15 +1573,18 @@
  | reset | port | access | outcome | case |
  |---|---|---|---|---|
  | rst_n | register ring | the RING_WRITE that directly follows RESET, with its first bit sampled at ring_clk edge 3 (strobe low at edges 1 and 2) | the write is taken, the frame begins at that edge | reset_pin_mid_shot, status_clear_and_reset_edges (a BIST START) |
