@@ -182,6 +182,18 @@ On the thirteenth sign-off run's layout (commit ``1ef6820``, the flow's extracte
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period (4.35 ns) later. At the pads this leaves the board 17.39 - 4.35 - 7.0 = 6.04 ns of setup margin and 4.35 - 1.5 = 2.85 ns of hold margin before pad, duty-cycle and skew differences. The board timing sheet takes these further.
 
+133 MHz speed grade
+-------------------
+
+The speed grade (release 2.0, in development) is release 1.2's function, revision 1 with ID 0xB1D1, laid out anew for a faster core clock. ``clk_core`` runs at 7.5 ns (133.3 MHz) and ``depth_clk`` at 15.0 ns, so at two core cycles per pixel the chip takes 66.7 Mpixel/s. The sensor clock, the register ring, scan shift, the pinout, the north pad order, the package, the die and the board budgets are the 115 MHz part's. The functional constraints set the core period once, and the crossing bounds of one core period above follow it (7.5 ns). At the pads the depth bus then leaves the board 15.0 - 3.75 - 7.0 = 4.25 ns of setup margin and 3.75 - 1.5 = 2.25 ns of hold margin before pad, duty-cycle and skew differences.
+
+The grade keeps the 115 MHz part's die height, so its core is the same 288 rows, and the macros stay where they are. Synthesis at 7.5 ns gives 38,408 cells and 0.563 mm2 of cell area, against 38,345 cells and 0.564 mm2 at 8.695 ns, so the floorplan's utilization is unchanged.
+
+Two additions are made in placement, before the placer runs:
+
+* The BIST controller's data register, whose output reaches all eleven memories, is copied once at each memory on the same data, clock and reset, and each copy drives only that memory's pins. On the grade's first trial (commit ``ab85d20``) the one register's net crossed the die through some 25 repeaters and missed setup at the vote memories by 0.55 ns at global route.
+* Spare cell groups are fixed in the rows for later metal-only changes. Each group holds two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_2``, and one ``sg13g2_sdfrbpq_1``, with every input tied low through four ``sg13g2_tielo`` of the group and every output open. Groups are named ``spare_gNN`` and their cells ``spare_gNN_CELL``. They are placed from west to east until every row point lies within 190 um of a group, and the depth pad registers in the top row behind L1, whose nearest free rows lie beyond its halo, within 200.6 um. The first placement has 46 groups of 16 cells (736 cells, 1.9% of the standard cells). The spares take no part in scan, and every spare but the flop is ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop.
+
 Power grid
 ----------
 

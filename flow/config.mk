@@ -17,6 +17,7 @@ ifeq ($(SPEED_GRADE),133)
 export VERILOG_FILES = $(sort $(wildcard $(REV1_SRC)/rtl/*.sv))
 export FUNC_SDC = binturong_133_func.sdc
 export SPARE_CELLS = 1
+export MEMORY_CLONES = u_core.bist_data
 endif
 
 # memories

@@ -112,6 +112,12 @@ if {$from < $band_x1} {
   create_blockage -region [list $from $row_y0 $band_x1 $row_y1]
 }
 
+# register clones at the memories (the 133 MHz speed grade), before the
+# placement's repair buffers the memories' nets
+if {[info exists ::env(MEMORY_CLONES)] && $::env(MEMORY_CLONES) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] register_clones.tcl]
+}
+
 # spare cells of the 133 MHz speed grade
 if {[info exists ::env(SPARE_CELLS)] && $::env(SPARE_CELLS)} {
   source [file join [file dirname [file normalize [info script]]] spares.tcl]

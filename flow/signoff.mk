@@ -37,7 +37,7 @@ endef
 ifeq ($(SPEED_GRADE),133)
 $(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) eco/rev1/rtl.patch $(wildcard constraints/*.sdc) \
   flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth.tcl,SPEED_GRADE=133))
-grade_place_inputs := flow/spares.tcl
+grade_place_inputs := flow/spares.tcl flow/register_clones.tcl
 else
 $(eval $(call stage_stamp,synth,,$(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) \
   flow/config.mk flow/layer_rc.tcl flow/synth.mk flow/synth.tcl))
