@@ -354,3 +354,48 @@ Every survivor is listed below by draw and by its number in the check's list. A 
 A case whose first shot in a frame has 131 pixels and is cut by the next shot start in the following slot fails on the RTL at pixel (0,0), which reads bin 130 count 1 where the model gives bin 111 count 1. The start tag of that shot's pixel (0,0) reaches the centre in the cycle after the early end, and ``boundary_pending`` still holds the cancellation. The interface specification (Processing) cancels only the last 130 pixels before an early end, and pixel (0,0) is the 131st, so the RTL loses one vote that the specification keeps. With a slot between the two shots the vote is kept. The case is not among the twelve, because the bench must pass, and the outcome stays open until the RTL or the specification changes. Mutant 97 of draw 2 passes that case.
 
 The extended cases keep to twelve runs. Together they take 1,366,656 core cycles by the generator's estimate, against 1,144,045 before. Run one after another from one build of the bench, they take 11.0 s, against 9.3 s for the cases before, and the bench check, which runs them side by side, passes in 18 s. SENSOR_HOLD now also runs in ``ring_registers``, whose second shot has 201 pixels so that the FIFO's write pointer is not a multiple of 16. The runs on the synthesized and final netlists were not repeated for the extended cases.
+
+Speed grade
+-----------
+
+The 133 MHz speed grade (release 2.0) runs release 1.2's cases from its own copy (``make src-133``), for which the generator is given a rated core period of 7.5 ns (``--core-ps 7500``). The first host word of every case then sets ``clk_core`` to 7.5 ns, and the generator's timing estimates use that period. The grade's function, the workload whose activity the power check reads and the throughput figure are therefore all taken at the grade's own clock (specification, section 133 MHz speed grade). Before this, every case set 8.695 ns with its first word, so the grade's bench left 7.5 ns after the power-up reset, and the bench check found periods of 8.693 to 9.151 ns. The 115 MHz part and release 1.2 keep the default of 8.695 ns, and their cases are unchanged byte for byte.
+
+Three settings of the cases depend on the core period. The generator takes the first two from ``--core-ps`` and holds the pauses for both periods, and it refuses a period for which no pauses have been chosen on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 46
+
+   * - Setting
+     - 8.695 ns
+     - 7.5 ns
+     - Reason
+   * - ``clk_core`` period set by each case, also after the stretched and locked cycles
+     - 8,695 ps
+     - 7,500 ps
+     - The rated period of the part.
+   * - ``ts_clk`` in ``capacity_ts_115mhz``
+     - 8.695 ns
+     - 7.5 ns
+     - The sensor runs at the core's own pixel rate, one pixel per two core cycles, with no idle beat and no overrun allowed. The case keeps its name, but at 7.5 ns it drives ``ts_clk`` at 133.3 MHz, the grade's rate of 66.7 Mpixel/s.
+   * - Idle ``ts_clk`` cycles before the two timed shot starts of ``early_end_cancellation``
+     - 221, 222
+     - 191, 190
+     - The 128-slot time-out lasts 256 core cycles. Measured on the RTL at 7.5 ns, 191 puts the first start in the slot after the time-out (189 and 190 put it in the time-out's own slot), and 190 puts the second start in the time-out's own slot (191 lets the time-out end the frame first).
+
+The other settings were checked at 7.5 ns and keep their values. OVERRUN is set while the core clock is stretched, so its delay of 52 idle ``ts_clk`` cycles passes with the same range of 47 to 56 at both periods, and 42 and 62 fail. Release 1.2's wait from a BIST START to the edge at which the ring sees BUSY fall runs with ``clk_core`` locked to ``ring_clk`` at 10 ns. Waits of 5,096 to 5,105 core cycles pass at both periods, against the 5,100 used, and 5,090 and 5,110 fail. The 60 us stretched cycle still brings the BIST START and the full FIFO to the core in the same cycle (PIXELS reads 0). The clear of 520 core cycles, the BIST wait of 7,000 and the time-out bounds of 160 and 600 count core cycles and do not change. On the grade's bench the 8.695 ns cases had put the two timed shot starts the other way round, because the power-up reset at 7.5 ns shifts the slot phase.
+
+=============================================  =================================================  ==================================
+Check                                          Result                                             Run
+=============================================  =================================================  ==================================
+cases of the 115 MHz part, model tests         unchanged, 18 of 18 tests pass                     ``make cases``
+lock, design, bench and coverage, 115 MHz      pass, 17 of 17, 100% lines and 98.8% branches      ``--only lock,design,bench,coverage``
+design and bench, release 1.2                  pass, 17 of 17, cases unchanged                    ``--only design,bench``
+design and bench, speed grade                  pass, 17 of 17, every run at 7.5 ns                ``--only design,bench,coverage``
+lines and branches covered, speed grade        100% and 98.8% (bar 90%)                           same
+``core_cycles_per_pixel`` at 7.5 ns            2.000 (goal 2.0)                                   ``workload_room_scene``
+mutants over all modules, speed grade          30 of 30 (bar 26), one more proved equivalent      ``--only mutants``, default draw
+mutants in control logic, speed grade          20 of 20 (bar 14), one more proved equivalent      same
+=============================================  =================================================  ==================================
+
+The grade's cases take 1,539,836 core cycles by the generator's estimate, against 1,397,725 for release 1.2's at 8.695 ns. The runs on the synthesized and final netlists, the check of the faults planted in release 1.2's DONE logic and the power check were not repeated with these cases.

@@ -9,7 +9,7 @@ grade133_src := $(grade133_repo)/build/grade133
 grade133_stamps := $(GRADE133_WORK)/stamps
 grade133_results := $(GRADE133_WORK)/results/ihp-sg13g2/binturong/base
 grade133 = $(MAKE) --no-print-directory -f $(grade133_repo)/Makefile FLOW_WORK=$(GRADE133_WORK) SPEED_GRADE=133 \
-  REV1_SRC=$(grade133_src) REV1_DESIGN_ARGS="--period clk_core=7.5" FUNC_SDC=binturong_133_func.sdc
+  REV1_SRC=$(grade133_src) REV1_DESIGN_ARGS="--period clk_core=7.5" REV1_CASES_ARGS="--core-ps 7500" FUNC_SDC=binturong_133_func.sdc
 GRADE133_SIGNOFF_CONFIG := signoff/binturong_133.toml
 
 .PHONY: src-133 synth-133 floorplan-133 place-133 cts-133 grt-133 route-133 final-133 gds-133 early-check-133 \

@@ -17,9 +17,9 @@ from binturong_model import (  # noqa: E402
     leading_candidate, pixel_word, update_candidates,
 )
 
+# rated core period, 115 MHz unless --core-ps gives another
 CORE_PS = 8695
 TS_PS = 10000
-TS_115_PS = 8695
 TS_150_PS = 6667
 RING_PS = 100000
 READOUT_CYCLES = 4 * SHOT_PIXELS
@@ -34,9 +34,11 @@ NO_TIMEOUT_CYCLES = 160
 TIMEOUT_CYCLES = 600
 
 # idle ts_clk cycles from a shot's last pixel to the next shot start that bring the start to the
-# slot of the 128-slot timeout, chosen on the RTL: in early_end_cancellation the first start is
-# popped in the slot after the timeout and the second in the timeout's own slot
-RACE_PAUSES = (221, 222)
+# slot of the 128-slot timeout, chosen on the RTL for each rated core period in ps: in
+# early_end_cancellation the first start is popped in the slot after the timeout and the second in
+# the timeout's own slot. The timeout lasts 256 core cycles, so the pauses follow the period. The
+# slot phase at the two shots also changes with the period, so at 7.5 ns the longer pause is first.
+RACE_PAUSES = {8695: (221, 222), 7500: (191, 190)}
 
 # pixel FIFO depth, and a core clock period whose low phase outlasts the filling of the FIFO and
 # one more pixel
@@ -47,7 +49,8 @@ STALL_PS = 2000000
 CLEAR_END_EDGE = 520
 
 # idle ts_clk cycles from the end of a ring frame to the overrun pixel that sets STATUS.OVERRUN at
-# edge 8 of the next frame, chosen on the RTL, where 47 to 56 give that edge. The case places the
+# edge 8 of the next frame, chosen on the RTL, where 47 to 56 give that edge at 8.695 ns and at
+# 7.5 ns alike, because the core clock is stretched through these trials. The case places the
 # edge with two reads, so a value one ring cycle off fails.
 OVERRUN_AT_EDGE_8 = 52
 RING_TS_CYCLES = RING_PS // TS_PS
@@ -92,9 +95,10 @@ class Case:
     pauses end a shot by the empty-slot rule, and give the run length.
     """
 
-    def __init__(self, name, variant):
+    def __init__(self, name, variant, core_ps=CORE_PS):
         self.name = name
         self.variant = variant
+        self.core_ps = core_ps
         self.varied = False
         self.chip = BinturongChip()
         self.sensor_words = []
@@ -110,7 +114,7 @@ class Case:
         self.shot_starts = []
         self.setting_writes = []
         self.sensor_started = False
-        self.core_period = CORE_PS
+        self.core_period = core_ps
         self.period_time = 0
         self.release_time = 0
 
@@ -154,7 +158,8 @@ class Case:
         the end of the last core reset (0 is the last ts_clk edge before that clk_core edge)."""
         assert self.ts_period and self.idle_percent == 0 and -128 <= target < 128
         self.sensor_words.append(op(SENSOR_CORE_EDGE, ((target & 0xFF) << 32) | edge))
-        self.sensor_time = max(self.sensor_time, self.release_time + edge * CORE_PS) + self.ts_period
+        edge_time = self.release_time + edge * self.core_ps
+        self.sensor_time = max(self.sensor_time, edge_time) + self.ts_period
 
     def beat(self, data, shot_start=False, line_start=False):
         self.sensor_words.append(op(BEAT, (line_start << 41) | (shot_start << 40) | data))
@@ -204,7 +209,7 @@ class Case:
             written = not chip.sensor_held and not overrun and (
                 chip.capture == "capture" or (shot_start and not chip.refusing
                                               and not chip.settling))
-            gap = (time - self.last_write) / CORE_PS
+            gap = (time - self.last_write) / self.core_ps
             near = NO_TIMEOUT_CYCLES < gap < TIMEOUT_CYCLES
             if race and not (written and chip.core_state == "run" and chip.shot_active and near):
                 raise ValueError(f"{self.name}: a shot start meant to meet the timeout comes "
@@ -231,23 +236,24 @@ class Case:
         frames = len(self.chip.frames)
         self.chip.fifo_idle(10 ** 9)
         if time is None:
-            time = self.last_write + 2 * TIMEOUT_SLOTS * CORE_PS
+            time = self.last_write + 2 * TIMEOUT_SLOTS * self.core_ps
         self._note_frames(frames, time)
 
     def _note_frames(self, frames, time):
         for _ in range(frames, len(self.chip.frames)):
-            self.frame_times.append(time + FRAME_OUT_CYCLES * CORE_PS)
+            self.frame_times.append(time + FRAME_OUT_CYCLES * self.core_ps)
 
     def sensor_end(self):
         self.sensor_words.append(op(END))
 
     # host thread
 
-    def core_clock(self, period=CORE_PS):
+    def core_clock(self, period=None):
+        period = period or self.core_ps
         self.host_words.append(op(CORE_PERIOD, period))
 
         # a long cycle runs in full before the new period applies
-        if self.core_period > CORE_PS:
+        if self.core_period > self.core_ps:
             self.host_time = max(self.host_time, self.period_time + self.core_period)
         self.core_period = period
         self.period_time = self.host_time
@@ -280,7 +286,7 @@ class Case:
 
     def wait_core(self, cycles):
         self.host_words.append(op(WAIT_CORE, cycles))
-        self.host_time += cycles * CORE_PS
+        self.host_time += cycles * self.core_ps
 
     def host_signal(self, event):
         self.host_words.append(op(HOST_SIGNAL, event))
@@ -292,14 +298,14 @@ class Case:
 
     def reset(self, cycles):
         self.host_words.append(op(RESET, cycles))
-        self.host_time += (cycles + 2) * CORE_PS
+        self.host_time += (cycles + 2) * self.core_ps
         self.release_time = self.host_time
         self.chip.reset()
 
     def wait_frames(self, count, resume=True):
         assert len(self.chip.frames) >= count, f"{self.name}: frame {count} never ends"
         ready = self.frame_times[count - 1]
-        limit = int(max(0, ready - self.host_time) / CORE_PS) + 30000
+        limit = int(max(0, ready - self.host_time) / self.core_ps) + 30000
         self.host_words.append(op(WAIT_FRAMES, (limit << 16) | count))
         self.host_time = max(self.host_time, ready)
         if resume and self.chip.core_state == "readout":
@@ -328,7 +334,7 @@ class Case:
         self.core_clock()
         for address, data in settings:
             self.write(address, data)
-        remaining = CLEAR_WAIT_CYCLES - int(self.host_time / CORE_PS)
+        remaining = CLEAR_WAIT_CYCLES - int(self.host_time / self.core_ps)
         if remaining > 0:
             self.wait_core(remaining)
         self.chip.resume()
@@ -350,7 +356,7 @@ class Case:
     # results
 
     def run_cycles(self):
-        return int(max(self.sensor_time, self.host_time) / CORE_PS) + POWER_UP_CYCLES
+        return int(max(self.sensor_time, self.host_time) / self.core_ps) + POWER_UP_CYCLES
 
     def check_setting_writes(self):
         """A WINDOW, THRESHOLD or SHOTS write must not meet a shot start, or its copy is skipped."""
@@ -474,7 +480,7 @@ def capacity_ts_115mhz(case):
     # meets counts in every order, the weakest candidate at each index and ties on the weakest
     # and the leading candidate.
     rng = random.Random(12)
-    case.start([(SHOTS, 3)], ts_period=TS_115_PS)
+    case.start([(SHOTS, 3)], ts_period=case.core_ps)
     for shift in (0, 2, 4):
         case.shot(scene(rng, room(shift=shift, wall=610), noise=0.1))
     case.wait_frames(1)
@@ -1059,10 +1065,11 @@ def early_end_cancellation(case):
     case.sensor_wait(go)
     case.ts_wait(100)
     case.shot(scene(extra, room(shift=6, wall=330)), count=400)
-    case.ts_wait(RACE_PAUSES[0])
+    pauses = RACE_PAUSES[case.core_ps]
+    case.ts_wait(pauses[0])
     case.shot(scene(rng, room(shift=11, wall=380)), race=True)
     case.shot(scene(extra, room(shift=-8, wall=280)), count=400)
-    case.ts_wait(RACE_PAUSES[1])
+    case.ts_wait(pauses[1])
     case.shot(scene(extra, room(wall=150)), count=200, race=True)
     case.wait_frames(3)
     assert case.read(STATUS) == SHORT_SHOT
@@ -1421,14 +1428,14 @@ CASES = (
 LOOSE = {}
 
 
-def build(function):
+def build(function, core_ps=CORE_PS):
     """Run a case in every variant; a frame whose content differs between variants must be loose."""
     name = function.__name__
-    variants = [Case(name, 0)]
+    variants = [Case(name, 0, core_ps)]
     function(variants[0])
     if variants[0].varied:
         for variant in range(1, VARIANTS):
-            variants.append(Case(name, variant))
+            variants.append(Case(name, variant, core_ps))
             function(variants[-1])
     base = variants[0]
     base.check_setting_writes()
@@ -1469,7 +1476,7 @@ def write_case(directory, case, exact):
         file.write(hex_lines(lines, 4))
 
 
-def case_comment(function):
+def case_comment(function, core_ps=CORE_PS):
     """The comment block at the top of a case function, as one sentence run."""
     source = inspect.getsource(function).splitlines()[1:]
     text = []
@@ -1478,7 +1485,9 @@ def case_comment(function):
         if not line.startswith("#"):
             break
         text.append(line[1:].strip())
-    return " ".join(text)
+
+    # capacity_ts_115mhz runs ts_clk at the rated core period, which its comment gives for 115 MHz
+    return " ".join(text).replace("ts_clk 115 MHz", f"ts_clk {1e6 / core_ps:.4g} MHz")
 
 
 README_HEAD = """Generated by tests/gen_cases.py from the reference model in model/binturong_model.py; do not edit.
@@ -1527,7 +1536,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(TESTS, "cases"))
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--core-ps", type=int, default=CORE_PS,
+                        help="rated clk_core period in ps that the cases set and are timed for")
     arguments = parser.parse_args()
+    core_ps = arguments.core_ps
+    if core_ps not in RACE_PAUSES:
+        parser.error(f"no race pauses were chosen on the RTL for a core period of {core_ps} ps")
     os.makedirs(arguments.out, exist_ok=True)
 
     rows = []
@@ -1537,13 +1551,13 @@ def main():
     for function in CASES:
         if arguments.only and function.__name__ not in arguments.only:
             continue
-        case, exact = build(function)
+        case, exact = build(function, core_ps)
         write_case(arguments.out, case, exact)
         cycles = case.run_cycles()
         total += cycles
         frames += len(exact)
         counted += [f"{case.name} frame {index}" for index, same in enumerate(exact) if not same]
-        rows.append(f"| {case.name} | {case_comment(function)} | {len(case.chip.frames)} "
+        rows.append(f"| {case.name} | {case_comment(function, core_ps)} | {len(case.chip.frames)} "
                     f"| {cycles:,} |\n")
         print(f"{case.name}: {len(case.chip.frames)} frames, {cycles} core cycles")
     print(f"total: {total} core cycles")
@@ -1559,7 +1573,7 @@ def main():
                 "and NAME.host.hex, the programs of the sensor and host threads, and "
                 f"NAME.frames.hex, the depth frames that the model predicts. {compared} The "
                 "length is the generator's estimate of the simulated time in clk_core cycles of "
-                f"8.695 ns, {total:,} cycles for all cases together.", 100)
+                f"{core_ps / 1000:g} ns, {total:,} cycles for all cases together.", 100)
             file.write(README_HEAD.format(opening=opening) + "".join(rows) + README_TAIL)
 
 
