@@ -18,6 +18,7 @@ export VERILOG_FILES = $(sort $(wildcard $(REV1_SRC)/rtl/*.sv))
 export FUNC_SDC = binturong_133_func.sdc
 export SPARE_CELLS = 1
 export MEMORY_CLONES = u_core.bist_data
+export HOLD_PAD_NETS = 1
 endif
 
 # memories

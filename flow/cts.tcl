@@ -853,6 +853,25 @@ if {$unconnected} {
   utl::error FLW 64 "$unconnected supply pins on no net after the clock balancing"
 }
 
+# nets into the output pads (the 133 MHz grade)
+# With both corners loaded the flow times the depth bus against the slow
+# corner's depth_clk latency at the fast one. At 7.5 ns that false setup miss
+# drew this repair into the forwarded clock: on the grade's first trial it put
+# two sg13g2_buf_1 between the divider and its pad, and sign-off then read the
+# depth bus hold at -2.20 ns at slow. These nets stay held from here on.
+if {[info exists ::env(HOLD_PAD_NETS)] && $::env(HOLD_PAD_NETS)} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_IOPadOut* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm c2p] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  utl::info FLW 66 "$held nets into output pads held"
+}
+
 # setup and hold repair
 estimate_parasitics -placement
 repair_timing_helper

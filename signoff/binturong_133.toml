@@ -1,6 +1,7 @@
 # Release 2.0, the 133 MHz speed grade: release 1.2's function from its own
 # patched copy (make rev1-src with the speed grade's settings, grade133.mk),
-# laid out anew in build/flow133 with spare cell groups
+# laid out anew in build/flow133 with spare cell groups; the layout is the
+# route repair's variant eco, as release 1.1's is
 include = ["signoff/binturong-133.limits.toml", "signoff/binturong_common.toml"]
 name = "binturong-133"
 design = "build/grade133/design.json"
@@ -8,7 +9,7 @@ patience = 4
 
 [vars]
 work = "build/flow133"
-variant = "base"
+variant = "eco"
 func_sdc = "binturong_133_func.sdc"
 
 [files]
