@@ -50,8 +50,13 @@ $(PLACED_NETLIST): $(PLACED_ODB)
 scan-check: $(PLACED_NETLIST)
 	python3 scripts/scan_shift_sim.py $< --folder build/scan_shift
 
-# the 115 MHz part's checks and the speed grade's early check side by side
+# the 115 MHz part's checks and the speed grade's early check side by side,
+# as two makes: with make's own -j the flow's floorplan stopped without a message
 ci:
-	$(MAKE) --no-print-directory -j2 -Otarget ci-base early-check-133
+	@mkdir -p build
+	$(MAKE) --no-print-directory early-check-133 > build/ci-133.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-base; status=$$?; \
+	wait $$grade || { echo "ci: the 133 MHz grade's placement or early check failed"; status=1; }; \
+	echo "ci: the 133 MHz grade's log follows"; cat build/ci-133.log; exit $$status
 
 ci-base: model-test function place-checks early-check floorplan-check scan-check

@@ -122,11 +122,23 @@ Hand-off views
      - the flow's extraction, capacitance scaled by 1.12 at slow and 0.88 at fast
      - copy, not compared with sign-off's extraction
    * - Constraints
-     - ``binturong_func.sdc``, ``binturong_shift.sdc``, ``binturong_common.sdc``
-     - the constraints of both modes
+     - ``binturong_func.sdc`` (``binturong_133_func.sdc`` for the 133 MHz grade), ``binturong_func_common.sdc``, ``binturong_shift.sdc``, ``binturong_common.sdc``
+     - the constraints of both modes. The functional file sets the core period and reads the common file
      - copy
 
 The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.049 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of the released layout, commit ``1907fc2``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
+
+Metal-only changes
+------------------
+
+The 133 MHz speed grade carries spare cell groups so that a later change of function can be made in the metal layers alone. Each group ``spare_gNN`` holds two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_2``, and one reset scan flop ``sg13g2_sdfrbpq_1``. Every input is tied low through the group's four ``sg13g2_tielo`` (``spare_gNN_tie_0`` to ``_3``) and every output is open. The groups are fixed before global placement, so that every register lies within about 200 um of one, and they take no part in scan. ``scripts/check_spares.py`` checks the groups, their ties and fixed places and the register distances on a layout, and it fails on a layout whose spares have been used. The list of the groups and their places is not written yet, since it is taken from the grade's released layout.
+
+A change is made on the grade's final database (flow variant ``eco`` of ``build/flow133``) in this way:
+
+1. The spares nearest to the logic that changes are chosen. A spare's inputs are taken off its tie net and joined to the functional nets, and its output drives the new load, which is taken off its old driver. A spare flop takes its clock from a clock tree leaf beside it, ``RESET_B`` from the core reset and ``SCE`` from ``scan_en``, and keeps ``SCD`` on its tie, so that it stays out of the chains.
+2. No instance is added, removed, resized or moved, and fill cells stay. Tie cells stay in place even where they drive nothing.
+3. Only the touched nets are routed again, on Metal1 to Metal5 and their vias. Release 1.2's scratch route (``eco/hold_nets.py``, ``eco/hold_route.tcl`` and ``eco/wire_copy.tcl``) holds every other net as special wiring, so that the router changes no other wire. The result is finished as a new flow variant with the final report, extraction, seal ring, fill and GDS.
+4. The change is signed off with a configuration like the grade's, whose ``[frozen]`` table starts from the grade's final database and keeps ``base_layers`` (the same cells in the same places, fill included) with ``ports``, ``placement``, ``pins``, ``pin_order`` and ``outline``, and ``clock_tree`` with the used spare flops excepted, each with its reason.
 
 Tools and kit
 -------------

@@ -12,6 +12,10 @@ Release 1.2 is signed off. It is commit `b16f8fd`, whose design files equal thos
 
 Nothing fails sign-off. Two project targets are missed and stand in `signoff/pending`: the `clk_core` spread target of release 1.1, and release 1.2's target that no figure of release 1.1.1 gets worse, missed by 0.001 to 0.004 ns on the shift-mode setup and the register ring's port budgets. The other open items are listed below, and the history of each release is in the [release notes](doc/release_notes.rst).
 
+### 133 MHz speed grade
+
+Release 2.0, the 133 MHz speed grade (`clk_core` at 7.5 ns, `depth_clk` at 15.0 ns, 66.7 Mpixel/s), is in development and is not signed off. It is release 1.2's function laid out anew in `build/flow133` from its own patched copy, with copies of the BIST data register at each memory and 46 spare cell groups for metal-only changes ([specification](doc/specification.rst), section 133 MHz speed grade; [metal-only changes](doc/integration.rst)). Its configuration is `signoff/binturong_133.toml` (name `binturong-133`), which includes the speed grade's locked limits and the settings that both parts share. On the grade's copy the bench passes 17 of 17 at 7.5 ns with coverage of 100% of lines and 98.8% of branches, and the default mutant draw catches 30 of 30 and 20 of 20. The first trial layout routed clean and met setup at every corner in a partial sign-off run (+0.215 ns at slow), with the spare cells accepted by `structure` and `equiv`, and it missed the depth bus hold at the pads by 2.20 ns at slow, a clock slew at the `depth_clk` divider and the routing-layer rule on the port pins. The causes and the fixes made so far are in the [trial record](runs/grade133_trials.rst). `make signoff-133` has not run yet.
+
 ## Targets
 
 The figures are those of release 1.2's layout from the sixteenth run at commit `5e47b8a`, unless the row says otherwise. Where a row names the fifteenth run, release 1.2's figure is the same. Release 1.1's and release 1.1.1's layouts, built and signed off in the same run, are byte-identical to the fifteenth run's.
@@ -59,7 +63,7 @@ The figures are those of release 1.2's layout from the sixteenth run at commit `
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: the model's checks, lock, design, bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
+| `make ci` | the test command of continuous integration: the model's checks, lock, design, bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation, and beside them the 133 MHz grade's flow through global placement with its `signoff run --early` |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan and global placement under `build/flow` |
@@ -70,6 +74,10 @@ The figures are those of release 1.2's layout from the sixteenth run at commit `
 | `make rev1-src` | release 1.2's RTL, model, cases and bench: a copy under `build/rev1` with the patches of `eco/rev1/` applied and its cases generated |
 | `make rev1-diff` | the registers whose next state differs between release 1.1.1's netlist and the resynthesised patched RTL, which must be exactly the two that the ECO changes |
 | `make rev1` | the function revision ECO on release 1.1.1's final database, finished to its GDS |
+| `make src-133` | the 133 MHz grade's copy of release 1.2's sources under `build/grade133`, with its cases generated at a rated core period of 7.5 ns |
+| `make place-133`, `make cts-133`, `make grt-133`, `make route-133`, `make eco-133` | the 133 MHz grade's flow stages in `build/flow133`, each restarted only when its inputs' content changes (`eco-133` finishes the grade's layout, the route repair's variant `eco`) |
+| `make early-check-133` | `signoff run --early` on the grade's placed database |
+| `make signoff-133` | the 133 MHz grade from a clean checkout to its GDS, signed off alone, with the own checks, the spare check, the clock report and the views in `build/views-133` |
 | `make depth-image`, `make rev1-image` | layout pictures framed on each ECO's cells and wiring |
 | `make clock-report` | the clock network, branch arrivals, balancing chains and hold cells of the final layout, with their workload power |
 | `make clock-image` | a layout picture of the final layout's clock network (`FINAL_ODB` names the database) |
