@@ -1,7 +1,7 @@
-133 MHz speed grade, trials A and B
-===================================
+133 MHz speed grade, trials A to C
+==================================
 
-The speed grade's first layouts, built with ``SPEED_GRADE=133`` from release 1.2's patched copy with ``clk_core`` at 7.5 ns, spare cell groups fixed before global placement and the 115 MHz part's floorplan. Each stage ran at 4 threads and detailed routing at 8. Trial A is the flow of commit ``8ce7154`` in ``build/flow133``. Trial B adds the copies of the BIST data register at each memory (commit ``efecaad``) in a scratch work folder, from the same synthesis. Figures are at the slow corner unless stated.
+The speed grade's first layouts, built with ``SPEED_GRADE=133`` from release 1.2's patched copy with ``clk_core`` at 7.5 ns, spare cell groups fixed before global placement and the 115 MHz part's floorplan. Each stage ran at 4 threads and detailed routing at 8. Trial A is the flow of commit ``8ce7154`` in ``build/flow133``. Trial B adds the copies of the BIST data register at each memory (commit ``efecaad``) in a scratch work folder, from the same synthesis. Trial C adds the hold of the nets into the output pads from the tree stage on, and takes the route repair's variant ``eco`` as the layout (commit ``e17ff1a``), from its own synthesis in a scratch folder. Figures are at the slow corner unless stated.
 
 Synthesis and placement
 -----------------------
@@ -62,6 +62,38 @@ The three misses have these causes:
 * The depth bus hold. With both corners loaded, the tree stage's setup repair read the depth bus 0.97 ns short and delayed the forwarded clock: two ``sg13g2_buf_1`` went in between the divider and its pad, and the second drove the pad's input at a slew of 1.15 ns, so ``depth_clk`` reached its pad 5.15 ns after the divider's output. The nets into the output pads are held from the tree stage on in the grade's flow now (``HOLD_PAD_NETS``). The divider's edge also passes the four delay cells that balance the ungated branch (1.86 ns at slow), as in release 1.1, so the grade needs an earlier tap for ``depth_clk`` as well, to bring the hold to the specification's +0.75 ns at both corners.
 * The clock slew at ``divided_high``, whose clock pin the tree stage already named at 0.185 ns on its estimate.
 
-Trial B's detailed routing started with these causes known and without the fixes for the last two.
+Trial B's detailed routing started with these causes known and without the fixes for the last two, and it was stopped for trial C.
 
-Not run: DRC, LVS, coverage, mutants, gate-level simulation, the IR check and the project's own checks on trial A's layout, and any sign-off of trial B.
+Trial C
+-------
+
+Trial C places, builds the tree and routes as trial B, with the 16 nets into the output pads held from the tree stage on, and ends on the variant ``eco``. Its global-route gate read +0.503 ns at slow. Detailed routing and the antenna rounds ended clean, and the spare check passes on its final database (46 groups, 736 cells, 1.76% of 41,813 standard cells, every register within 200.6 um). Sign-off, run on every check but DRC, LVS, the bench and its dependants (coverage, mutants, gate-level simulation, faults, the throughput goal) and the project checks, passed every check that it judged:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  power        5 of 5 items passed
+   FAIL  slack        39 of 40 items passed
+           fail pending/output_hold/*: nothing fails under the pending row binturong-133:slack:output_hold/*: remove the row
+   FAIL  clocks       22 of 23 items passed
+           fail pending/slew/*: nothing fails under the pending row binturong-133:clocks:slew/*: remove the row
+   PASS  ir           2 of 2 items passed
+   ERROR goals        1 of 2 items passed
+           error bench_core_cycles_per_pixel: this run measured no figure bench_core_cycles_per_pixel; ...
+
+The two pending rows of trial A's misses no longer match anything and are removed, and ``goals`` errs only because the bench was left out of this run.
+
+===================================  ===================  ===================  ===================
+figure (sign-off, trial C)           slow                 typical              fast
+===================================  ===================  ===================  ===================
+setup, func                          +0.170               +1.429               +1.923
+hold, func                           +0.010               +0.118               +0.031
+setup / hold, shift                  +14.116 / +0.219     +16.004 / +0.117     +17.082 / +0.031
+depth bus at the pads, setup / hold  +3.559 / +0.010      -                    +4.220 / +0.560
+===================================  ===================  ===================  ===================
+
+The depth bus figures are the project's flat timing of the final SPEF, one corner at a time. The hold of +0.010 ns at slow is the whole design's worst, and it misses the project's target of +0.75 ns at both corners. With the forwarded clock's path kept as the divider drives it, what remains is the four balancing delay cells that the divider's edge passes and the output registers' edge does not, so the grade needs the earlier tap for ``depth_clk``. Clock slew is 145.2 ps at typical, within the 150 ps limit, and the static drop is 0.16%. The workload at 7.5 ns takes 39.92 mW at typical (sign-off's ``power_mw``), so the energy per pixel is 39.92 x 15.0 = 599 pJ against the target of 673 pJ, an estimate on a trial layout. Sign-off counts 31,577 logic cells without buffers, ties and spares, as many as release 1.2's, and 706,794 um2 of cell area (release 1.2: 695,601 um2).
+
+Not run: DRC, LVS, coverage, mutants, gate-level simulation, the IR check and the project's own checks on trial A's layout, any sign-off of trial B, and on trial C's layout DRC, LVS, the bench with its dependants and the project's own checks other than flat timing and the spare check.

@@ -14,7 +14,7 @@ Nothing fails sign-off. Two project targets are missed and stand in `signoff/pen
 
 ### 133 MHz speed grade
 
-Release 2.0, the 133 MHz speed grade (`clk_core` at 7.5 ns, `depth_clk` at 15.0 ns, 66.7 Mpixel/s), is in development and is not signed off. It is release 1.2's function laid out anew in `build/flow133` from its own patched copy, with copies of the BIST data register at each memory and 46 spare cell groups for metal-only changes ([specification](doc/specification.rst), section 133 MHz speed grade; [metal-only changes](doc/integration.rst)). Its configuration is `signoff/binturong_133.toml` (name `binturong-133`), which includes the speed grade's locked limits and the settings that both parts share. On the grade's copy the bench passes 17 of 17 at 7.5 ns with coverage of 100% of lines and 98.8% of branches, and the default mutant draw catches 30 of 30 and 20 of 20. The first trial layout routed clean and met setup at every corner in a partial sign-off run (+0.215 ns at slow), with the spare cells accepted by `structure` and `equiv`, and it missed the depth bus hold at the pads by 2.20 ns at slow, a clock slew at the `depth_clk` divider and the routing-layer rule on the port pins. The causes and the fixes made so far are in the [trial record](runs/grade133_trials.rst). `make signoff-133` has not run yet.
+Release 2.0, the 133 MHz speed grade (`clk_core` at 7.5 ns, `depth_clk` at 15.0 ns, 66.7 Mpixel/s), is in development and is not signed off. It is release 1.2's function laid out anew in `build/flow133` from its own patched copy, with copies of the BIST data register at each memory and 46 spare cell groups for metal-only changes ([specification](doc/specification.rst), section 133 MHz speed grade; [metal-only changes](doc/integration.rst)). Its configuration is `signoff/binturong_133.toml` (name `binturong-133`), which includes the speed grade's locked limits and the settings that both parts share. On the grade's copy the bench passes 17 of 17 at 7.5 ns with coverage of 100% of lines and 98.8% of branches, and the default mutant draw catches 30 of 30 and 20 of 20. Its third trial layout (trial C, commit `e17ff1a`, in a scratch folder) routed clean and passed every check that a partial sign-off run judged, with DRC, LVS, the bench and its dependants left out: setup +0.170, +1.429 and +1.923 ns and hold +0.010, +0.118 and +0.031 ns at slow, typical and fast, the spare cells accepted by `structure` and `equiv` with no entry, 39.92 mW on the workload at 7.5 ns (599 pJ a pixel against the target of 673 pJ, an estimate). The depth bus hold at the pads is +0.010 ns at slow and +0.560 ns at fast, short of the target of +0.75 ns, because the `depth_clk` divider's clock still passes the ungated branch's balancing delay cells; that target stands in `signoff/pending`. The causes and fixes of the three trials are in the [trial record](runs/grade133_trials.rst). `make signoff-133` has not run yet, so the grade is not signed off.
 
 ## Targets
 
