@@ -398,4 +398,4 @@ mutants over all modules, speed grade          30 of 30 (bar 26), one more prove
 mutants in control logic, speed grade          20 of 20 (bar 14), one more proved equivalent      same
 =============================================  =================================================  ==================================
 
-The grade's cases take 1,539,836 core cycles by the generator's estimate, against 1,397,725 for release 1.2's at 8.695 ns. The runs on the synthesized and final netlists, the check of the faults planted in release 1.2's DONE logic and the power check were not repeated with these cases.
+The grade's cases take 1,539,836 core cycles by the generator's estimate, against 1,397,725 for release 1.2's at 8.695 ns. The two faults planted in release 1.2's DONE logic are caught with these cases, on the grade's copy and on release 1.2's (``signoff run --only faults`` of each configuration, 2 of 2). The runs on the synthesized and final netlists and the power check were not repeated with these cases.
