@@ -67,7 +67,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_WORK)/floorplan/floorplan.mk $(flow_dir)
 	$(ORFS) floorplan
 
 $(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(flow_dir)/place.tcl $(flow_dir)/scan_stitch.tcl $(flow_dir)/detail_place.tcl \
-    $(flow_dir)/global_place_post.tcl $(flow_dir)/macro_inputs.tcl $(flow_dir)/depth_clock_driver.tcl $(flow_dir)/row_blockage.tcl
+    $(flow_dir)/global_place_post.tcl $(flow_dir)/macro_inputs.tcl $(flow_dir)/memory_pins.tcl $(flow_dir)/depth_clock_driver.tcl $(flow_dir)/row_blockage.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 	$(ORFS) vars

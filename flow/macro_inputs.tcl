@@ -8,6 +8,7 @@
 # memory inputs broke the memories' input transition limit of 0.595 ns at the
 # slow corner (worst 1.265 ns) on nets of one buffer that ran to three
 # memories in different rows, round the ends of the rows.
+source [file join [file dirname [file normalize [info script]]] memory_pins.tcl]
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 if {$buffer_master eq "NULL"} {
@@ -47,23 +48,7 @@ dict for {key iterms} $groups {
   lassign $key net_name inst_name
   set inst [$block findInst $inst_name]
   set net [$block findNet $net_name]
-  set box [$inst getBBox]
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set pin_box [$iterm getBBox]
-    incr sum_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    incr sum_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  }
-  set x [expr {$sum_x / [llength $iterms]}]
-  set y [expr {$sum_y / [llength $iterms]}]
-  # the edge that the pins lie on
-  set edges [list \
-    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
-    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]] \
-    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
-    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y]]
-  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  lassign [::memory_pin_point $inst $iterms $offset] x y
 
   set buffer [odb::dbInst_create $block $buffer_master macro_input_buffer_$index]
   set stub [odb::dbNet_create $block macro_input_$index]

@@ -7,6 +7,7 @@
 # through some 25 repeaters, missed setup at the vote memories by 0.55 ns at
 # the 133 MHz grade's trial global route. The copies move that wire to the
 # register's own input path, which has a whole cycle.
+source [file join [file dirname [file normalize [info script]]] memory_pins.tcl]
 set block [ord::get_db_block]
 set offset [ord::microns_to_dbu 4]
 set count 0
@@ -46,22 +47,7 @@ foreach name $::env(MEMORY_CLONES) {
   set first 1
 
   dict for {memory iterms} $memories {
-    set box [[$block findInst $memory] getBBox]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-      set pin_box [$iterm getBBox]
-      incr sum_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-      incr sum_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    }
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
-    set edges [list \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
-      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]] \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+    lassign [::memory_pin_point [$block findInst $memory] $iterms $offset] x y
 
     set register_master [$register getMaster]
     if {$first && $others == 0} {

@@ -46,8 +46,8 @@ endif
 $(eval $(call stage_stamp,floorplan,synth,flow/floorplan.py flow/pad.tcl flow/floorplan.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/pad_straps.tcl flow/scan_replace.tcl))
 $(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-  flow/global_place_post.tcl flow/macro_inputs.tcl flow/depth_clock_driver.tcl flow/row_blockage.tcl \
-  $(grade_place_inputs),$(if $(filter-out flat,$(CLOCK_PLAN)),CLOCK_PLAN=$(CLOCK_PLAN))))
+  flow/global_place_post.tcl flow/macro_inputs.tcl flow/memory_pins.tcl flow/depth_clock_driver.tcl \
+  flow/row_blockage.tcl $(grade_place_inputs),$(if $(filter-out flat,$(CLOCK_PLAN)),CLOCK_PLAN=$(CLOCK_PLAN))))
 $(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl flow/row_blockage.tcl))
 $(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl))
 $(eval $(call stage_stamp,route,grt,flow/route_repair.tcl flow/extraction.tcl))
@@ -87,9 +87,8 @@ $(stamps)/cts.done: $(stamps)/cts.sha1 | $(stamps)/place.done
 # 1.3 ns short where the slow corner alone gave +4.1 ns.
 ifeq ($(SPEED_GRADE),133)
 define grt_gate
-	FLAT_CORNER=slow FLAT_PLACED=$(backend_results)/5_1_grt.odb FLAT_TREE=1 FLAT_REPORTS=$(backend_reports)/grt_flat \
-	  openroad -threads 4 -no_init -no_splash -exit $(backend_repo)/scripts/flat_timing.tcl \
-	  > $(backend_logs)/5_1_grt_flat.log 2>&1 || true
+	$(MAKE) --no-print-directory FLAT_PLACED=$(backend_results)/5_1_grt.odb FLAT_TREE=1 CHECKS_WORK=$(backend_reports)/grt_flat \
+	  flat-timing-slow > $(backend_logs)/5_1_grt_flat.log 2>&1 || true
 	python3 -c 'import re, sys; found = re.search(r"flat timing slow setup: WNS (\S+) ns", open(sys.argv[1]).read()); \
 	  found or sys.exit("global route: no setup figure in " + sys.argv[1]); slack = float(found[1]); \
 	  print(f"global route setup WNS {slack:.3f} ns at slow"); sys.exit(slack < float(sys.argv[2]))' \
