@@ -96,4 +96,7 @@ depth bus at the pads, setup / hold  +3.559 / +0.010      -                    +
 
 The depth bus figures are the project's flat timing of the final SPEF, one corner at a time. The hold of +0.010 ns at slow is the whole design's worst, and it misses the project's target of +0.75 ns at both corners. With the forwarded clock's path kept as the divider drives it, what remains is the four balancing delay cells that the divider's edge passes and the output registers' edge does not, so the grade needs the earlier tap for ``depth_clk``. Clock slew is 145.2 ps at typical, within the 150 ps limit, and the static drop is 0.16%. The workload at 7.5 ns takes 39.92 mW at typical (sign-off's ``power_mw``), so the energy per pixel is 39.92 x 15.0 = 599 pJ against the target of 673 pJ, an estimate on a trial layout. Sign-off counts 31,577 logic cells without buffers, ties and spares, as many as release 1.2's, and 706,794 um2 of cell area (release 1.2: 695,601 um2).
 
+.. image:: grade133_trial_c.png
+   :alt: trial C's whole layout with the pad ring, the memories and the clock nets, drawn by the flow's final stage
+
 Not run: DRC, LVS, coverage, mutants, gate-level simulation, the IR check and the project's own checks on trial A's layout, any sign-off of trial B, and on trial C's layout DRC, LVS, the bench with its dependants and the project's own checks other than flat timing and the spare check.
