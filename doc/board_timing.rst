@@ -121,7 +121,7 @@ Depth bus
 
 ``depth_clk`` rises on a falling edge of ``clk_core``, and the depth outputs change on the next rising edge, half a core period later. At its pad ``depth_clk`` follows the falling edge of ``clk_core`` at its pad by 8.502 ns at the slow corner and 4.080 ns at the fast corner (late arrival, flat timing of the ECO's layout, commit ``1907fc2``). From the margins above, the data at the pads are valid from 11.36 ns before a rising edge of ``depth_clk`` to 2.99 ns after it at the slow corner, and from 12.70 ns before to 3.02 ns after it at the fast corner, with the uncertainties already taken.
 
-The divider register that makes ``depth_clk`` is clocked through an inverter beside it. In release 1.1 that inverter hung on a leaf of the ungated branch of ``clk_core``, behind the five delay cells that balance that branch against the gated ones (2.14 ns on the falling edge at slow), while the depth output registers sit behind a clock gate of their own, so ``depth_clk`` reached its pad 1.39 ns later than in release 1.0.1 and the hold at slow fell to 0.438 ns. Release 1.1.1 takes the inverter's clock from the input of the last of those delay cells instead, through a buffer of its own placed beside that cell (``depth_clk_tap_buffer``, an ``sg13g2_buf_8`` on net ``clock_balance_clk_core_45_46_net15878``, the ECO of ``eco/depth_clk.tcl``). The point is ungated, so the divider still toggles in reset, outside frames and during BIST. The clock edges at the flip-flops, after the ``clk_core`` edge at its pad that makes each (flat timing, ``board_margins.tcl``):
+The divider register that makes ``depth_clk`` is clocked through an inverter beside it. In release 1.1 that inverter hung on a leaf of the ungated branch of ``clk_core``, behind the five delay cells that balance that branch against the gated ones (2.14 ns on the falling edge at slow), while the depth output registers sit behind a clock gate of their own, so ``depth_clk`` reached its pad 1.39 ns later than in release 1.0.1 and the hold at slow fell to 0.438 ns. Release 1.1.1 takes the inverter's clock from the input of the last of those delay cells instead, through a buffer of its own placed beside that cell (``depth_clk_tap_buffer``, an ``sg13g2_buf_8`` on net ``clock_balance_clk_core_45_46_net15878``, the ECO of ``eco/depth_clk.tcl``). The point is ungated, so the divider toggles outside frames and during BIST. The clock edges at the flip-flops, after the ``clk_core`` edge at its pad that makes each (flat timing, ``board_margins.tcl``):
 
 =======================================  ===============  ===============  ===============  ===============
 Clock pin                                Slow, 1.1        Slow, 1.1.1      Fast, 1.1        Fast, 1.1.1

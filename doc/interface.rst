@@ -37,11 +37,11 @@ Sensor port
 
 A beat is a rising edge of ``ts_clk`` with ``ts_valid`` high. A pixel takes two beats. Beat 0 carries t0 on ``ts_data[9:0]`` and t1 on ``ts_data[19:10]``, and beat 1 carries t2 and t3 in the same places. The pixel word is p[39:0] = {t3, t2, t1, t0}, so timestamp k is p[10k+9:10k]. A timestamp counts 250 ps per LSB, and 0x3FF means no hit. Cycles with ``ts_valid`` low may fall between any two beats.
 
-A shot is 3,072 pixels in raster order. ``ts_shot_start`` is high on beat 0 of pixel (0,0), and ``ts_line_start`` is high on beat 0 of each pixel in column 0, pixel (0,0) included. Both flags are read on beat 0 only and are ignored without ``ts_valid``.
+A shot is 3,072 pixels in raster order. ``ts_shot_start`` is high on beat 0 of pixel (0,0), and ``ts_line_start`` is high on beat 0 of each pixel in column 0, pixel (0,0) included. The line flag is read on beat 0 only, and ``ts_shot_start`` must be low on beat 1, because a beat with it high always starts a new pixel. Both flags are ignored without ``ts_valid``.
 
 The capture logic is either discarding or capturing. It discards after any reset of the sensor side, after an overrun and while the core refuses pixels. A beat with ``ts_shot_start`` high that arrives while the core accepts pixels ends the discarding and becomes beat 0 of a new pixel. While capturing, beats alternate between beat 0 and beat 1, and each beat 1 writes the pixel with the flags of its beat 0 into the pixel FIFO (8 entries). A beat with ``ts_shot_start`` high always starts a new pixel, and a half pixel before it is dropped without being counted.
 
-A completed pixel that finds the FIFO full is dropped, sets ``STATUS.OVERRUN`` and returns capture to discarding until the next ``ts_shot_start``. ``DROPPED`` counts one for each pixel dropped on overrun and one for every second valid beat received while discarding. The beat that ends the discarding is not counted.
+A completed pixel that finds the FIFO full is dropped, sets ``STATUS.OVERRUN`` and returns capture to discarding until the next ``ts_shot_start``. ``DROPPED`` counts one for each pixel dropped on overrun and one for every second valid beat of each discarding period. The beat that ends the discarding is not counted.
 
 The core takes one pixel in each slot of two core cycles that begins with a pixel in the FIFO, which is 57.5 Mpixel/s at 115 MHz. At 100 MHz the sensor sends at most 50 Mpixel/s.
 
@@ -58,7 +58,7 @@ A shot ends in one of three ways:
 
 Cases 2 and 3 are early ends. They set ``STATUS.SHORT_SHOT``. Each shot that ends counts toward the frame, so the sensor must not pause for 128 slots inside a shot.
 
-A frame starts with the first shot start that the core accepts after a reset, a readout or a BIST. Its number of shots S is the ``SHOTS`` value in the settings copy of that first shot (0 acts as 1). The frame ends when the count of ended shots reaches S. If a shot ends by case 2 and that ends the frame, the pixel that carries the shot flag is dropped with its shot.
+A frame starts with the first shot start that the core accepts after a reset, a readout or a BIST. Its number of shots S is the ``SHOTS`` value in the settings copy of that first shot (0 acts as 1). The frame ends when the count of ended shots reaches S. If a shot ends by case 2 and that ends the frame, the pixel that carries the shot flag is dropped with its shot and sets no status bit.
 
 At the end of a frame the core refuses pixels and runs, in this order:
 
@@ -89,7 +89,7 @@ Each pixel has one 64-bit vote word with four candidates. Candidate i sits at bi
 
 The leading candidate is the one with the largest count, the lowest index on ties. An all-zero word gives bin 0 and count 0.
 
-Votes are cancelled in two cases. At an early end, the votes of the last 130 pixels that the core accepted before the end are cancelled, whichever shot they belong to, because their neighbourhoods are incomplete. After a core reset, a BIST and the end of each frame, nothing left in the line buffers or the window votes. Every centre is cancelled until the pixel (0,0) of the next accepted shot reaches the centre, and that shot votes normally. At the end of a frame this starts once the flush pixels have brought the frame's last pixels to the centre and their votes are done. No other vote is lost, and each pixel votes at most once in each shot.
+Votes are cancelled in two cases. At an early end, the votes of the last 130 shot pixels that the core accepted before the end are cancelled, whichever shot they belong to, because their neighbourhoods are incomplete. After a core reset, a BIST and the end of each frame, nothing left in the line buffers or the window votes. Every centre is cancelled until the pixel (0,0) of the next accepted shot reaches the centre, and that shot votes normally. At the end of a frame this starts once the flush pixels have brought the frame's last pixels to the centre and their votes are done. No other vote is lost, and each pixel votes at most once in each shot.
 
 Depth bus
 ---------
@@ -145,11 +145,11 @@ Bit    BIST, write                            BIST, read
 3                                             INJECT
 =====  =====================================  ===========================================
 
-A BIST runs March C- on all 11 macros in about 5,130 core cycles (45 us) and leaves all words zero. ``BUSY`` is 1 from the moment the core takes the start until the test ends. A START write clears DONE at the ``ring_clk`` edge that executes it (edge 24 of the write frame). When BUSY falls, DONE is set and FAIL and BIST_FAIL take the result, which they keep until the next test ends. A start waits for a running clear or readout to finish, so BUSY can still read 0 for the length of a readout (about 107 us) after a START, while DONE reads 0. Software that runs tests in a row writes each START and then polls until DONE reads 1. With INJECT set, the final read pass of the next BIST expects ones, so every macro fails. INJECT must not change while BUSY is 1, so a START written during a BIST must repeat the stored INJECT value.
+A BIST runs March C- on all 11 macros in about 5,130 core cycles (45 us) and leaves all words zero. ``BUSY`` is 1 from the moment the core takes the start until the test ends. A START write clears DONE at the ``ring_clk`` edge that executes it (edge 24 of the write frame). When BUSY falls, DONE is set and FAIL and BIST_FAIL take the result, which they keep until the next test ends. A start waits for a running clear or readout to finish, so BUSY can still read 0 for the length of a readout (about 107 us) after a START, while DONE reads 0. Software that runs tests in a row writes each START and then polls until DONE reads 1. With INJECT set, the final read pass of the next BIST expects ones, so every macro fails. INJECT must not change while BUSY is 1, so a START written during a BIST must repeat the stored INJECT value. A START uses the INJECT value of its own write.
 
 ID[3:0] is the function revision. It is 1 from release 1.2 (ID 0xB1D1), where a START clears DONE. Parts that read ID 0xB1D0 (revision 0, releases up to 1.1.1) leave DONE at 1 from the end of the first BIST until the next core reset, and are otherwise the same.
 
-SLOTS counts the slots that begin with a pixel in the FIFO while the core accepts pixels, and PIXELS counts the pixels accepted in them. ``core_cycles_per_pixel`` is 2 x SLOTS / PIXELS. A write of 1 to SNAPSHOT copies both 32-bit counters and clears them. The copy reaches SLOTS_* and PIXELS_* within 4 ``ring_clk`` cycles, so it can be read from the next ring frame on.
+SLOTS counts the slots that begin with a pixel in the FIFO while the core accepts pixels, and PIXELS counts the pixels taken from the FIFO in them, also those discarded outside a shot and a shot-flag pixel dropped with its shot. ``core_cycles_per_pixel`` is 2 x SLOTS / PIXELS. A write of 1 to SNAPSHOT copies both 32-bit counters and clears them. The copy reaches SLOTS_* and PIXELS_* within 4 ``ring_clk`` cycles, so it can be read from the next ring frame on.
 
 A CONTROL bit puts its part of the chip into reset at once and releases it within 3 cycles of that part's clock. A STATUS bit is set within 3 ``ring_clk`` cycles of its event, and DROPPED follows the sensor side within 3 ``ring_clk`` cycles.
 
@@ -168,7 +168,7 @@ SENSOR_HOLD      sensor side, pixel FIFO at both ends        DROPPED cleared, ot
 
 While the core is in reset, ``depth_clk`` is held low and the other depth outputs are 0, so a frame in progress stops short. A receiver must drop a frame that ends before 6,144 bytes. While the sensor side or the core is in reset, the sensor port takes nothing.
 
-A sensor-side reset alone leaves the core running. Pixels waiting in the FIFO are lost, and a running shot ends early by the time-out, or by the next shot start if the sensor resumes sooner. After a core reset, the core writes zero to every vote word and line-buffer word (512 core cycles) and then resumes. A BIST or SNAPSHOT written while the core is held in reset is ignored, and no reset alone creates a status event, a BIST start or a snapshot.
+A sensor-side reset alone leaves the core running. Pixels waiting in the FIFO are lost, and a running shot ends early by the time-out, or by the next shot start if the sensor resumes sooner. After a core reset, the core writes zero to every vote word and line-buffer word (512 core cycles) and then resumes. A BIST or SNAPSHOT written while the core is held in reset is ignored, and no reset alone creates a status event, a BIST start or a snapshot. A core reset also drops a START that waits.
 
 The first transfer that each port accepts after a reset is given below. Edges are the rising edges of the port's own clock, counted from the rise of ``rst_n`` or from the ``ring_clk`` edge that writes the CONTROL bit to 0 (edge 24 of the write frame). Edge 1 is the first edge after that event, and the domain's reset synchronizer releases at edge 2.
 
@@ -204,8 +204,9 @@ copy at a shot start                       THRESHOLD or SHOTS. Reads and writes 
                                            3 core cycles, so a shot start in those cycles may take either copy.
 BIST start against pixels                  A start found while the core accepts pixels is taken at the next slot. The
                                            running frame is dropped without a readout or a status bit, votes in flight
-                                           finish, the window is cleared and the test runs. A start during a clear or a
-                                           readout waits for it to end. A start during a BIST is held and runs after it.
+                                           finish, the window is cleared and the test runs. A start during the flush,
+                                           the drain, the readout or a clear waits for it to end. STARTs written while
+                                           one waits run one test. A start during a BIST is held and runs after it.
                                            BUSY can then stay 1 from the first test to the end of the second, so the
                                            result of the first may never be shown. After the BIST the core resumes and
                                            the next frame starts at shot count 0.
@@ -213,10 +214,10 @@ START write against a running BIST         DONE is cleared at the write and the 
                                            about 5 core cycles between the two tests. If the ring sees BUSY fall then,
                                            DONE rises at the end of the first test with its result, otherwise at the end
                                            of the second. Write START only while BUSY reads 0.
-START write against the end of a BIST      A START write at the ``ring_clk`` edge at which the ring sees BUSY fall
-                                           leaves DONE at 0, since the test that it asks for has not run. FAIL and
-                                           BIST_FAIL take the result of the test that ended, and DONE rises at the end
-                                           of the test that the write asks for.
+START write against the end of a BIST      A START write executed at the first ``ring_clk`` edge at which a read loads
+                                           BUSY as 0 leaves DONE at 0, since the test that it asks for has not run. FAIL
+                                           and BIST_FAIL take the result of the test that ended, and DONE rises at the
+                                           end of the test that the write asks for.
 readout against arriving pixels            The core refuses pixels from the end of the frame until resume ends. The
                                            capture logic discards them and counts them in DROPPED, and a shot start
                                            among them is lost with its shot.

@@ -29,7 +29,7 @@ The balancing cells sit together near (2,160, 1,055) um, about 1.2 mm from the d
 Candidates
 ----------
 
-The targets (depth bus hold at least +1.2 ns and setup at least +4.0 ns at slow, from +0.438 and +5.313 ns) ask the divider's clock to move between 0.76 and 1.31 ns earlier at slow. Only ungated points qualify, since the divider toggles in reset, outside frames and during BIST.
+The targets (depth bus hold at least +1.2 ns and setup at least +4.0 ns at slow, from +0.438 and +5.313 ns) ask the divider's clock to move between 0.76 and 1.31 ns earlier at slow. Only ungated points qualify, since the divider toggles outside frames and during BIST.
 
 - The chain's nets, each driven by a delay cell. A wire of 1.2 mm hung on one of them with no new cell would load that delay cell's weak output and move all 376 ungated registers behind it, so each needs a buffer of its own beside it. With such a buffer the path from the tap to the divider's clock pin took 0.54 to 0.74 ns at slow in the builds below. ``clock_balance_clk_core_45_46_net15878`` (2.923 ns) then gives a move of about 0.8 to 1.0 ns. One cell earlier (``_80_81_``, 2.297 ns) gives about 0.6 ns more, past the setup target (about 3.8 ns). The chain's end (``_0_1_``, 3.591 ns) gives about 0.2 ns, short of the hold target.
 - The feeds of the gated branches, ungated nets ahead of the clock gates, each driven by an ``sg13g2_buf_8``. The nearest (``clknet_leaf_15``, ``_18``, ``_12`` and ``_19_clk_core_p2c``, 556 to 763 um from the divider) arrive 2.68 to 2.75 ns at slow; with their extra wire and the inverter on a slow edge that puts the divider about 1.45 ns earlier, a setup of about 3.85 ns, short of the target (estimate from the figures above, not built). The latest feeds (2.91 to 2.95 ns) lie about 1 mm away, and a reconnection there would load the gated branches behind them with that wire. So no metal-only change fits.
