@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
+    "rtl/event_toggle.sv",
     "rtl/reset_sync.sv",
     "rtl/ts_capture.sv",
     "rtl/pixel_fifo.sv",

@@ -59,8 +59,9 @@ set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ts_clk]
 
 # register ring to core
-# settings held while the synchronized cfg_busy is high, toggles, and the hold
-# bits into the reset synchronizers are bounded by one core period
+# settings held while the synchronized cfg_busy is high, toggles, the status
+# acknowledge levels and the hold bits into the reset synchronizers are
+# bounded by one core period
 set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk_core]
 
@@ -77,8 +78,8 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ts_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks ts_clk] -to [get_clocks ring_clk]
 
 # register ring to sensor
-# the hold bits into the sensor-side reset synchronizer are bounded by one
-# sensor period
+# the hold bits into the sensor-side reset synchronizer and the overrun
+# acknowledge level are bounded by one sensor period
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks ts_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ts_clk]
 

@@ -118,7 +118,7 @@ In a read, ``ring_out`` carries data bit 15 - j from edge 8 + j to edge 9 + j (j
 ======  ===========  ======  ======  ====================================================
 Addr    Name         Access  Reset   Fields
 ======  ===========  ======  ======  ====================================================
-0x00    ID           R       0xB1D1  constant, [3:0] function revision
+0x00    ID           R       0xB1D2  constant, [3:0] function revision
 0x01    CONTROL      RW      0x0000  [0] SENSOR_HOLD, [1] CORE_HOLD
 0x02    WINDOW       RW      0x0008  [9:0] coincidence window W, 250 ps per LSB
 0x03    THRESHOLD    RW      0x0004  [6:0] minimum count T
@@ -147,11 +147,11 @@ Bit    BIST, write                            BIST, read
 
 A BIST runs March C- on all 11 macros in about 5,130 core cycles (45 us) and leaves all words zero. ``BUSY`` is 1 from the moment the core takes the start until the test ends. A START write clears DONE at the ``ring_clk`` edge that executes it (edge 24 of the write frame). When BUSY falls, DONE is set and FAIL and BIST_FAIL take the result, which they keep until the next test ends. A start waits for a running clear or readout to finish, so BUSY can still read 0 for the length of a readout (about 107 us) after a START, while DONE reads 0. Software that runs tests in a row writes each START and then polls until DONE reads 1. With INJECT set, the final read pass of the next BIST expects ones, so every macro fails. INJECT must not change while BUSY is 1, so a START written during a BIST must repeat the stored INJECT value. A START uses the INJECT value of its own write.
 
-ID[3:0] is the function revision. It is 1 from release 1.2 (ID 0xB1D1), where a START clears DONE. Parts that read ID 0xB1D0 (revision 0, releases up to 1.1.1) leave DONE at 1 from the end of the first BIST until the next core reset, and are otherwise the same.
+ID[3:0] is the function revision, 2 from release 1.3 (ID 0xB1D2). Parts of revision 1 (ID 0xB1D1, release 1.2) can lose the vote of pixel (0,0) of a 131-pixel shot that the next shot start cuts in the following slot, or score it with the next shot's settings, and two events of one STATUS bit less than a ``ring_clk`` period apart can leave that bit at 0. Parts of revision 0 (ID 0xB1D0, releases up to 1.1.1) have the same faults, and they also leave DONE at 1 from the end of the first BIST until the next core reset.
 
 SLOTS counts the slots that begin with a pixel in the FIFO while the core accepts pixels, and PIXELS counts the pixels taken from the FIFO in them, also those discarded outside a shot and a shot-flag pixel dropped with its shot. ``core_cycles_per_pixel`` is 2 x SLOTS / PIXELS. A write of 1 to SNAPSHOT copies both 32-bit counters and clears them. The copy reaches SLOTS_* and PIXELS_* within 4 ``ring_clk`` cycles, so it can be read from the next ring frame on.
 
-A CONTROL bit puts its part of the chip into reset at once and releases it within 3 cycles of that part's clock. A STATUS bit is set within 3 ``ring_clk`` cycles of its event, and DROPPED follows the sensor side within 3 ``ring_clk`` cycles.
+A CONTROL bit puts its part of the chip into reset at once and releases it within 3 cycles of that part's clock. A STATUS bit is set within 3 ``ring_clk`` cycles of its event. An event that comes less than 4 cycles after the previous event of the same bit is held until the ring has seen that one, so after a clear in between it sets the bit within 6 cycles. DROPPED follows the sensor side within 3 ``ring_clk`` cycles.
 
 Resets
 ------

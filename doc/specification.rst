@@ -43,7 +43,7 @@ Unit                   Clock     Contents
 ``mbist``              clk_core  March C- controller with one fail bit per macro
 =====================  ========  ======================================================================
 
-Memories, clock gates and synchronizers sit behind the wrappers ``lb_ram``, ``vote_ram``, ``clock_gate``, ``sync_bit`` and ``reset_sync``.
+Memories, clock gates and synchronizers sit behind the wrappers ``lb_ram``, ``vote_ram``, ``clock_gate``, ``sync_bit`` and ``reset_sync``. Each status event leaves its domain as a toggle of an ``event_toggle``, which takes the ring's synchronized level back as its acknowledge and holds a later event until the ring has seen the last flip.
 
 Data path and pipeline
 ----------------------
@@ -185,7 +185,7 @@ On the thirteenth sign-off run's layout (commit ``1ef6820``, the flow's extracte
 133 MHz speed grade
 -------------------
 
-The speed grade (release 2.0, in development) is release 1.2's function, revision 1 with ID 0xB1D1, laid out anew for a faster core clock. ``clk_core`` runs at 7.5 ns (133.3 MHz) and ``depth_clk`` at 15.0 ns, so at two core cycles per pixel the chip takes 66.7 Mpixel/s. The sensor clock, the register ring, scan shift, the pinout, the north pad order, the package, the die and the board budgets are the 115 MHz part's. The functional constraints set the core period once, and the crossing bounds of one core period above follow it (7.5 ns). At the pads the depth bus then leaves the board 15.0 - 3.75 - 7.0 = 4.25 ns of setup margin and 3.75 - 1.5 = 2.25 ns of hold margin before pad, duty-cycle and skew differences.
+The speed grade (release 2.0, not released) is release 1.2's function, revision 1 with ID 0xB1D1, laid out anew for a faster core clock. Its flow (``flow/grade133.mk`` and the ``SPEED_GRADE`` switches of the flow) patches release 1.2's RTL, so it runs at commit ``ae12130`` and is outside the build and CI from release 1.3 on, whose RTL is function revision 2. ``clk_core`` runs at 7.5 ns (133.3 MHz) and ``depth_clk`` at 15.0 ns, so at two core cycles per pixel the chip takes 66.7 Mpixel/s. The sensor clock, the register ring, scan shift, the pinout, the north pad order, the package, the die and the board budgets are the 115 MHz part's. The functional constraints set the core period once, and the crossing bounds of one core period above follow it (7.5 ns). At the pads the depth bus then leaves the board 15.0 - 3.75 - 7.0 = 4.25 ns of setup margin and 3.75 - 1.5 = 2.25 ns of hold margin before pad, duty-cycle and skew differences.
 
 The grade keeps the 115 MHz part's die height, so its core is the same 288 rows, and the macros stay where they are. Synthesis at 7.5 ns gives 38,408 cells and 0.563 mm2 of cell area, against 38,345 cells and 0.564 mm2 at 8.695 ns, so the floorplan's utilization is unchanged.
 

@@ -73,6 +73,7 @@ module binturong_core (
   logic        fifo_write;
   logic [41:0] fifo_write_data;
   logic        overrun_toggle;
+  logic        overrun_seen;
   logic [15:0] dropped_gray;
 
   ts_capture u_ts_capture (
@@ -89,6 +90,7 @@ module binturong_core (
     .fifo_write    (fifo_write),
     .fifo_data     (fifo_write_data),
     .overrun_toggle(overrun_toggle),
+    .overrun_seen  (overrun_seen),
     .dropped_gray  (dropped_gray)
   );
 
@@ -121,7 +123,9 @@ module binturong_core (
   logic        bist_done;
   logic [10:0] bist_fail;
   logic        short_shot_toggle;
+  logic        short_shot_seen;
   logic        line_error_toggle;
+  logic        line_error_seen;
   logic        snapshot_toggle;
   logic        snapshot_ack_toggle;
   logic [31:0] slots_hold;
@@ -146,8 +150,11 @@ module binturong_core (
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .short_shot_toggle  (short_shot_toggle),
+    .short_shot_seen    (short_shot_seen),
     .line_error_toggle  (line_error_toggle),
+    .line_error_seen    (line_error_seen),
     .overrun_toggle     (overrun_toggle),
+    .overrun_seen       (overrun_seen),
     .dropped_gray       (dropped_gray),
     .snapshot_toggle    (snapshot_toggle),
     .snapshot_ack_toggle(snapshot_ack_toggle),
@@ -214,7 +221,9 @@ module binturong_core (
     .bist_busy          (bist_busy),
     .bist_active        (bist_active),
     .short_shot_toggle  (short_shot_toggle),
+    .short_shot_seen    (short_shot_seen),
     .line_error_toggle  (line_error_toggle),
+    .line_error_seen    (line_error_seen),
     .snapshot_toggle    (snapshot_toggle),
     .snapshot_ack_toggle(snapshot_ack_toggle),
     .slots_hold         (slots_hold),

@@ -42,7 +42,9 @@ module frame_control (
   output logic        bist_active,
 
   output logic        short_shot_toggle,
+  input  logic        short_shot_seen,
   output logic        line_error_toggle,
+  input  logic        line_error_seen,
   input  logic        snapshot_toggle,
   output logic        snapshot_ack_toggle,
   output logic [31:0] slots_hold,
@@ -408,8 +410,6 @@ module frame_control (
       next_col          <= '0;
       early_end         <= 1'b0;
       cfg_load          <= 1'b0;
-      short_shot_toggle <= 1'b0;
-      line_error_toggle <= 1'b0;
     end else begin
       early_end   <= decode && early;
       cfg_load    <= decode && start_new;
@@ -417,14 +417,6 @@ module frame_control (
 
       if (latch_shots) begin
         shots_minus_one <= (cfg_shots == 8'd0) ? 8'd0 : cfg_shots - 8'd1;
-      end
-
-      if (decode && early) begin
-        short_shot_toggle <= ~short_shot_toggle;
-      end
-
-      if (line_error) begin
-        line_error_toggle <= ~line_error_toggle;
       end
 
       if (state != RUN) begin
@@ -455,6 +447,23 @@ module frame_control (
       end
     end
   end
+
+  // status events to the ring
+  event_toggle u_short_shot_event (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .pulse (decode && early),
+    .seen  (short_shot_seen),
+    .toggle(short_shot_toggle)
+  );
+
+  event_toggle u_line_error_event (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .pulse (line_error),
+    .seen  (line_error_seen),
+    .toggle(line_error_toggle)
+  );
 
   // pixel to the line buffer, issued one cycle after its decode
   // early_end leaves with the decode, so the window sees the end of a shot

@@ -20,8 +20,11 @@ module reg_ring (
   input  logic [10:0] bist_fail,
 
   input  logic        short_shot_toggle,
+  output logic        short_shot_seen,
   input  logic        line_error_toggle,
+  output logic        line_error_seen,
   input  logic        overrun_toggle,
+  output logic        overrun_seen,
   input  logic [15:0] dropped_gray,
 
   output logic        snapshot_toggle,
@@ -45,7 +48,8 @@ module reg_ring (
   localparam logic [6:0] ADDR_PIXELS_LO = 7'h0C;
   localparam logic [6:0] ADDR_PIXELS_HI = 7'h0D;
 
-  localparam logic [15:0] ID_VALUE = 16'hB1D0;
+  // ID[3:0] is the function revision
+  localparam logic [15:0] ID_VALUE = 16'hB1D2;
 
   // frame logic clock, stopped between frames
   // the gates are also open during reset, so that gated flops are reset even
@@ -244,9 +248,7 @@ module reg_ring (
   end
 
   // status events
-  logic       short_shot_seen;
-  logic       line_error_seen;
-  logic       overrun_seen;
+  // each seen level goes back to the sending side as its acknowledge
   logic [2:0] status;
   logic [2:0] status_event;
   logic [2:0] status_clear;
@@ -270,13 +272,18 @@ module reg_ring (
     end
   end
 
-  // bist result, taken when the core's busy level falls
+  // bist result, taken when the core's busy level falls; a START write
+  // clears DONE at the edge that executes it, and wins over an end of a test
+  // seen at the same edge, since the test that it asks for has not run;
+  // FAIL keeps the last result
   logic        busy_seen;
   logic        bist_finished;
+  logic        bist_start_write;
   logic        done;
   logic [10:0] fail;
 
   assign bist_finished = core_settled && busy_seen && !busy_sync;
+  assign bist_start_write = write_edge && (frame_addr == ADDR_BIST) && frame_data[0];
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -288,9 +295,15 @@ module reg_ring (
       if (!core_settled) begin
         done <= 1'b0;
         fail <= '0;
-      end else if (bist_finished) begin
-        done <= bist_done;
-        fail <= bist_fail;
+      end else begin
+        if (bist_start_write) begin
+          done <= 1'b0;
+        end else if (bist_finished) begin
+          done <= bist_done;
+        end
+        if (bist_finished) begin
+          fail <= bist_fail;
+        end
       end
     end
   end

@@ -12,6 +12,7 @@ module ts_capture (
   output logic        fifo_write,
   output logic [41:0] fifo_data,
   output logic        overrun_toggle,
+  input  logic        overrun_seen,
   output logic [15:0] dropped_gray
 );
 
@@ -89,7 +90,6 @@ module ts_capture (
       discarding     <= 1'b1;
       second_beat    <= 1'b0;
       discard_parity <= 1'b0;
-      overrun_toggle <= 1'b0;
     end else begin
       if (refusing || overrun) begin
         discarding <= 1'b1;
@@ -108,12 +108,16 @@ module ts_capture (
       end else if (discard_beat) begin
         discard_parity <= ~discard_parity;
       end
-
-      if (overrun) begin
-        overrun_toggle <= ~overrun_toggle;
-      end
     end
   end
+
+  event_toggle u_overrun_event (
+    .clk   (ts_clk),
+    .rst_n (rst_n),
+    .pulse (overrun),
+    .seen  (overrun_seen),
+    .toggle(overrun_toggle)
+  );
 
   // beat 0 with its flags
   // the gates are open during reset, so the gated flops always see it

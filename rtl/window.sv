@@ -41,10 +41,10 @@ module window (
   logic [7:0] lag;
   logic [7:0] lag_next;
   logic [1:0] end_delay;
-  logic       boundary_pending;
 
   logic [9:0] pending_window;
   logic [6:0] pending_threshold;
+  logic       pending_load;
 
   logic [4:0] row_inside;
   logic [4:0] col_inside;
@@ -114,16 +114,16 @@ module window (
   // the input start tags are not visible here, so an early end is delayed by
   // the two cycles of the line buffer and the next CENTRE_LAG centres are
   // taken as pending. after them the first centre with a start tag ends the
-  // cancellation.
-  assign boundary_pending = early_end | end_delay[0];
-
+  // cancellation. a start tag that reaches the centre while the end is still
+  // in end_delay belongs to the ended shot's 131st pixel before the end,
+  // which votes.
   always_comb begin
     lag_next = end_delay[1] ? CENTRE_LAG : lag;
     cancelled_next = cancelled | end_delay[1];
     if (shift) begin
       if (lag_next != 8'd0) begin
         lag_next = lag_next - 8'd1;
-      end else if (arriving_start & ~boundary_pending) begin
+      end else if (arriving_start) begin
         cancelled_next = 1'b0;
       end
     end
@@ -151,6 +151,17 @@ module window (
   end
 
   // settings, active from the centre that carries the start tag
+  // the next shot's copy is loaded one cycle after cfg_load, because the
+  // last pixel of a shot cut in the slot before can still bring that shot's
+  // start tag to the centre in the cycle after cfg_load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_load <= 1'b0;
+    end else begin
+      pending_load <= cfg_load;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_window    <= 10'd8;
@@ -163,7 +174,7 @@ module window (
       active_window     <= cfg_window;
       active_threshold  <= cfg_threshold;
     end else begin
-      if (cfg_load) begin
+      if (pending_load) begin
         pending_window    <= cfg_window;
         pending_threshold <= cfg_threshold;
       end

@@ -59,8 +59,8 @@ reason = "lockup latches where a scan chain changes clock domain or edge"
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_frame_control.bist_active", "u_core.u_frame_control.line_error_toggle", "u_core.u_frame_control.refuse", "u_core.u_frame_control.short_shot_toggle", "u_core.u_frame_control.snapshot_ack_toggle", "u_core.u_pixel_fifo.rd_gray", "u_core.u_pixel_fifo.wr_gray", "u_core.u_reg_ring.bist_toggle", "u_core.u_reg_ring.cfg_busy", "u_core.u_reg_ring.snapshot_toggle", "u_core.u_ts_capture.discarding", "u_core.u_ts_capture.dropped_gray", "u_core.u_ts_capture.dropped[15]", "u_core.u_ts_capture.overrun_toggle"]
-reason = "toggles, levels and Gray codes through two-flop synchronizers; the Gray code's top bit equals the count's, and synthesis keeps it as dropped[15]"
+from = ["u_core.u_frame_control.bist_active", "u_core.u_frame_control.u_line_error_event.toggle", "u_core.u_frame_control.refuse", "u_core.u_frame_control.u_short_shot_event.toggle", "u_core.u_frame_control.snapshot_ack_toggle", "u_core.u_pixel_fifo.rd_gray", "u_core.u_pixel_fifo.wr_gray", "u_core.u_reg_ring.bist_toggle", "u_core.u_reg_ring.cfg_busy", "u_core.u_reg_ring.line_error_seen", "u_core.u_reg_ring.overrun_seen", "u_core.u_reg_ring.short_shot_seen", "u_core.u_reg_ring.snapshot_toggle", "u_core.u_ts_capture.discarding", "u_core.u_ts_capture.dropped_gray", "u_core.u_ts_capture.dropped[15]", "u_core.u_ts_capture.u_overrun_event.toggle"]
+reason = "toggles, their acknowledge levels, levels and Gray codes through two-flop synchronizers; the Gray code's top bit equals the count's, and synthesis keeps it as dropped[15]"
 
 [[crossing]]
 scheme = "reset"

@@ -60,6 +60,24 @@ RING_TS_CYCLES = RING_PS // TS_PS
 # rising edge of the stretched cycle, and the core sees both in the same cycle at either period.
 TRIAL_STALL_PS = 60000000
 
+# clk_core locked to ring_clk at 10 to 1, so that a BIST started by the same write timing ends at
+# the same ring_clk edge in every trial. Core cycles from the end of a BIST START write frame to
+# the read frame that loads at the edge where the ring sees BUSY fall, chosen on the RTL. The case
+# places that edge with a read and meets it with a write, so a value one ring cycle off fails.
+LOCKED_CORE_PS = 10000
+BUSY_FALL_AT_EDGE_8 = 5100
+RING_CORE_CYCLES = RING_PS // LOCKED_CORE_PS
+
+# idle ts_clk cycles before the inputs that function revision 1 passes at some phases of clk_core
+# against ts_clk and ring_clk: the three 131-pixel shots of early_end_cancellation, then the late
+# line flag (in row 18) and the one-pixel shots of status_clear_and_reset_edges. Chosen on the RTL
+# at 8.695 ns, where revision 1 fails with each of them and passes with none closer than 3 cycles,
+# and not yet for any other period. Everything that runs before an input moves its phase, so a
+# change earlier in the case needs a new choice.
+EDGE_PAUSES = {8695: (104, 105, 104)}
+STATUS_PAUSES = {8695: (113, 124)}
+LATE_ROW = 18
+
 # opcodes
 PIXEL = 0x10
 IDLE = 0x11
@@ -514,11 +532,20 @@ def reset_pin_mid_shot(case):
     # rst_n alone in mid-shot: the frame in progress is abandoned (no output, predictable).
     # The first ring frame after the reset is a write of SHOTS whose first bit is sampled at the
     # first ring_clk edge out of reset; read-back, reset values and the frame after it are exact.
+    # An injected BIST between the first two frames leaves DONE, FAIL, INJECT and BIST_FAIL set
+    # when the reset comes, and the reads after it find them cleared.
     rng = random.Random(13)
     case.start([(SHOTS, 2), (WINDOW, 12), (THRESHOLD, 6)])
     for _ in range(2):
         case.shot(scene(rng, room(wall=480)))
-    case.next_frame(1)
+    case.wait_frames(1)
+    assert case.run_bist(BIST_INJECT | BIST_START) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.chip.resume()
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
 
     # pixels of the cut shot before the reset point are accepted and then lost with the frame
     hit = case.event()
@@ -529,8 +556,9 @@ def reset_pin_mid_shot(case):
     case.feed(rest)
     case.write(SHOTS, 1)
     assert case.read(SHOTS) == 1
-    for address in (ID, WINDOW, THRESHOLD, CONTROL, STATUS, BIST, BIST_FAIL):
-        case.read(address)
+    after_reset = {address: case.read(address)
+                   for address in (ID, WINDOW, THRESHOLD, CONTROL, STATUS, BIST, BIST_FAIL)}
+    assert after_reset[BIST] == 0 and after_reset[BIST_FAIL] == 0
     case.chip.resume()
     go = case.event()
     case.host_signal(go)
@@ -612,7 +640,8 @@ def core_hold_after_bist(case):
     # 100 MHz makes the frame exact, with OVERRUN, SHORT_SHOT and one LINE_ERROR. An injected BIST
     # fails every macro. Then CORE_HOLD in mid-shot with an odd number of every event and of
     # BIST starts behind: no false BIST or STATUS event while held or after release, DONE, FAIL
-    # and BIST_FAIL cleared. The shot whose first beat is sampled at the sixth rising ts_clk edge
+    # and BIST_FAIL cleared. Two START writes while held keep that number odd, and neither runs
+    # a BIST nor sets DONE. The shot whose first beat is sampled at the sixth rising ts_clk edge
     # after the release, where a sensor-side reset alone would let it in, is refused because the
     # core is still clearing its memories. The frame after it opens with a shot of 708 pixels,
     # whose last 8 fill the FIFO while the core clock is stretched to 2 us, so the next pixel,
@@ -654,6 +683,9 @@ def core_hold_after_bist(case):
     assert case.read(STATUS) == 0
     assert case.read(BIST) == 0
     case.read(BIST_FAIL)
+    for _ in range(2):
+        case.write(BIST, BIST_START)
+        assert case.read(BIST) == 0
     held = case.event()
     case.host_signal(held)
     case.sensor_wait(held)
@@ -757,18 +789,23 @@ def short_last_shot_and_readout_drop(case):
 
 def bist_mid_shot_and_after_shot_start(case):
     # BIST started in mid-shot (the host waits for a pixel's event): BUSY, then DONE with FAIL 0,
-    # the frame abandoned without SHORT_SHOT, and the next frame exact with no false vote from
-    # the zeroed line buffers. Then an injected BIST whose start meets the first pixel of a shot
-    # (the shot-start pixel may still be in the FIFO): all 11 fail bits. A third BIST without
-    # INJECT follows and must pass: while it runs, FAIL and BIST_FAIL still read the failed
-    # result, and they clear when it ends. The next frame opens with the next real shot and is
-    # exact. An injected START written during its readout waits (BUSY 0) until the frame is out
-    # in full, and a START written during that BIST runs one more right after it (BUSY still 1
-    # when the first has ended; FAIL is not compared between the two, because the ring may never
-    # see BUSY fall). SLOTS and PIXELS read 3,072 for that frame. Then CORE_HOLD in the middle of
-    # a BIST: BUSY falls and DONE, FAIL and BIST_FAIL clear. A START and a SNAPSHOT written while
-    # held are ignored (with an odd number of each behind, no BIST after the release and the
-    # snapshot still 3,072), and the frame after the clear is exact.
+    # the frame abandoned without SHORT_SHOT, and the next frame exact with no false vote from the
+    # zeroed line buffers. Then an injected BIST whose start meets the first pixel of a shot (the
+    # shot-start pixel may still be in the FIFO): all 11 fail bits. A write of BIST without START,
+    # writes of SHOTS and STATUS with bit 0 set and a BIST START frame cut after 23 bits leave DONE
+    # at 1. A third BIST without INJECT follows and must pass: DONE reads 0 from its START to its
+    # end, while FAIL and BIST_FAIL still read the failed result, and SENSOR_HOLD set and cleared
+    # in the middle of it changes neither (the first read after the release is of BIST). When it
+    # ends, DONE reads 1 and FAIL and BIST_FAIL 0. The next frame opens with the next real shot and
+    # is exact. An injected START written during its readout clears DONE while BUSY still reads 0,
+    # and waits until the frame is out in full. A START written during that BIST keeps DONE at 0
+    # and runs one more right after it (BUSY still 1 when the first has ended; DONE and FAIL are
+    # not compared between the two, because the ring may never see BUSY fall). SLOTS and PIXELS
+    # read 3,072 for that frame. Then CORE_HOLD in the middle of a BIST: BUSY falls and DONE, FAIL
+    # and BIST_FAIL clear. A START and a SNAPSHOT written while held are ignored (with an odd
+    # number of each behind, DONE still 0, no BIST after the release and the snapshot still 3,072),
+    # the first read after the release finds BUSY and DONE at 0, and the frame after the clear is
+    # exact.
     rng = random.Random(17)
     case.start([(SHOTS, 2)])
     case.shot(scene(rng, room()))
@@ -804,7 +841,7 @@ def bist_mid_shot_and_after_shot_start(case):
     rest = case.shot(scene(rng, room(shift=2)), count=300, fed=taken)
     case.write(BIST, BIST_INJECT | BIST_START)
     case.feed(rest)
-    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_INJECTED
+    assert case.read(BIST) == BIST_BUSY | BIST_INJECTED
     case.wait_core(BIST_WAIT_CYCLES)
     case.chip.finish_bist()
     assert case.read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
@@ -813,9 +850,19 @@ def bist_mid_shot_and_after_shot_start(case):
     assert case.read(STATUS) == 0
     case.chip.resume()
 
-    # the failed result stays readable while the next BIST runs
+    # only a whole write frame to BIST with START set clears DONE
+    case.write(SHOTS, 1)
+    case.write(STATUS, SHORT_SHOT | OVERRUN | LINE_ERROR)
+    case.cut(BIST, BIST_START, 23)
+    assert case.read(BIST) == BIST_DONE | BIST_FAILED
+
+    # the failed result stays readable while the next BIST runs, and DONE waits for its end
     case.write(BIST, BIST_START)
-    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_FAILED
+    assert case.read(BIST) == BIST_BUSY | BIST_FAILED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.write(CONTROL, SENSOR_HOLD)
+    case.write(CONTROL, 0)
+    assert case.read(BIST) == BIST_BUSY | BIST_FAILED
     assert case.read(BIST_FAIL) == ALL_MACROS
     case.wait_core(BIST_WAIT_CYCLES)
     case.chip.finish_bist()
@@ -834,11 +881,12 @@ def bist_mid_shot_and_after_shot_start(case):
     case.host_wait(ended)
     case.wait_core(2000)
     case.write(BIST, BIST_INJECT | BIST_START)
-    assert case.read(BIST) == BIST_DONE | BIST_INJECTED
+    assert case.read(BIST) == BIST_INJECTED
     case.wait_frames(2)
     case.wait_core(100)
-    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_INJECTED
+    assert case.read(BIST) == BIST_BUSY | BIST_INJECTED
     case.write(BIST, BIST_INJECT | BIST_START)
+    assert case.read(BIST) == BIST_BUSY | BIST_INJECTED
     case.wait_core(6000)
     case.chip.finish_bist()
     case.chip.resume()
@@ -855,13 +903,15 @@ def bist_mid_shot_and_after_shot_start(case):
     # core reset in the middle of a BIST, with a START and a SNAPSHOT written while held
     case.write(BIST, 0)
     case.write(BIST, BIST_START)
-    assert case.read(BIST) == BIST_BUSY | BIST_DONE | BIST_FAILED
+    assert case.read(BIST) == BIST_BUSY | BIST_FAILED
     case.write(CONTROL, CORE_HOLD)
     assert case.read(BIST) == 0
     assert case.read(BIST_FAIL) == 0
     case.write(BIST, BIST_START)
+    assert case.read(BIST) == 0
     case.write(SNAPSHOT, 1)
     case.write(CONTROL, 0)
+    assert case.read(BIST) == 0
     case.wait_core(600)
     assert case.read(BIST) == 0
     assert case.read(SLOTS_LO) == SHOT_PIXELS and case.read(PIXELS_LO) == SHOT_PIXELS
@@ -1023,6 +1073,20 @@ def coincidence_interior(frame):
     return inside
 
 
+# a shot one pixel longer than the cancelled tail, so that only its pixel (0,0) votes when the
+# next shot start ends it
+EDGE_SHOT_PIXELS = FLUSH_PIXELS + 1
+EDGE_TIME = 500
+
+
+def flat_shot(count, empty_first=False):
+    """Every hit at EDGE_TIME, which gives pixel (0,0) 32 matches, and a dark (0,0) if asked."""
+    words = [pixel_word([EDGE_TIME] * 4)] * count
+    if empty_first:
+        words[0] = pixel_word([])
+    return words
+
+
 def early_end_cancellation(case):
     # early ends and cancellation: a 60-pixel shot cancels the previous complete shot's last 70
     # centres, a shot cut after pixel (20,9) by the next shot start loses its pending centres
@@ -1036,6 +1100,14 @@ def early_end_cancellation(case):
     # Each cut shot ends early once and counts once. All frames exact, whichever comes first.
     # Frame 3, at threshold 0, ends with a shot of pixel (0,0) alone, ended by the timeout: that
     # pixel's start reaches the centre with the last flush pixel, and it must not vote.
+    # Frames 4 to 6 (WINDOW 3, THRESHOLD 4, every hit at 500) each hold a 131-pixel shot that the
+    # next shot start ends on the ts_clk cycle after its last beat, so that the start tag of its
+    # pixel (0,0), which has 32 matches, reaches the centre while the early end is still on its
+    # way to the window. (0,0) must vote, and it is the only pixel of that shot that does. In
+    # frame 4 the shot opens the frame (SHOTS 2, count 1). In frame 5 it follows a 250-pixel shot
+    # that it ends early, and in frame 6 a complete shot, with THRESHOLD 40 written during it
+    # that must not apply to it (SHOTS 3, count 2). Each of these frames ends with a 300-pixel
+    # shot with a dark (0,0), ended by the timeout.
     rng = random.Random(19)
     case.start([(SHOTS, 4)], idle=5, seed=0x1234)
     case.shot(scene(rng, room()))
@@ -1088,6 +1160,60 @@ def early_end_cancellation(case):
     case.fifo_dry()
     case.wait_frames(4)
     assert case.chip.frames[3][0] == (130, 1)
+
+    # frame 4: the 131-pixel shot opens the frame
+    case.write(WINDOW, 3)
+    case.write(THRESHOLD, 4)
+    case.write(SHOTS, 2)
+    case.write(STATUS, SHORT_SHOT)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(EDGE_PAUSES[case.core_ps][0])
+    case.shot(flat_shot(EDGE_SHOT_PIXELS), count=EDGE_SHOT_PIXELS)
+    case.shot(flat_shot(300, empty_first=True), count=300)
+    case.fifo_dry()
+    case.wait_frames(5)
+    assert pixel_at(case.chip.frames[4], 0, 0) == (EDGE_TIME >> 2, 1)
+    assert case.read(STATUS) == SHORT_SHOT
+
+    # frame 5: the 131-pixel shot follows one that it ends early
+    case.write(SHOTS, 3)
+    case.write(STATUS, SHORT_SHOT)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(EDGE_PAUSES[case.core_ps][1])
+    case.shot(flat_shot(250), count=250)
+    case.shot(flat_shot(EDGE_SHOT_PIXELS), count=EDGE_SHOT_PIXELS)
+    case.shot(flat_shot(300, empty_first=True), count=300)
+    case.fifo_dry()
+    case.wait_frames(6)
+    assert pixel_at(case.chip.frames[5], 0, 0) == (EDGE_TIME >> 2, 2)
+    assert case.read(STATUS) == SHORT_SHOT
+
+    # frame 6: THRESHOLD written during the 131-pixel shot
+    case.write(STATUS, SHORT_SHOT)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(EDGE_PAUSES[case.core_ps][2])
+    case.shot(flat_shot(SHOT_PIXELS))
+    words = flat_shot(EDGE_SHOT_PIXELS)
+    first = case.event()
+    case.pixel(words[0], shot_start=True, line_start=True, signal=first)
+    case.host_wait(first)
+    case.wait_core(40)
+    case.write(THRESHOLD, 40)
+    for index in range(1, EDGE_SHOT_PIXELS):
+        if index <= 10:
+            case.ts_wait(100)
+        case.pixel(words[index], line_start=index % COLUMNS == 0)
+    case.shot(flat_shot(300, empty_first=True), count=300)
+    case.fifo_dry()
+    case.wait_frames(7)
+    assert pixel_at(case.chip.frames[6], 0, 0) == (EDGE_TIME >> 2, 2)
+    assert case.read(STATUS) == SHORT_SHOT
     case.host_end()
     case.sensor_end()
 
@@ -1204,17 +1330,17 @@ def vote_count_255(case):
 
 
 def ring_registers(case):
-    # register ring: reset value of every register and of unused addresses, field widths,
-    # writes to read-only registers ignored, frames cut short (after 1, 8, 12 and 23 bits) do
-    # nothing, SNAPSHOT counts, DROPPED counting of lone beats and discarded pixels, a half pixel
-    # before a shot start dropped silently, and W1C of every STATUS bit.
+    # register ring: reset value of every register (ID 0xB1D2, function revision 2) and of unused
+    # addresses, field widths, writes to read-only registers ignored, frames cut short (after 1, 8,
+    # 12 and 23 bits) do nothing, SNAPSHOT counts, DROPPED counting of lone beats and discarded
+    # pixels, a half pixel before a shot start dropped silently, and W1C of every STATUS bit.
     # SENSOR_HOLD empties the FIFO at both ends: after 401 pixels through it, a hold and a
     # snapshot give SLOTS and PIXELS 0.
     case.core_clock()
     registers = (ID, CONTROL, WINDOW, THRESHOLD, SHOTS, BIST, BIST_FAIL, STATUS, DROPPED,
                  SNAPSHOT, SLOTS_LO, SLOTS_HI, PIXELS_LO, PIXELS_HI, 0x0E, 0x7F)
-    for address in registers:
-        case.read(address)
+    reset_values = {address: case.read(address) for address in registers}
+    assert reset_values[ID] == 0xB1D2
     for address, data in ((WINDOW, 0xFFFF), (THRESHOLD, 0xFFFF), (SHOTS, 0xFFFF),
                           (CONTROL, 0xFFFC), (ID, 0x1234), (BIST_FAIL, 0xFFFF), (DROPPED, 0x5555),
                           (SLOTS_LO, 0xAAAA), (0x0E, 0x1234)):
@@ -1306,15 +1432,25 @@ def first_shot_at_clear_end(case, words, count):
 
 def status_clear_and_reset_edges(case):
     # W1C of STATUS.OVERRUN against a new overrun at the same ring_clk edge, with the core clock
-    # stretched so that a full FIFO makes each shot-start pixel overrun at a known ts_clk edge.
-    # Two reads place the STATUS set exactly: one loading at the set edge reads 0, one loading an
-    # edge later reads 1. A W1C executed at that edge leaves the bit set, and one an edge later
-    # clears it. Then a BIST START as the first ring frame after rst_n, and one right after
-    # CORE_HOLD is released: both meet the clear (BUSY 0) and run when it ends (BUSY 1). The first
-    # ends with DONE and FAIL 0, and CORE_HOLD stops the second. After CORE_HOLD and after rst_n
-    # a plain beat and a shot start at the last two ts_clk edges before the first one allowed
-    # (the 2nd after clk_core edge 520) are dropped (DROPPED 1), and the shot whose beat 0 falls
-    # on that edge is taken. The first of these shots makes an exact frame.
+    # stretched so that a full FIFO makes each shot-start pixel overrun at a known ts_clk edge. Two
+    # reads place the STATUS set exactly: one loading at the set edge reads 0, one loading an edge
+    # later reads 1. A W1C executed at that edge leaves the bit set, and one an edge later clears
+    # it. Then a BIST START as the first ring frame after rst_n, and one right after CORE_HOLD is
+    # released: both meet the clear (BUSY 0) and run when it ends (BUSY 1). The first ends with
+    # DONE and FAIL 0, and CORE_HOLD stops the second. Between the two, with clk_core locked to
+    # ring_clk at 10 to 1 so that a BIST ends at the same ring_clk edge in every trial, a BIST is
+    # run twice. In the first trial a read loading at the edge where the ring sees BUSY fall finds
+    # DONE still 0, and the next read finds it set. In the second, which is injected, a START
+    # without INJECT is executed at that very edge: DONE stays 0 while FAIL and BIST_FAIL take the
+    # failed result, and DONE reads 1, with FAIL 0, only when the test that the write asked for has
+    # ended. After CORE_HOLD and after rst_n a plain beat and a shot start at the last two ts_clk
+    # edges before the first one allowed (the 2nd after clk_core edge 520) are dropped (DROPPED 1),
+    # and the shot whose beat 0 falls on that edge is taken. The first of these shots makes an
+    # exact frame. After the second, which the timeout ends, two events less than a ring_clk
+    # period apart must still set their STATUS bit. A complete shot whose line flag of row 18
+    # comes on column 1 instead of column 0 makes two line errors 20 ns apart (LINE_ERROR alone),
+    # and two pixels in a row that each carry the shot flag make two shots of one pixel, each
+    # ended early by the next shot start (SHORT_SHOT alone).
     # A BIST START written in the stretched cycle reaches the core together with the full FIFO, so
     # the BIST is taken in the first slot, no pixel is accepted and PIXELS reads 0.
     rng = random.Random(25)
@@ -1376,6 +1512,31 @@ def status_clear_and_reset_edges(case):
     assert case.read(BIST) == BIST_DONE
     assert case.read(BIST_FAIL) == 0
     case.chip.resume()
+
+    # a read loading at the edge where the ring sees BUSY fall still finds DONE at 0
+    case.core_clock(LOCKED_CORE_PS)
+    case.write(BIST, BIST_START)
+    case.wait_core(BUSY_FALL_AT_EDGE_8)
+    assert case.read(BIST, mask=0xFFFF ^ BIST_BUSY) == 0
+    case.chip.finish_bist()
+    assert case.read(BIST) == BIST_DONE
+    case.chip.resume()
+
+    # a START executed at that edge of an injected BIST leaves DONE at 0, and FAIL, still 0
+    # before it, takes the failed result. INJECT does not change the length of a test.
+    case.write(BIST, BIST_INJECT | BIST_START)
+    case.wait_core(BUSY_FALL_AT_EDGE_8 - 16 * RING_CORE_CYCLES)
+    case.chip.finish_bist()
+    case.write(BIST, BIST_START)
+    case.chip.resume()
+    assert case.read(BIST) == BIST_BUSY | BIST_FAILED
+    assert case.read(BIST_FAIL) == ALL_MACROS
+    case.wait_core(BIST_WAIT_CYCLES)
+    case.chip.finish_bist()
+    assert case.read(BIST) == BIST_DONE
+    assert case.read(BIST_FAIL) == 0
+    case.chip.resume()
+    case.core_clock()
     case.write(SHOTS, 1)
 
     # and in the clear after CORE_HOLD
@@ -1403,6 +1564,33 @@ def status_clear_and_reset_edges(case):
     case.sensor_signal(sent)
     case.host_wait(sent)
     assert case.read(DROPPED) == 1
+
+    # a line flag one pixel late, once the timeout has ended the shot
+    case.fifo_dry()
+    assert case.read(STATUS) == SHORT_SHOT
+    case.write(STATUS, SHORT_SHOT)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(STATUS_PAUSES[case.core_ps][0])
+    passed = case.event()
+    late = {LATE_ROW * COLUMNS, LATE_ROW * COLUMNS + 1}
+    case.shot(dark_shot(), line_errors=late, signals={SHOT_PIXELS - 1: passed})
+    case.host_wait(passed)
+    assert case.read(STATUS) == LINE_ERROR
+
+    # two shots of one pixel back to back
+    case.write(STATUS, LINE_ERROR)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(STATUS_PAUSES[case.core_ps][1])
+    for _ in range(2):
+        case.shot([pixel_word([EDGE_TIME])], count=1)
+    passed = case.event()
+    case.shot(dark_shot(), signals={SHOT_PIXELS - 1: passed})
+    case.host_wait(passed)
+    assert case.read(STATUS) == SHORT_SHOT
     case.host_end()
     case.sensor_end()
 
@@ -1511,15 +1699,18 @@ and refuses until clk_core edge 520.
 | reset | port | access | outcome | case |
 |---|---|---|---|---|
 | rst_n | register ring | the RING_WRITE that directly follows RESET, with its first bit sampled at ring_clk edge 3 (strobe low at edges 1 and 2) | the write is taken, the frame begins at that edge | reset_pin_mid_shot, status_clear_and_reset_edges (a BIST START) |
+| rst_n | register ring | the reads of BIST and BIST_FAIL after that write, with an injected BIST's result set before the reset in mid-shot | both read 0 | reset_pin_mid_shot |
 | rst_n | sensor | after SENSOR_CORE_EDGE 520 0, a plain BEAT at the last ts_clk edge before clk_core edge 520, a BEAT with ts_shot_start at the first edge after it and pixel (0,0) with beat 0 at the second | both lone beats are dropped (DROPPED reads 1), and the shot is taken | status_clear_and_reset_edges |
 | rst_n | depth bus | every reset of every case, the power-up one included | depth_clk toggles before clk_core edge 4, so within 3 core cycles (a bench check) | all |
 | SENSOR_HOLD | sensor | ts_clk is stopped across the release. TS_PERIOD restarts it (edge 1), two SENSOR_WAIT cycles follow, then a plain BEAT at edge 4, a BEAT with ts_shot_start at edge 5 and pixel (0,0) with beat 0 at edge 6 | both lone beats are dropped (DROPPED reads 1), and the shot is taken and ends the running frame | sensor_hold_mid_shot |
 | SENSOR_HOLD | register ring | the read of DROPPED that directly follows the write that clears the hold | DROPPED reads 1 | sensor_hold_mid_shot |
+| SENSOR_HOLD | register ring | the read of BIST that directly follows the write that clears the hold, set and cleared while a BIST runs after an injected one | BUSY 1, DONE 0 and FAIL 1, and BIST_FAIL reads 0x7FF, so the hold changes neither the test nor the held result | bist_mid_shot_and_after_shot_start |
 | SENSOR_HOLD | depth bus | the hold and its release | depth_clk never misses a toggle (a bench check) | sensor_hold_mid_shot |
 | CORE_HOLD | sensor | as for SENSOR_HOLD, but pixel (0,0) follows four SENSOR_WAIT cycles, so that beat 0 is at edge 6 | the shot is refused, because the core is still clearing its memories; the frame opens with the next shot start | core_hold_after_bist |
 | CORE_HOLD | sensor | as for rst_n, with clk_core edges counted from the write that clears the hold | as for rst_n, and the shot makes an exact frame | status_clear_and_reset_edges |
 | CORE_HOLD | register ring | the read of STATUS and BIST after the write that clears the hold | no event and no BIST is reported | core_hold_after_bist |
 | CORE_HOLD | register ring | a BIST START that directly follows the write that clears the hold | the start waits for the clear (BUSY 0) and the BIST runs when it ends | status_clear_and_reset_edges |
+| CORE_HOLD | register ring | the read of BIST that directly follows the write that clears a hold set in mid-BIST, with a START written while held | BUSY and DONE read 0, and no BIST follows | bist_mid_shot_and_after_shot_start |
 | CORE_HOLD | depth bus | as for rst_n | as for rst_n | all that use CORE_HOLD |
 
 The cases rely on these testbench behaviours: WAIT_EVENT returns while ts_clk is stopped, RING_CUT
@@ -1540,8 +1731,8 @@ def main():
                         help="rated clk_core period in ps that the cases set and are timed for")
     arguments = parser.parse_args()
     core_ps = arguments.core_ps
-    if core_ps not in RACE_PAUSES:
-        parser.error(f"no race pauses were chosen on the RTL for a core period of {core_ps} ps")
+    if any(core_ps not in pauses for pauses in (RACE_PAUSES, EDGE_PAUSES, STATUS_PAUSES)):
+        parser.error(f"no pauses were chosen on the RTL for a core period of {core_ps} ps")
     os.makedirs(arguments.out, exist_ok=True)
 
     rows = []

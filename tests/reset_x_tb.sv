@@ -9,7 +9,7 @@ module reset_x_tb;
   localparam int RESET_PS = 1_000_000;
   localparam int SETTLE_PS = 400_000;
   localparam int RUN_PS = 16_000_000;
-  localparam logic [15:0] ID_VALUE = 16'hB1D0;
+  localparam logic [15:0] ID_VALUE = 16'hB1D2;
   localparam int REPORT_LIMIT = 10;
 
   logic [19:0] ts_data = '0;

@@ -5,8 +5,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(
 
 from binturong_model import (  # noqa: E402
     ALL_MACROS, ALL_ONES, BIST, BIST_BUSY, BIST_DONE, BIST_FAIL, BIST_FAILED, BIST_INJECT,
-    BIST_INJECTED, BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, LINE_ERROR, NO_HIT, OVERRUN,
-    SENSOR_HOLD, SHORT_SHOT, SHOT_PIXELS, SHOTS, SLOTS_LO, SNAPSHOT, STATUS, THRESHOLD, WINDOW,
+    BIST_INJECTED, BIST_START, COLUMNS, CONTROL, CORE_HOLD, DROPPED, ID, LINE_ERROR, NO_HIT,
+    OVERRUN, SENSOR_HOLD, SHORT_SHOT, SHOT_PIXELS, SHOTS, SLOTS_LO, SNAPSHOT, STATUS, THRESHOLD,
+    WINDOW,
     BinturongChip, PixelPath, VoteMemory,
     leading_candidate, pack_candidates, pixel_word, strongest_hit, unpack_candidates,
     update_candidates, vote_bin,
@@ -274,7 +275,7 @@ def test_core_hold_stops_a_bist_and_ignores_starts_and_snapshots():
     chip.resume()
     chip.ring_write(BIST, 0)
     chip.ring_write(BIST, BIST_START)
-    assert chip.ring_read(BIST) == BIST_BUSY | BIST_DONE | BIST_FAILED
+    assert chip.ring_read(BIST) == BIST_BUSY | BIST_FAILED
 
     chip.ring_write(CONTROL, CORE_HOLD)
     assert chip.ring_read(BIST) == 0 and chip.ring_read(BIST_FAIL) == 0
@@ -319,3 +320,94 @@ def test_shot_start_against_timeout_gives_one_result():
         assert chip.ring_read(STATUS) == SHORT_SHOT
         frames.append(chip.frames)
     assert frames[0] == frames[1]
+
+
+def test_id_carries_function_revision():
+    chip = BinturongChip()
+    assert chip.ring_read(ID) == 0xB1D2
+    chip.ring_write(ID, 0)
+    assert chip.ring_read(ID) == 0xB1D2
+
+
+def finished_bist(inject=0):
+    chip = BinturongChip()
+    chip.resume()
+    chip.ring_write(BIST, inject | BIST_START)
+    chip.finish_bist()
+    chip.resume()
+    return chip
+
+
+def test_start_clears_done_until_its_own_test_ends():
+    # FAIL and BIST_FAIL keep the injected result while the clean test runs
+    chip = finished_bist(BIST_INJECT)
+    assert chip.ring_read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+    chip.ring_write(BIST, BIST_START)
+    assert chip.ring_read(BIST) == BIST_BUSY | BIST_FAILED
+    assert chip.ring_read(BIST_FAIL) == ALL_MACROS
+    chip.finish_bist()
+    assert chip.ring_read(BIST) == BIST_DONE and chip.ring_read(BIST_FAIL) == 0
+
+
+def test_only_a_start_or_a_core_reset_clears_done():
+    chip = finished_bist(BIST_INJECT)
+    chip.ring_write(BIST, 0)
+    chip.ring_write(SHOTS, 1)
+    chip.ring_write(STATUS, SHORT_SHOT)
+    chip.ring_write(SNAPSHOT, 1)
+    chip.ring_cut(BIST, BIST_START, 23)
+    chip.ring_write(CONTROL, SENSOR_HOLD)
+    chip.ring_write(CONTROL, 0)
+    assert chip.ring_read(BIST) == BIST_DONE | BIST_FAILED
+    assert chip.ring_read(BIST_FAIL) == ALL_MACROS
+
+
+def test_start_during_a_readout_clears_done_before_busy():
+    chip = finished_bist()
+    chip.ring_write(SHOTS, 1)
+    send(chip, image(lambda row, column: [400]))
+    assert chip.core_state == "readout"
+    chip.ring_write(BIST, BIST_START)
+    assert chip.ring_read(BIST) == 0
+    chip.resume()
+    assert chip.ring_read(BIST) == BIST_BUSY
+
+
+def test_start_during_a_bist_leaves_done_open_until_the_second_ends():
+    chip = finished_bist()
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    assert chip.ring_read(BIST) == BIST_BUSY | BIST_INJECTED
+
+    # DONE rises with the first result if the ring sees BUSY fall between the tests
+    chip.finish_bist()
+    chip.resume()
+    assert chip.uncertain_bits(BIST) == BIST_DONE | BIST_FAILED
+    assert chip.ring_read(BIST) & ~chip.uncertain_bits(BIST) == BIST_BUSY | BIST_INJECTED
+    chip.finish_bist()
+    assert chip.uncertain_bits(BIST) == 0
+    assert chip.ring_read(BIST) == BIST_DONE | BIST_FAILED | BIST_INJECTED
+
+
+def test_start_at_the_end_of_a_bist_leaves_done_low():
+    chip = BinturongChip()
+    chip.resume()
+    chip.ring_write(BIST, BIST_INJECT | BIST_START)
+    chip.finish_bist()
+    chip.ring_write(BIST, BIST_START)
+    assert chip.ring_read(BIST) == BIST_FAILED
+    assert chip.ring_read(BIST_FAIL) == ALL_MACROS
+    chip.resume()
+    assert chip.ring_read(BIST) == BIST_BUSY | BIST_FAILED
+    chip.finish_bist()
+    assert chip.ring_read(BIST) == BIST_DONE and chip.ring_read(BIST_FAIL) == 0
+
+
+def test_start_while_the_core_is_held_leaves_done_low():
+    chip = finished_bist()
+    chip.ring_write(CONTROL, CORE_HOLD)
+    chip.ring_write(BIST, BIST_START)
+    assert chip.ring_read(BIST) == 0 and not chip.bist_requested
+    chip.ring_write(CONTROL, 0)
+    chip.resume()
+    assert chip.core_state == "run" and chip.ring_read(BIST) == 0
