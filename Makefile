@@ -9,14 +9,11 @@ include scripts/checks.mk
 include flow/signoff.mk
 include flow/views.mk
 include eco/depth.mk
-include eco/rev1.mk
-include flow/grade133.mk
 
-.PHONY: help cases model-test bench function early-check floorplan-check scan-check ci ci-base
+.PHONY: help cases model-test bench function early-check floorplan-check scan-check ci
 
 help:
-	@echo "make ci          checks run on every landing (function, model, flow to placement, early sign-off, floorplan;"
-	@echo "                 the 133 MHz speed grade to placement and its early sign-off)"
+	@echo "make ci          checks run on every landing (function, model, flow to placement, early sign-off, floorplan)"
 	@echo "make bench       the testbench runs on the RTL"
 	@echo "make function    bench, coverage and mutants"
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -50,13 +47,4 @@ $(PLACED_NETLIST): $(PLACED_ODB)
 scan-check: $(PLACED_NETLIST)
 	python3 scripts/scan_shift_sim.py $< --folder build/scan_shift
 
-# the 115 MHz part's checks and the speed grade's early check side by side,
-# as two makes: with make's own -j the flow's floorplan stopped without a message
-ci:
-	@mkdir -p build
-	$(MAKE) --no-print-directory early-check-133 > build/ci-133.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory ci-base; status=$$?; \
-	wait $$grade || { echo "ci: the 133 MHz grade's placement or early check failed"; status=1; }; \
-	echo "ci: the 133 MHz grade's log follows"; cat build/ci-133.log; exit $$status
-
-ci-base: model-test function place-checks early-check floorplan-check scan-check
+ci: model-test function place-checks early-check floorplan-check scan-check

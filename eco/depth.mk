@@ -1,6 +1,6 @@
 # depth_clk tap ECO (depth_clk.tcl)
-# a flow variant of its own, depth, on release 1.1's final database (the
-# route repair's variant eco), finished like that variant
+# a flow variant of its own, depth, on the route repair's final database
+# (variant eco), finished like that variant; it is the released layout
 depth_mk_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 depth_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/depth
 $(eval $(call stage_stamp,depth,eco,eco/depth_clk.tcl eco/depth.mk))

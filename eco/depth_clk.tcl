@@ -1,10 +1,11 @@
-# depth_clk tap ECO on release 1.1's final database
+# depth_clk tap ECO on the route repair's final database
 #
 # The divider's clock inverter is moved from a leaf of clk_core's ungated
 # branch to a new buffer on the input of that branch's last balancing delay
-# cell, because behind the whole chain depth_clk reached its pad too late
-# against the gated depth data (hold +0.438 ns at slow). The tap must stay
-# ungated, since the divider toggles in reset, outside frames and during BIST.
+# cell, because behind the whole chain depth_clk reaches its pad too late
+# against the gated depth data (hold +0.438 ns at slow on release 1.1). The
+# tap must stay ungated, since the divider toggles outside frames and during
+# BIST.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_depth_start.odb 5_depth_start.sdc

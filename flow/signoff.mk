@@ -181,28 +181,17 @@ eco-finish:
 	$(gds_steps)
 
 # sign-off
-# Three layouts are signed off, each by the command and the project's own
-# checks: release 1.1's (the route repair's variant eco) under
-# SIGNOFF_CONFIG, the depth_clk ECO's (release 1.1.1, variant depth,
-# eco/depth.mk) under DEPTH_SIGNOFF_CONFIG, and the function revision's
-# (release 1.2, variant rev1, eco/rev1.mk) under REV1_SIGNOFF_CONFIG, whose
-# [frozen] tables start from the layout before each. The first two command
-# runs go side by side at SIGNOFF_PAIR_CORES threads each, and the third
-# follows alone at SIGNOFF_CORES_ALONE: three side by side ran the 47 GB
-# machine out of memory during DRC, and one was killed. Their lines are
-# printed one configuration after the other. The clock report and the hand-off views are
-# SIGNOFF_VARIANT's, by default release 1.2's layout. The four-state reset
-# simulation runs on the RTL for the first two and on the ECO's netlist, with
-# the patched bench, for release 1.2.
-# Any failure fails the target. SIGNOFF_ARGS = --record renews runs/signoff.csv
-# for the three configurations.
+# The released layout is the depth_clk tap ECO's (variant depth, eco/depth.mk)
+# on the route repair's layout (variant eco). It is signed off under
+# DEPTH_SIGNOFF_CONFIG, whose [frozen] table starts from the variant eco, at
+# SIGNOFF_CORES_ALONE threads, and then by the project's own checks, with the
+# four-state reset simulation on its final netlist. The clock report and the
+# hand-off views are SIGNOFF_VARIANT's, by default the released layout. Any
+# failure fails the target. SIGNOFF_ARGS = --record renews runs/signoff.csv.
 DEPTH_SIGNOFF_CONFIG := signoff/binturong_depth.toml
 DEPTH_SIGNOFF_OUT ?= $(backend_repo)/build/signoff/binturong-depth
-REV1_SIGNOFF_CONFIG := signoff/binturong_rev1.toml
-REV1_SIGNOFF_OUT ?= $(backend_repo)/build/signoff/binturong-rev1
-SIGNOFF_PAIR_CORES ?= 7
 SIGNOFF_CORES_ALONE ?= 14
-SIGNOFF_VARIANT ?= rev1
+SIGNOFF_VARIANT ?= depth
 signoff_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(SIGNOFF_VARIANT)
 variant_results = $(BACKEND_WORK)/results/ihp-sg13g2/binturong/$(1)
 
@@ -223,24 +212,17 @@ define signoff_of
 	  --out $(3) -j $(4) $(SIGNOFF_ARGS) > $(3).log 2>&1
 endef
 
-signoff: $(stamps)/rev1.done $(stamps)/rev1_synth.done
+signoff: $(stamps)/depth.done
 	status=0; \
-	mkdir -p $(dir $(SIGNOFF_OUT)); \
-	$(call signoff_of,$(SIGNOFF_CONFIG),eco,$(SIGNOFF_OUT),$(SIGNOFF_PAIR_CORES)) & base_run=$$!; \
-	$(call signoff_of,$(DEPTH_SIGNOFF_CONFIG),depth,$(DEPTH_SIGNOFF_OUT),$(SIGNOFF_PAIR_CORES)) || status=1; \
-	wait $$base_run || status=1; \
-	$(call signoff_of,$(REV1_SIGNOFF_CONFIG),rev1,$(REV1_SIGNOFF_OUT),$(SIGNOFF_CORES_ALONE)) || status=1; \
-	cat $(SIGNOFF_OUT).log $(DEPTH_SIGNOFF_OUT).log $(REV1_SIGNOFF_OUT).log; \
-	echo "own checks of release 1.1's layout (variant eco)"; \
-	$(call own_checks_of,eco,$(SIGNOFF_OUT),$(backend_repo)/build/checks) || status=1; \
-	echo "own checks of the depth_clk ECO's layout (variant depth)"; \
-	$(call own_checks_of,depth,$(DEPTH_SIGNOFF_OUT),$(backend_repo)/build/checks-depth) || status=1; \
-	echo "own checks of the function revision's layout (variant rev1)"; \
-	$(call own_checks_of,rev1,$(REV1_SIGNOFF_OUT),$(backend_repo)/build/checks-rev1,--netlist $(call variant_results,rev1)/6_final.v --bench $(rev1_src)/tests/reset_x_tb.sv) || status=1; \
-	$(MAKE) --no-print-directory FINAL_ODB=$(call variant_results,rev1)/6_final.odb \
-	  FLAT_SPEF_slow=$(call variant_results,rev1)/6_final_slow.spef \
-	  FLAT_SPEF_fast=$(call variant_results,rev1)/6_final_fast.spef \
-	  CHECKS_WORK=$(backend_repo)/build/checks-rev1 \
-	  CLOCK_POWER=$(REV1_SIGNOFF_OUT)/power/instances.tsv clock-report || status=1; \
+	mkdir -p $(dir $(DEPTH_SIGNOFF_OUT)); \
+	$(call signoff_of,$(DEPTH_SIGNOFF_CONFIG),depth,$(DEPTH_SIGNOFF_OUT),$(SIGNOFF_CORES_ALONE)) || status=1; \
+	cat $(DEPTH_SIGNOFF_OUT).log; \
+	echo "own checks of the released layout (variant depth)"; \
+	$(call own_checks_of,depth,$(DEPTH_SIGNOFF_OUT),$(backend_repo)/build/checks-depth,--netlist $(call variant_results,depth)/6_final.v) || status=1; \
+	$(MAKE) --no-print-directory FINAL_ODB=$(call variant_results,depth)/6_final.odb \
+	  FLAT_SPEF_slow=$(call variant_results,depth)/6_final_slow.spef \
+	  FLAT_SPEF_fast=$(call variant_results,depth)/6_final_fast.spef \
+	  CHECKS_WORK=$(backend_repo)/build/checks-depth \
+	  CLOCK_POWER=$(DEPTH_SIGNOFF_OUT)/power/instances.tsv clock-report || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
