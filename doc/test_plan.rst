@@ -10,7 +10,7 @@ The bench drives the sensor port and the register ring from two threads, each ru
 
 The sensor thread can place a beat on an exact ``ts_clk`` edge counted from a ``clk_core`` edge after the end of the last core reset (the rise of ``rst_n``, or edge 24 of the write that clears CORE_HOLD). The run fails if that edge has already passed or lies within 200 ps of the ``clk_core`` edge.
 
-The bench has twelve cases, and all 23 frames that they produce are compared in full:
+The bench has twelve cases, and all 29 frames that they produce are compared in full:
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,8 @@ The bench has twelve cases, and all 23 frames that they produce are compared in 
      - Threshold 0 with dark pixels and isolated hits, traps at all four edges of the array that only masking defeats, and the last pixel of every vote bank voting. THRESHOLD and WINDOW written in mid-shot apply from the next shot's pixel (0,0) at the centre. A shot start inside a write frame to ID takes the new settings.
      - review 8, 9 and 11, second review 3 and 4, masking
    * - ``early_end_cancellation``
-     - A 60-pixel shot that cancels the last 70 centres of the complete shot before it, a shot cut after pixel (20,9) by the next shot start, and a frame's last shot ended by a shot start that belongs to no frame. In the last frame two shots are cut by a pause that brings the next shot start to the slot of the 128-slot time-out. The first is not the frame's last shot and the second is. The model gives the same frames whichever comes first, and on the RTL the first start is popped in the slot after the time-out and the second in the time-out's own slot.
-     - second review 1 and 2, shot start against the 128-slot time-out
+     - A 60-pixel shot that cancels the last 70 centres of the complete shot before it, a shot cut after pixel (20,9) by the next shot start, and a frame's last shot ended by a shot start that belongs to no frame. In frame 2 two shots are cut by a pause that brings the next shot start to the slot of the 128-slot time-out. The first is not the frame's last shot and the second is. The model gives the same frames whichever comes first, and on the RTL the first start is popped in the slot after the time-out and the second in the time-out's own slot. Frames 4 to 6 each hold a 131-pixel shot that the next shot start ends on the ``ts_clk`` cycle after its last beat, with every hit at 500, WINDOW 3 and THRESHOLD 4. Its pixel (0,0) must vote, although its start tag reaches the centre while the early end is still on its way to the window. The shot opens frame 4, follows a 250-pixel shot that it ends early in frame 5, and follows a complete shot in frame 6, where THRESHOLD 40 is written during it and must not apply to it.
+     - second review 1 and 2, shot start against the 128-slot time-out, function revision 2
    * - ``vote_count_255``
      - 255 shots in one frame, each ended by the next shot start. Counts reach 255, in bins 0 and 255 too, and leading candidates end at index 1, 2 and 3 with counts of 128 to 130 in vote banks 0 to 2.
      - vote update and leading candidate
@@ -53,8 +53,8 @@ The bench has twelve cases, and all 23 frames that they produce are compared in 
      - Reset value of every register and of unused addresses, field widths, writes to read-only registers, frames cut after 1, 8, 12 and 23 bits, SNAPSHOT, DROPPED counting, a half pixel before a shot start, and W1C of every STATUS bit.
      - register ring
    * - ``status_clear_and_reset_edges``
-     - With ``clk_core`` stretched to 60 us and the FIFO full, each pixel with the shot flag overruns at a known ``ts_clk`` edge. Two reads, one loading at the set edge of OVERRUN and one an edge after it, place that edge. A W1C executed at that edge leaves the bit set, and one executed an edge later clears it. A BIST START as the first ring frame after ``rst_n``, and one directly after the write that releases CORE_HOLD, wait for the clear (BUSY 0) and run when it ends (BUSY 1). After CORE_HOLD and after ``rst_n`` a shot start one ``ts_clk`` edge before the first one allowed is dropped (DROPPED reads 1), and the shot at that edge is taken and makes an exact frame.
-     - W1C against a new event, BIST start during a clear, first transfers after ``rst_n`` and CORE_HOLD
+     - With ``clk_core`` stretched to 60 us and the FIFO full, each pixel with the shot flag overruns at a known ``ts_clk`` edge. Two reads, one loading at the set edge of OVERRUN and one an edge after it, place that edge. A W1C executed at that edge leaves the bit set, and one executed an edge later clears it. A BIST START as the first ring frame after ``rst_n``, and one directly after the write that releases CORE_HOLD, wait for the clear (BUSY 0) and run when it ends (BUSY 1). After CORE_HOLD and after ``rst_n`` a shot start one ``ts_clk`` edge before the first one allowed is dropped (DROPPED reads 1), and the shot at that edge is taken and makes an exact frame. Last, two events of one STATUS bit 20 ns apart must set that bit: a line flag that comes on column 1 instead of column 0 in row 18 (LINE_ERROR), and two pixels in a row that each carry the shot flag (SHORT_SHOT). A lone line error follows, cleared by a W1C two ``ring_clk`` edges after its set, and STATUS must then read 0.
+     - W1C against a new event, BIST start during a clear, first transfers after ``rst_n`` and CORE_HOLD, function revision 2
 
 The specification places a STATUS event anywhere within 3 ``ring_clk`` cycles, so the case that clears OVERRUN at the edge of a new overrun measures that edge in the same run. Because ``ts_clk`` and ``ring_clk`` are locked at 10 to 1 in the bench, the same pixel timing gives the same set edge in every trial. The sensor's delay from the end of the preceding ring frame to the overrun pixel (52 idle ``ts_clk`` cycles) was chosen on the RTL, where 47 to 56 pass. A delay one ring cycle off in either direction fails one of the placing reads and one of the W1C checks. Only OVERRUN is cleared at the edge of its event. The events of SHORT_SHOT and LINE_ERROR come from ``clk_core``, which is not locked to ``ring_clk``.
 
@@ -64,16 +64,21 @@ Every reset alone is applied in mid-shot: ``rst_n`` in ``reset_pin_mid_shot``, S
 
 The cases must pass on the RTL, on the synthesized netlist and on the final netlist, and together they must finish within 40 seconds under Verilator. The sign-off tool allows at most twelve bench runs, which the twelve cases now fill. They pass on the RTL and, in the fifth sign-off run, on both netlists (see Results).
 
-Release 1.2
------------
+Function revisions
+------------------
 
-Release 1.2 (function revision 1, ID 0xB1D1) clears DONE at the ``ring_clk`` edge that executes a START write. Its model, cases and bench are patches to a copy of this project's (``make rev1-src``), so that release 1.1.1's files stay as they are. The copy's cases are release 1.1.1's, with the ID reads and the BIST reads after a START changed to the new values, and with added items:
+The cases test the RTL's current function, revision 2 (ID 0xB1D2, release 1.3). Revision 1 (release 1.2) made a START write clear DONE at the ``ring_clk`` edge that executes it, and revision 2 mends three faults of revisions 0 and 1 (interface specification, section Register ring). These items cover the changes:
 
 - ``bist_mid_shot_and_after_shot_start`` runs an injected and a clean test in a row. DONE reads 0 from the second START to its end while FAIL and BIST_FAIL keep 0x7FF, and after it DONE is 1 with FAIL and BIST_FAIL 0. The case also checks a SENSOR_HOLD pulse during that test, writes other than a START (which leave DONE at 1), and a START during a readout, during a running test and under CORE_HOLD.
 - ``status_clear_and_reset_edges`` locks ``clk_core`` to ``ring_clk`` at 10 to 1, places with a read the edge at which the ring sees BUSY fall, and executes a START at exactly that edge. DONE stays 0, FAIL and BIST_FAIL take the ended test's result, and DONE rises when the test that the write asked for has ended. The wait was chosen on the RTL, and a value one ring cycle off fails either the placing read or the meeting check.
-- ``reset_pin_mid_shot`` runs an injected BIST before the reset, ``core_hold_after_bist`` writes two STARTs while the core is held, and ``ring_registers`` reads ID 0xB1D1, also after a write to ID.
+- ``reset_pin_mid_shot`` runs an injected BIST before the reset, ``core_hold_after_bist`` writes two STARTs while the core is held, and ``ring_registers`` reads ID 0xB1D2, also after a write to ID.
+- Frames 4 to 6 of ``early_end_cancellation`` keep the vote of pixel (0,0) of a 131-pixel shot cut by the next shot start in the following slot, as a frame's first shot, after an early end, and with new settings written for the cutting shot. The end of ``status_clear_and_reset_edges`` sets LINE_ERROR and SHORT_SHOT from two events 20 ns apart.
 
-For a START during a running test the bench sees only the outcome in which the ring misses the fall of BUSY between the two tests. The changed expected values are listed in the release notes. Two faults in the new DONE logic stand in the release's sign-off configuration, a START that leaves DONE as it is and the end of a test that wins the meeting, because the default mutant draw has none there, and the bench catches both. The copy's bench fails 4 of its 12 runs on the unpatched register ring.
+The sign-off tool allows the bench twelve runs, which the earlier cases fill, so the five inputs of revision 2 run as parts of these two cases. On revision 1's RTL (release 1.2) each of the five fails at the phase where it lands: frame 4 reads bin 0 count 0 at (0,0), frames 5 and 6 count 1, and STATUS reads 0x0000 at host words 68 and 72 of ``status_clear_and_reset_edges``. At other phases of ``clk_core`` against ``ts_clk`` revision 1 passes them, so the idle ``ts_clk`` cycles before each input were chosen on the RTL at 8.695 ns, 3 cycles from the nearest phase at which revision 1 passes (5 for the two STATUS inputs). The generator holds them for that period only. Run as cases of their own before they were moved into these two, the inputs passed on revision 2 at 25 phases each (the sensor's start moved by -12 to +12 ``ts_clk`` cycles), the late line flag in every row, and the first-shot and after-early-end inputs at shot lengths of 128 to 133 pixels at 7 phases. For a START during a running test the bench sees only the outcome in which the ring misses the fall of BUSY between the two tests.
+
+Five faults in this logic stand in the release's sign-off configuration, and the bench catches each: a START that leaves DONE as it is (``bist_mid_shot_and_after_shot_start``), the end of a test that wins the meeting (``status_clear_and_reset_edges``), the start tag held back during an early end's delay (``early_end_cancellation``, frame 4), the next shot's settings loaded in the cycle of ``cfg_load`` (frame 6), and a status toggle that flips on every event (``status_clear_and_reset_edges``, host word 68).
+
+The default mutant draw on revision 2's RTL first caught 29 of 30 over all modules and 20 of 20 in control logic. Its survivor loaded the LINE_ERROR sender's toggle with 1 whenever it was acknowledged and idle, so that every line error was sent twice, the second time three ``ring_clk`` edges after the ring set the bit for the first. The last step of ``status_clear_and_reset_edges`` catches it: a lone line error (pixel (1,0) without its line flag) is cleared by a W1C that executes two edges after the set, and STATUS must then read 0. Its pause of 59 idle ``ts_clk`` cycles was chosen on the RTL, where 45 to 73 put the W1C one to three edges after the set. The draw then caught 30 of 30 and 20 of 20, each with one more mutant proved equivalent.
 
 Sign-off
 --------
@@ -182,7 +187,7 @@ The first mutant check (commit ``e5acdec``) left six of its drawn mutants alive.
 Other mutant draws
 ~~~~~~~~~~~~~~~~~~
 
-The check draws its mutants from a seed, and sign-off and CI use the default draw. The draws of seeds 2 to 5 were run on the chip's sign-off configuration (``signoff run --only mutants --seed N``) before and after the cases were extended for their survivors. Before, seed 2 missed the bar in control logic, and seeds 3 and 5 the bar over all modules. No survivor of any draw fell into the tool's set-aside class. The table gives the mutants caught, against bars of 26 of 30 and 14 of 20, and the mutants that the tool proved equivalent and replaced:
+The check draws its mutants from a seed, and sign-off and CI use the default draw. The draws of seeds 2 to 5 were run on the chip's sign-off configuration (``signoff run --only mutants --seed N``) on function revision 1's RTL, before and after the cases were extended for their survivors (commit ``8d9ed87``). The table and the list of survivors below are of that RTL, whose line numbers they give. Before, seed 2 missed the bar in control logic, and seeds 3 and 5 the bar over all modules. No survivor of any draw fell into the tool's set-aside class. The table gives the mutants caught, against bars of 26 of 30 and 14 of 20, and the mutants that the tool proved equivalent and replaced:
 
 =======  =============================  ===============================  ======
 Draw     All modules, before and after  Control logic, before and after  Proved
@@ -194,7 +199,7 @@ default  30, 30 of 30                   20, 20 of 20                     2
 5        25, 26 of 30                   16, 16 of 20                     4
 =======  =============================  ===============================  ======
 
-Seed 2 still misses the control bar by one mutant. Its two real survivors in control logic cannot be caught by a passing case: one acts only with ``test_mode`` at 1, which the testbench, locked for sign-off, holds at 0, and the other is a vote that the RTL itself loses (see below). Its other five control survivors change no output.
+On revision 1's RTL seed 2 still missed the control bar by one mutant. Its two real survivors in control logic could not be caught by a passing case: one acts only with ``test_mode`` at 1, which the testbench, locked for sign-off, holds at 0, and the other was a vote that revision 1 itself lost (see below). Its other five control survivors change no output.
 
 Every survivor is listed below by draw and by its number in the check's list. A real survivor changes an output. "Caught" names the case that now fails on it, and a real survivor that stays changes an output that no passing case can reach. "Not observable" marks a mutant whose equivalence the tool left undecided but which changes no output in any sequence that the chip's inputs can produce, for the reason given.
 
@@ -351,14 +356,14 @@ Every survivor is listed below by draw and by its number in the check's list. A 
      - not observable
      - As for draw 2, mutant 10.
 
-A case whose first shot in a frame has 131 pixels and is cut by the next shot start in the following slot fails on the RTL at pixel (0,0), which reads bin 130 count 1 where the model gives bin 111 count 1. The start tag of that shot's pixel (0,0) reaches the centre in the cycle after the early end, and ``boundary_pending`` still holds the cancellation. The interface specification (Processing) cancels only the last 130 pixels before an early end, and pixel (0,0) is the 131st, so the RTL loses one vote that the specification keeps. With a slot between the two shots the vote is kept. The case is not among the twelve, because the bench must pass, and the outcome stays open until the RTL or the specification changes. Mutant 97 of draw 2 passes that case.
+On revision 1's RTL a frame whose first shot has 131 pixels and is cut by the next shot start in the following slot lost the vote of pixel (0,0), because the start tag of that pixel reached the centre in the cycle after the early end and ``boundary_pending`` held the cancellation. Mutant 97 of draw 2 removed half of that mask. Revision 2 drops the mask, and frames 4 to 6 of ``early_end_cancellation`` now test the vote (section Function revisions).
 
 The extended cases keep to twelve runs. Together they take 1,366,656 core cycles by the generator's estimate, against 1,144,045 before. Run one after another from one build of the bench, they take 11.0 s, against 9.3 s for the cases before, and the bench check, which runs them side by side, passes in 18 s. SENSOR_HOLD now also runs in ``ring_registers``, whose second shot has 201 pixels so that the FIFO's write pointer is not a multiple of 16. The runs on the synthesized and final netlists were not repeated for the extended cases.
 
 Speed grade
 -----------
 
-The 133 MHz speed grade (release 2.0) runs release 1.2's cases from its own copy (``make src-133``), for which the generator is given a rated core period of 7.5 ns (``--core-ps 7500``). The first host word of every case then sets ``clk_core`` to 7.5 ns, and the generator's timing estimates use that period. The grade's function, the workload whose activity the power check reads and the throughput figure are therefore all taken at the grade's own clock (specification, section 133 MHz speed grade). Before this, every case set 8.695 ns with its first word, so the grade's bench left 7.5 ns after the power-up reset, and the bench check found periods of 8.693 to 9.151 ns. The 115 MHz part and release 1.2 keep the default of 8.695 ns, and their cases are unchanged byte for byte.
+This section describes the 133 MHz speed grade as built at commit ``ae12130``. Its flow is outside the build from release 1.3 on, and the generator refuses a core period of 7.5 ns until the pauses before revision 2's inputs are chosen for it. The grade (release 2.0, not released) runs release 1.2's cases from its own copy (``make src-133``), for which the generator is given a rated core period of 7.5 ns (``--core-ps 7500``). The first host word of every case then sets ``clk_core`` to 7.5 ns, and the generator's timing estimates use that period. The grade's function, the workload whose activity the power check reads and the throughput figure are therefore all taken at the grade's own clock (specification, section 133 MHz speed grade). Before this, every case set 8.695 ns with its first word, so the grade's bench left 7.5 ns after the power-up reset, and the bench check found periods of 8.693 to 9.151 ns. The 115 MHz part and release 1.2 keep the default of 8.695 ns, and their cases are unchanged byte for byte.
 
 Three settings of the cases depend on the core period. The generator takes the first two from ``--core-ps`` and holds the pauses for both periods, and it refuses a period for which no pauses have been chosen on the RTL.
 

@@ -78,6 +78,13 @@ EDGE_PAUSES = {8695: (104, 105, 104)}
 STATUS_PAUSES = {8695: (113, 124)}
 LATE_ROW = 18
 
+# idle ts_clk cycles before a shot with one line error, at pixel (1,0), so that the STATUS write
+# started with the pause executes its W1C two ring_clk edges after the ring sets LINE_ERROR. A
+# sender that flips its toggle again once the ring has acknowledged sets the bit anew at the third
+# edge, which the read after the write would find. Chosen on the RTL at 8.695 ns, where 45 to 73
+# put the W1C one to three edges after the set and 74 puts it at the set edge, which keeps the bit.
+CLEAR_AFTER_SET_PAUSES = {8695: 59}
+
 # opcodes
 PIXEL = 0x10
 IDLE = 0x11
@@ -1450,7 +1457,9 @@ def status_clear_and_reset_edges(case):
     # period apart must still set their STATUS bit. A complete shot whose line flag of row 18
     # comes on column 1 instead of column 0 makes two line errors 20 ns apart (LINE_ERROR alone),
     # and two pixels in a row that each carry the shot flag make two shots of one pixel, each
-    # ended early by the next shot start (SHORT_SHOT alone).
+    # ended early by the next shot start (SHORT_SHOT alone). The case ends with a lone line error
+    # (pixel (1,0) without its line flag), cleared by a W1C executed two ring_clk edges after the
+    # set, after which STATUS must read 0.
     # A BIST START written in the stretched cycle reaches the core together with the full FIFO, so
     # the BIST is taken in the first slot, no pixel is accepted and PIXELS reads 0.
     rng = random.Random(25)
@@ -1591,6 +1600,16 @@ def status_clear_and_reset_edges(case):
     case.shot(dark_shot(), signals={SHOT_PIXELS - 1: passed})
     case.host_wait(passed)
     assert case.read(STATUS) == SHORT_SHOT
+
+    # a lone line error, cleared two ring_clk edges after its set
+    case.write(STATUS, SHORT_SHOT)
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(CLEAR_AFTER_SET_PAUSES[case.core_ps])
+    case.shot(dark_shot(), line_errors={COLUMNS})
+    case.write(STATUS, LINE_ERROR)
+    assert case.read(STATUS) == 0
     case.host_end()
     case.sensor_end()
 
@@ -1731,7 +1750,8 @@ def main():
                         help="rated clk_core period in ps that the cases set and are timed for")
     arguments = parser.parse_args()
     core_ps = arguments.core_ps
-    if any(core_ps not in pauses for pauses in (RACE_PAUSES, EDGE_PAUSES, STATUS_PAUSES)):
+    if any(core_ps not in pauses
+           for pauses in (RACE_PAUSES, EDGE_PAUSES, STATUS_PAUSES, CLEAR_AFTER_SET_PAUSES)):
         parser.error(f"no pauses were chosen on the RTL for a core period of {core_ps} ps")
     os.makedirs(arguments.out, exist_ok=True)
 
