@@ -131,7 +131,7 @@ The timing models hold late clock-to-output arcs only. A board timer that reads 
 Metal-only changes
 ------------------
 
-The 133 MHz speed grade carries spare cell groups so that a later change of function can be made in the metal layers alone. Each group ``spare_gNN`` holds two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_2``, and one reset scan flop ``sg13g2_sdfrbpq_1``. Every input is tied low through the group's four ``sg13g2_tielo`` (``spare_gNN_tie_0`` to ``_3``) and every output is open. The groups are fixed before global placement, so that every register lies within about 200 um of one, and they take no part in scan. ``scripts/check_spares.py`` checks the groups, their ties and fixed places and the register distances on a layout, and it fails on a layout whose spares have been used. The list of the groups and their places is not written yet, since it is taken from the grade's released layout.
+The 133 MHz speed grade, whose flow runs at commit ``ae12130`` and is outside the build from release 1.3 on, carries spare cell groups so that a later change of function can be made in the metal layers alone. Release 1.3 and the releases before it have none. Each group ``spare_gNN`` holds two each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_1``, one each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1`` and ``sg13g2_buf_2``, and one reset scan flop ``sg13g2_sdfrbpq_1``. Every input is tied low through the group's four ``sg13g2_tielo`` (``spare_gNN_tie_0`` to ``_3``) and every output is open. The groups are fixed before global placement, so that every register lies within about 200 um of one, and they take no part in scan. ``scripts/check_spares.py`` checks the groups, their ties and fixed places and the register distances on a layout, and it fails on a layout whose spares have been used. The list of the groups and their places is not written yet, since it is taken from the grade's released layout.
 
 A change is made on the grade's final database (flow variant ``eco`` of ``build/flow133``) in this way:
 

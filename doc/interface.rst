@@ -151,7 +151,7 @@ ID[3:0] is the function revision, 2 from release 1.3 (ID 0xB1D2). Parts of revis
 
 SLOTS counts the slots that begin with a pixel in the FIFO while the core accepts pixels, and PIXELS counts the pixels taken from the FIFO in them, also those discarded outside a shot and a shot-flag pixel dropped with its shot. ``core_cycles_per_pixel`` is 2 x SLOTS / PIXELS. A write of 1 to SNAPSHOT copies both 32-bit counters and clears them. The copy reaches SLOTS_* and PIXELS_* within 4 ``ring_clk`` cycles, so it can be read from the next ring frame on.
 
-A CONTROL bit puts its part of the chip into reset at once and releases it within 3 cycles of that part's clock. A STATUS bit is set within 3 ``ring_clk`` cycles of its event. An event that comes less than 4 cycles after the previous event of the same bit is held until the ring has seen that one, so after a clear in between it sets the bit within 6 cycles. DROPPED follows the sensor side within 3 ``ring_clk`` cycles.
+A CONTROL bit puts its part of the chip into reset at once and releases it within 3 cycles of that part's clock. A STATUS bit is set within 3 ``ring_clk`` cycles of its event. DROPPED follows the sensor side within 3 ``ring_clk`` cycles.
 
 Resets
 ------

@@ -43,7 +43,7 @@ Unit                   Clock     Contents
 ``mbist``              clk_core  March C- controller with one fail bit per macro
 =====================  ========  ======================================================================
 
-Memories, clock gates and synchronizers sit behind the wrappers ``lb_ram``, ``vote_ram``, ``clock_gate``, ``sync_bit`` and ``reset_sync``. Each status event leaves its domain as a toggle of an ``event_toggle``, which takes the ring's synchronized level back as its acknowledge and holds a later event until the ring has seen the last flip.
+Memories, clock gates and synchronizers sit behind the wrappers ``lb_ram``, ``vote_ram``, ``clock_gate``, ``sync_bit`` and ``reset_sync``. Each status event leaves its domain as a toggle of an ``event_toggle``, which takes the ring's seen level back as its acknowledge and merges an event that comes before the acknowledge into the flip in flight.
 
 Data path and pipeline
 ----------------------

@@ -6,10 +6,12 @@ module event_toggle (
   output logic toggle
 );
 
-  // the toggle flips again only once the ring has seen its last flip, so an
-  // event in between is held and sent after it rather than undoing that flip
+  // the toggle flips only once the ring has acknowledged its last flip. An
+  // event before that is merged into the flip in flight: the ring sets the
+  // bit for that flip at most 3 ring_clk cycles after the event, or set it
+  // less than an acknowledge delay before, and no STATUS write can execute
+  // in that delay.
   logic seen_sync;
-  logic held;
 
   sync_bit u_sync_seen (
     .clk  (clk),
@@ -21,14 +23,8 @@ module event_toggle (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle <= 1'b0;
-      held   <= 1'b0;
-    end else if (toggle == seen_sync) begin
-      if (pulse || held) begin
-        toggle <= ~toggle;
-        held   <= 1'b0;
-      end
-    end else if (pulse) begin
-      held <= 1'b1;
+    end else if (pulse && (toggle == seen_sync)) begin
+      toggle <= ~toggle;
     end
   end
 

@@ -8,7 +8,7 @@ proc fail {message} {
 }
 
 set corner [setting PULSE_CORNER none]
-set results [setting PULSE_RESULTS $root/build/flow/results/ihp-sg13g2/binturong/rev1]
+set results [setting PULSE_RESULTS $root/build/flow/results/ihp-sg13g2/binturong/depth]
 set database [setting PULSE_DB $results/6_final.odb]
 set spef [setting PULSE_SPEF $results/6_final_$corner.spef]
 set duties [setting PULSE_DUTY "0.20 0.67"]

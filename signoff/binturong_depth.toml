@@ -41,6 +41,6 @@ patch = "tests/cases/faults/settings_loaded_early.patch"
 fails = "bench"
 
 [[fault]]
-name = "event_not_held"
-patch = "tests/cases/faults/event_not_held.patch"
+name = "event_flips_always"
+patch = "tests/cases/faults/event_flips_always.patch"
 fails = "bench"
