@@ -78,7 +78,7 @@ The sign-off tool allows the bench twelve runs, which the earlier cases fill, so
 
 Five faults in this logic stand in the release's sign-off configuration, and the bench catches each: a START that leaves DONE as it is (``bist_mid_shot_and_after_shot_start``), the end of a test that wins the meeting (``status_clear_and_reset_edges``), the start tag held back during an early end's delay (``early_end_cancellation``, frame 4), the next shot's settings loaded in the cycle of ``cfg_load`` (frame 6), and a status toggle that flips on every event (``status_clear_and_reset_edges``, host word 68).
 
-The default mutant draw on revision 2's RTL first caught 29 of 30 over all modules and 20 of 20 in control logic. Its survivor loaded the LINE_ERROR sender's toggle with 1 whenever it was acknowledged and idle, so that every line error was sent twice, the second time three ``ring_clk`` edges after the ring set the bit for the first. The last step of ``status_clear_and_reset_edges`` catches it: a lone line error (pixel (1,0) without its line flag) is cleared by a W1C that executes two edges after the set, and STATUS must then read 0. Its pause of 59 idle ``ts_clk`` cycles was chosen on the RTL, where 45 to 73 put the W1C one to three edges after the set. The draw then caught 30 of 30 and 20 of 20, each with one more mutant proved equivalent.
+The last step of ``status_clear_and_reset_edges`` checks that a lone event sets its bit once: a lone line error (pixel (1,0) without its line flag) is cleared by a W1C that executes two ``ring_clk`` edges after the set, and STATUS must then read 0. A sender that flips its toggle again once the ring has acknowledged sets the bit anew at the third edge, as a surviving mutant of the default draw did before the step was added. Its pause of 59 idle ``ts_clk`` cycles was chosen on the RTL, where 45 to 73 put the W1C one to three edges after the set. On revision 2's RTL the default draw catches 30 of 30 over all modules and 20 of 20 in control logic, each with one more mutant proved equivalent.
 
 Sign-off
 --------
