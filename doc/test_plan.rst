@@ -53,7 +53,7 @@ The bench has twelve cases, and all 29 frames that they produce are compared in 
      - Reset value of every register and of unused addresses, field widths, writes to read-only registers, frames cut after 1, 8, 12 and 23 bits, SNAPSHOT, DROPPED counting, a half pixel before a shot start, and W1C of every STATUS bit.
      - register ring
    * - ``status_clear_and_reset_edges``
-     - With ``clk_core`` stretched to 60 us and the FIFO full, each pixel with the shot flag overruns at a known ``ts_clk`` edge. Two reads, one loading at the set edge of OVERRUN and one an edge after it, place that edge. A W1C executed at that edge leaves the bit set, and one executed an edge later clears it. A BIST START as the first ring frame after ``rst_n``, and one directly after the write that releases CORE_HOLD, wait for the clear (BUSY 0) and run when it ends (BUSY 1). After CORE_HOLD and after ``rst_n`` a shot start one ``ts_clk`` edge before the first one allowed is dropped (DROPPED reads 1), and the shot at that edge is taken and makes an exact frame. Last, two events of one STATUS bit 20 ns apart must set that bit: a line flag that comes on column 1 instead of column 0 in row 18 (LINE_ERROR), and two pixels in a row that each carry the shot flag (SHORT_SHOT). A lone line error follows, cleared by a W1C two ``ring_clk`` edges after its set, and STATUS must then read 0.
+     - With ``clk_core`` stretched to 60 us and the FIFO full, each pixel with the shot flag overruns at a known ``ts_clk`` edge. Two reads, one loading at the set edge of OVERRUN and one an edge after it, place that edge. A W1C executed at that edge leaves the bit set, and one executed an edge later clears it. A BIST START as the first ring frame after ``rst_n``, and one directly after the write that releases CORE_HOLD, wait for the clear (BUSY 0) and run when it ends (BUSY 1). After CORE_HOLD and after ``rst_n`` a shot start one ``ts_clk`` edge before the first one allowed is dropped (DROPPED reads 1), and the shot at that edge is taken and makes an exact frame. Last, two events of one STATUS bit 20 ns apart must set that bit: a line flag that comes on column 1 instead of column 0 in row 18 (LINE_ERROR), and two pixels in a row that each carry the shot flag (SHORT_SHOT). A lone line error follows, cleared by a W1C two ``ring_clk`` edges after its set, and STATUS must then read 0. One more line error in the next shot must set LINE_ERROR again.
      - W1C against a new event, BIST start during a clear, first transfers after ``rst_n`` and CORE_HOLD, function revision 2
 
 The specification places a STATUS event anywhere within 3 ``ring_clk`` cycles, so the case that clears OVERRUN at the edge of a new overrun measures that edge in the same run. Because ``ts_clk`` and ``ring_clk`` are locked at 10 to 1 in the bench, the same pixel timing gives the same set edge in every trial. The sensor's delay from the end of the preceding ring frame to the overrun pixel (52 idle ``ts_clk`` cycles) was chosen on the RTL, where 47 to 56 pass. A delay one ring cycle off in either direction fails one of the placing reads and one of the W1C checks. Only OVERRUN is cleared at the edge of its event. The events of SHORT_SHOT and LINE_ERROR come from ``clk_core``, which is not locked to ``ring_clk``.
@@ -200,6 +200,18 @@ default  30, 30 of 30                   20, 20 of 20                     2
 =======  =============================  ===============================  ======
 
 On revision 1's RTL seed 2 still missed the control bar by one mutant. Its two real survivors in control logic could not be caught by a passing case: one acts only with ``test_mode`` at 1, which the testbench, locked for sign-off, holds at 0, and the other was a vote that revision 1 itself lost (see below). Its other five control survivors change no output.
+
+On revision 2's RTL the same draws give the counts below. Their survivors are those of the list below, at the lines of the changed files, apart from three that act on the new crossing or its registers. Mutant 91 of draw 2 (``short_shot_seen`` without reset) and mutant 6 of draw 5 (the first synchronizer stage of the overrun toggle without reset) are not observable, because every sender of a status event is reset with the ring and sends nothing while the core clears its memories, by which time both registers follow their inputs. Mutant 14 of draw 4 (the LINE_ERROR toggle loaded with 1 at each event) loses every line error after the first since a reset, and the last step of ``status_clear_and_reset_edges`` now sends a second one and reads LINE_ERROR (draw 4 caught 27 of 30 before that step). Seed 2 still misses the control bar by one. Its real survivor in control logic acts only with ``test_mode`` at 1, and the other six change no output.
+
+=======  ==================  ==================  ======
+Draw     All modules         Control logic       Proved
+=======  ==================  ==================  ======
+default  30 of 30            20 of 20            2
+2        28 of 30            13 of 20            1
+3        26 of 30            15 of 20            0
+4        28 of 30            17 of 20            1
+5        26 of 30            16 of 20            3
+=======  ==================  ==================  ======
 
 Every survivor is listed below by draw and by its number in the check's list. A real survivor changes an output. "Caught" names the case that now fails on it, and a real survivor that stays changes an output that no passing case can reach. "Not observable" marks a mutant whose equivalence the tool left undecided but which changes no output in any sequence that the chip's inputs can produce, for the reason given.
 

@@ -1457,9 +1457,10 @@ def status_clear_and_reset_edges(case):
     # period apart must still set their STATUS bit. A complete shot whose line flag of row 18
     # comes on column 1 instead of column 0 makes two line errors 20 ns apart (LINE_ERROR alone),
     # and two pixels in a row that each carry the shot flag make two shots of one pixel, each
-    # ended early by the next shot start (SHORT_SHOT alone). The case ends with a lone line error
+    # ended early by the next shot start (SHORT_SHOT alone). A lone line error follows
     # (pixel (1,0) without its line flag), cleared by a W1C executed two ring_clk edges after the
-    # set, after which STATUS must read 0.
+    # set, after which STATUS must read 0. The next shot has one more line error at the same pixel,
+    # which must set LINE_ERROR again.
     # A BIST START written in the stretched cycle reaches the core together with the full FIFO, so
     # the BIST is taken in the first slot, no pixel is accepted and PIXELS reads 0.
     rng = random.Random(25)
@@ -1610,6 +1611,16 @@ def status_clear_and_reset_edges(case):
     case.shot(dark_shot(), line_errors={COLUMNS})
     case.write(STATUS, LINE_ERROR)
     assert case.read(STATUS) == 0
+
+    # and one more in the next shot, which must set the bit again
+    go = case.event()
+    case.host_signal(go)
+    case.sensor_wait(go)
+    case.ts_wait(100)
+    passed = case.event()
+    case.shot(dark_shot(), line_errors={COLUMNS}, signals={SHOT_PIXELS - 1: passed})
+    case.host_wait(passed)
+    assert case.read(STATUS) == LINE_ERROR
     case.host_end()
     case.sensor_end()
 
