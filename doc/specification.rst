@@ -8,7 +8,7 @@ The chip is one flat level in IHP SG13G2. The top module ``binturong_chip`` plac
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``0d85375``, where ``rtl/`` last changed; no run after the first synthesis called for an RTL change. The die is fixed at 3,762 x 1,812 um (6.817 mm2): its width is that of the 39 north pads with the two 1 um fillers that the pad-ring DRC needs, and the core's 3,041.76 x 1,088.64 um (3.311 mm2, 288 rows) follows from 52% starting utilization. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit ``0d85375``. Since then it has changed only for faults that a test found at the ports: release 1.2's function revision 1, first laid out as an ECO, and function revision 2 (interface specification, section Register ring). The die is fixed at 3,762 x 1,812 um (6.817 mm2). Its width is that of the 39 north pads with the two 1 um fillers that the pad-ring DRC needs, and the core's 3,041.76 x 1,088.64 um (3.311 mm2, 288 rows) follows from 52% starting utilization of the first synthesis. The floorplan keeps that die for every later synthesis. From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 Block diagram
 -------------
@@ -128,7 +128,7 @@ Floorplan and clocking
 
 The die width is set by the 39 north pads at the pad library's minimum pitch. The kit's I/O LEF gives 80 um for each pad cell and 180 um for the corner cell, and the flow adds a 70 um bond pad and a 70 um seal-ring offset on each side. Abutted, the north row gives 2 x 140 + 2 x 180 + 39 x 80 = 3,760 um, with no slack. Where a supply pad cannot abut its neighbour under the kit's rules, the narrowest filler that clears the rule goes between, and the die widens by its width. The first pad-ring DRC run (commit ``949ac0a``) found 82 ``Cnt.b`` markers on the abutted north row, because each of the two north IOVDD pads is followed by an IOVSS pad. A 1 um ``sg13g2_Filler200`` after each IOVDD clears them, so the die is 3,760 + 2 x 1 = 3,762 um wide. The pad table gives the positions.
 
-Inside the pads, 40 um on each side hold the core ring. The core starts 360 um in from the west edge and is 3,762 - 2 x 360 = 3,042 um wide, 3,041.76 um on the 0.48 um site grid. Its height follows from the 52% starting utilization. The floorplan generator takes the macros' area (1.153 mm2) from their LEF and the cell area from synthesis. The plan's estimate of about 0.50 mm2 for 30,000 cells gave a core of 1,050 um. The first synthesis gives 0.564 mm2, so the core needs (1.153 + 0.564) / 0.52 = 3.302 mm2, which is 1,085.4 um over the core width, rounded up to 288 rows of 3.78 um. With 362.88 um below the core (360 um rounded up to the row grid) and 360 um above it, the die is 1,811.52 um high, rounded up to 1,812 um. The figures of the first placement (commit ``949ac0a``) are:
+Inside the pads, 40 um on each side hold the core ring. The core starts 360 um in from the west edge and is 3,762 - 2 x 360 = 3,042 um wide, 3,041.76 um on the 0.48 um site grid. Its height follows from the 52% starting utilization. The floorplan generator takes the macros' area (1.153 mm2) from their LEF and the cell area from synthesis. The plan's estimate of about 0.50 mm2 for 30,000 cells gave a core of 1,050 um. The first synthesis gives 0.564 mm2, so the core needs (1.153 + 0.564) / 0.52 = 3.302 mm2, which is 1,085.4 um over the core width, rounded up to 288 rows of 3.78 um. With 362.88 um below the core (360 um rounded up to the row grid) and 360 um above it, the die is 1,811.52 um high, rounded up to 1,812 um. The die is fixed from then on, so the floorplan generator fills the fixed height with rows (``DIE_HEIGHT``) for every later synthesis. Sized from its own area (0.562 mm2), the synthesis of function revision 2 would give 287 rows and a die 1,808 um high. The figures of the first placement (commit ``949ac0a``) are:
 
 ======================  ================================  ===========================================
 Item                    Plan                              First placement

@@ -8,6 +8,10 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.52
+
+# die height fixed at RTL freeze (commit 0d85375), where the first synthesis
+# sized the core at the starting utilization; later syntheses keep it
+DIE_HEIGHT = 1812.0
 ESTIMATED_CELL_AREA = 500_000.0
 
 SEAL_RING = 70.0
@@ -141,8 +145,8 @@ def main():
                                                            "platforms", "ihp-sg13g2"))
     parser.add_argument("--synth-report")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--die-height", type=float,
-                        help="keep this die height instead of sizing the core from the cell area")
+    parser.add_argument("--die-height", type=float, default=DIE_HEIGHT,
+                        help="die height in um, which the core fills; 0 sizes the core from the cell area")
     args = parser.parse_args()
 
     lef = Path(args.platform) / "lef"

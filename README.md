@@ -8,32 +8,28 @@ Binturong-DPU is the depth processor of a short-range SPAD flash lidar, built as
 
 ## Status
 
-Release 1.2 is signed off. It is commit `b16f8fd`, whose design files equal those of commit `5e47b8a`, and it is a functional ECO on release 1.1.1's layout: a START write clears DONE, and ID reads 0xB1D1 (function revision 1). The sixteenth whole sign-off run, a clean `make signoff SIGNOFF_ARGS=--record` of `5e47b8a`, built release 1.1's layout, release 1.1.1's on it and release 1.2's on that, and ended `SIGNOFF PASS binturong-rev1: 31 passed` on release 1.2's layout and `SIGNOFF PASS binturong: 29 passed` on release 1.1's. The sign-off of release 1.1.1's layout was killed there for want of memory, with three running side by side, and passed when run again alone on the same build (`SIGNOFF PASS binturong-depth: 30 passed`), so `make` itself ended with an error and `make signoff` now runs the three in two steps. The project's own checks passed on all three. `signoff run --release` on release 1.2's layout then ended `SIGNOFF PASS binturong-rev1: 32 passed` ([run record](runs/signoff_sixteenth.rst), [ECO record](runs/eco_rev1.rst)).
+The RTL is function revision 2 (ID 0xB1D2). It keeps release 1.2's function and mends three faults of the earlier revisions: a 131-pixel shot cut by the next shot start in the following slot keeps the vote of its pixel (0,0), scored with its own settings, and two events of one STATUS bit less than a `ring_clk` period apart set that bit ([interface specification](doc/interface.rst), section Register ring). Its layout is the flow's route repair (variant `eco`) with the `depth_clk` tap of release 1.1.1 as a scripted stage on it (variant `depth`), signed off under `signoff/binturong_depth.toml`. That layout, release 1.3, is not built yet. Its first build, the eighteenth sign-off run (a clean `make signoff` of commit `30b3c28`), ended `SIGNOFF PASS binturong-depth: 31 passed`, but its die came out 3,762 x 1,808 um, because the floorplan sized the core from the new synthesis while the requirements fix the die at RTL freeze, and the own pad order check failed ([run record](runs/signoff_eighteenth.rst)). The floorplan now holds the die at 3,762 x 1,812 um, and its placement passes the floorplan, pad order and utilization checks.
 
-The seventeenth whole sign-off run, a clean `make signoff` of commit `8ce7154` on a replaced machine, built the three layouts again with the factored constraints and sign-off settings and the speed grade's flow switches, and ran the two-step schedule in full: `SIGNOFF PASS binturong: 30 passed`, `SIGNOFF PASS binturong-depth: 31 passed` and `SIGNOFF PASS binturong-rev1: 32 passed`, each with its `record` check passing, and the own checks passed on all three layouts ([run record](runs/signoff_seventeenth.rst)). The earlier build was lost with the old machine, so the layouts were compared with the sixteenth run's by their figures and the flow's own lines, not byte for byte.
+Release 1.2 (commit `b16f8fd`, function revision 1, ID 0xB1D1) is the released part, a functional ECO on release 1.1.1's layout. The sixteenth whole sign-off run ended `SIGNOFF PASS binturong-rev1: 31 passed` and `signoff run --release` on its layout `SIGNOFF PASS binturong-rev1: 32 passed` ([run record](runs/signoff_sixteenth.rst)), and the seventeenth, a clean `make signoff` of commit `8ce7154` on a replaced machine, built the same three layouts of releases 1.1, 1.1.1 and 1.2 and passed all three ([run record](runs/signoff_seventeenth.rst)). The layout figures of the table below, the board timing sheet and the integration notes are release 1.2's.
 
-Nothing fails sign-off. Two project targets are missed and stand in `signoff/pending`: the `clk_core` spread target of release 1.1, and release 1.2's target that no figure of release 1.1.1 gets worse, missed by 0.001 to 0.004 ns on the shift-mode setup and the register ring's port budgets. The other open items are listed below, and the history of each release is in the [release notes](doc/release_notes.rst).
-
-### 133 MHz speed grade
-
-Release 2.0, the 133 MHz speed grade (`clk_core` at 7.5 ns, `depth_clk` at 15.0 ns, 66.7 Mpixel/s), is in development and is not signed off. It is release 1.2's function laid out anew in `build/flow133` from its own patched copy, with copies of the BIST data register at each memory and 46 spare cell groups for metal-only changes ([specification](doc/specification.rst), section 133 MHz speed grade; [metal-only changes](doc/integration.rst)). Its configuration is `signoff/binturong_133.toml` (name `binturong-133`), which includes the speed grade's locked limits and the settings that both parts share. On the grade's copy the bench passes 17 of 17 at 7.5 ns with coverage of 100% of lines and 98.8% of branches, and the default mutant draw catches 30 of 30 and 20 of 20. Its third trial layout (trial C, commit `e17ff1a`, in a scratch folder) routed clean and passed every check that a partial sign-off run judged, with DRC, LVS, the bench and its dependants left out: setup +0.170, +1.429 and +1.923 ns and hold +0.010, +0.118 and +0.031 ns at slow, typical and fast, the spare cells accepted by `structure` and `equiv` with no entry, 39.92 mW on the workload at 7.5 ns (599 pJ a pixel against the target of 673 pJ, an estimate). The depth bus hold at the pads is +0.010 ns at slow and +0.560 ns at fast, short of the target of +0.75 ns, because the `depth_clk` divider's clock still passes the ungated branch's balancing delay cells; that target stands in `signoff/pending`. The causes and fixes of the three trials are in the [trial record](runs/grade133_trials.rst). `make signoff-133` has not run yet, so the grade is not signed off.
+The patches and scripts of release 1.2's function ECO (`eco/rev1.mk`, `eco/rev1/`, `eco/rev1_*`, `eco/hold_nets.py`, `eco/hold_route.tcl`, `eco/wire_copy.tcl`, `signoff/binturong_rev1.toml`) and the 133 MHz speed grade's flow (`flow/grade133.mk`, `signoff/binturong_133.toml` and the `SPEED_GRADE` switches of the flow) stay in the tree, outside the build and CI. Both patch release 1.2's RTL, so they run at commit `ae12130`, where `make signoff` builds releases 1.1 to 1.2 and the grade's trials are recorded ([trials](runs/grade133_trials.rst)). Each release is built at its own commit ([release notes](doc/release_notes.rst)).
 
 ## Targets
 
-The figures are those of release 1.2's layout from the sixteenth run at commit `5e47b8a`, unless the row says otherwise. Where a row names the fifteenth run, release 1.2's figure is the same. Release 1.1's and release 1.1.1's layouts, built and signed off in the same run, are byte-identical to the fifteenth run's.
+The layout figures are those of release 1.2's layout from the sixteenth run at commit `5e47b8a`, unless the row says otherwise, and the function figures those of the RTL, function revision 2. Where a row names the fifteenth run, release 1.2's figure is the same.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | throughput | at most 2.0 core cycles per pixel | 2.000 | bench workload run, `96d5899`; sign-off, fifteenth |
 | no overrun at 57.5 Mpixel/s | none | none | bench capacity run, `96d5899` |
-| bench on the RTL | every run passes | 17 of 17 items, on release 1.2's patched copy and on the unchanged RTL | sign-off, sixteenth (`5e47b8a`, clean checkout) |
-| function revision 1 | a START clears DONE, the meeting edge leaves DONE at 0, ID 0xB1D1 | passes on the patched copy's bench; two faults in the new DONE logic caught; the copy's bench fails 4 of 12 runs on the unpatched ring | sign-off, sixteenth, `faults` |
-| bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off, sixteenth |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (one more of each proved equivalent) | sign-off, fifteenth |
-| coverage | 90% lines and branches | 100% lines, 98.8% branches | sign-off, fifteenth |
+| bench on the RTL | every run passes | 12 of 12 runs (17 of 17 items) on function revision 2 | sign-off, eighteenth (`30b3c28`, clean checkout) |
+| function revision 2 | the vote of a 131-pixel shot cut in the next slot, close STATUS events, ID 0xB1D2 | passes; each of the five inputs fails on revision 1's RTL; five faults in the new logic caught | sign-off, eighteenth, `faults`; test plan, section Function revisions |
+| bench on the synthesized and final netlists | every run passes | 24 of 24 (release 1.2's and revision 2's first layout) | sign-off, sixteenth and eighteenth |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 on function revision 2 (one more of each proved equivalent) | sign-off, eighteenth |
+| coverage | 90% lines and branches | 100% lines, 98.8% branches on function revision 2 | sign-off, eighteenth |
 | cells | about 30,000 (ceiling 60,000) | 31,577 without buffers and ties | sign-off, sixteenth |
 | starting utilization | 52% | 51.8% planned, 53.0% placed without repair buffers | `check_utilization.py`, sign-off, fifteenth |
-| die | width set by the north pads | 3,762 x 1,812 um (6.817 mm2), core 3,041.76 x 1,088.64 um | pad ring DRC, first (`949ac0a`) |
+| die | width set by the north pads, fixed at RTL freeze | 3,762 x 1,812 um (6.817 mm2), core 3,041.76 x 1,088.64 um; 3,762 x 1,808 um in the eighteenth run, before the floorplan held it | pad ring DRC, first (`949ac0a`); `check_floorplan.py`, placement after `30b3c28` |
 | setup at global route | met | +0.505 ns (flow's report, both corners loaded), no overflow | sign-off, fifteenth, its global route |
 | detailed route | no violation, no antenna | 0 violations, 0 antenna nets, after the ECO's route too | sign-off, fifteenth |
 | ECO, `[frozen]` against release 1.1 (release 1.1.1) | ports, logic, clock tree, placement, pins, pin order, outline kept | cells added 1 (`depth_clk_tap_buffer`; and the diodes `ANTENNA_137`, `ANTENNA_138`, which the check does not count), removed, resized and moved 0, 537 nets rerouted | sign-off, fifteenth |
@@ -65,34 +61,27 @@ The figures are those of release 1.2's layout from the sixteenth run at commit `
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of continuous integration: the model's checks, lock, design, bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation, and beside them the 133 MHz grade's flow through global placement with its `signoff run --early` |
+| `make ci` | the test command of continuous integration: the model's checks, lock, design, bench, coverage and mutants, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check and the scan shift simulation |
 | `make bench` | the testbench runs on the RTL |
 | `make cases` | regenerate `tests/cases` from the reference model |
 | `make place` | synthesis, floorplan and global placement under `build/flow` |
 | `make own-checks` | the project's own sign-off scripts |
-| `make signoff` | the whole chip from a clean checkout: release 1.1's layout (variant `eco`), the `depth_clk` tap ECO on it (variant `depth`, release 1.1.1) and the function revision ECO on that (variant `rev1`, release 1.2), each signed off, with the own checks, the clock report and the hand-off views of release 1.2's layout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views` | the hand-off views of the released layout (`SIGNOFF_VARIANT=rev1`) in `build/views` |
-| `make depth` | the `depth_clk` tap ECO on release 1.1's final database, finished to its GDS |
-| `make rev1-src` | release 1.2's RTL, model, cases and bench: a copy under `build/rev1` with the patches of `eco/rev1/` applied and its cases generated |
-| `make rev1-diff` | the registers whose next state differs between release 1.1.1's netlist and the resynthesised patched RTL, which must be exactly the two that the ECO changes |
-| `make rev1` | the function revision ECO on release 1.1.1's final database, finished to its GDS |
-| `make src-133` | the 133 MHz grade's copy of release 1.2's sources under `build/grade133`, with its cases generated at a rated core period of 7.5 ns |
-| `make place-133`, `make cts-133`, `make grt-133`, `make route-133`, `make eco-133` | the 133 MHz grade's flow stages in `build/flow133`, each restarted only when its inputs' content changes (`eco-133` finishes the grade's layout, the route repair's variant `eco`) |
-| `make early-check-133` | `signoff run --early` on the grade's placed database |
-| `make signoff-133` | the 133 MHz grade from a clean checkout to its GDS, signed off alone, with the own checks, the spare check, the clock report and the views in `build/views-133` |
-| `make depth-image`, `make rev1-image` | layout pictures framed on each ECO's cells and wiring |
+| `make signoff` | the whole chip from a clean checkout: the route repair's layout (variant `eco`), the `depth_clk` tap on it (variant `depth`, the released layout), its sign-off, the own checks, the clock report and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | the hand-off views of the released layout (`SIGNOFF_VARIANT=depth`) in `build/views` |
+| `make depth` | the flow to the released layout: the route repair's final database and the `depth_clk` tap stage on it, finished to its GDS |
+| `make depth-image` | a layout picture framed on the `depth_clk` tap's cells and wiring |
 | `make clock-report` | the clock network, branch arrivals, balancing chains and hold cells of the final layout, with their workload power |
 | `make clock-image` | a layout picture of the final layout's clock network (`FINAL_ODB` names the database) |
 | `make pad-table` | regenerate `doc/pad_table.rst` from the routed database |
-| `make route`, `make gds`, `make eco` | the back-end stages alone, each restarted only when its inputs' content changes (`eco` is the route repair's variant, release 1.1's final layout) |
+| `make route`, `make gds`, `make eco` | the back-end stages alone, each restarted only when its inputs' content changes (`eco` is the route repair's variant, on which the `depth_clk` tap runs) |
 
 `CLOCK_PLAN` selects the clock tree and scan order. The default, `sized`, is release 1.1's plan ([trials](runs/clock_sized_trials.rst)), and `CLOCK_PLAN=flat` builds release 1.0.1's.
 
-`make signoff` runs detailed routing and the three ECO stages with 8 threads (`ROUTE_CORES`), the `signoff run`s of releases 1.1 and 1.1.1 side by side with 7 jobs each (`SIGNOFF_PAIR_CORES`) and then release 1.2's alone with 14 (`SIGNOFF_CORES_ALONE`), the views with one thread and every other flow stage with 4. `make bench` and the other single `signoff run` targets use 8 jobs (`SIGNOFF_CORES`). A run repeats exactly at the same thread counts, and each run record gives the counts it used. `build/` holds every result and is never committed.
+`make signoff` runs detailed routing and the two ECO stages with 8 threads (`ROUTE_CORES`), the `signoff run` alone with 14 jobs (`SIGNOFF_CORES_ALONE`), the views with one thread and every other flow stage with 4. `make bench` and the other single `signoff run` targets use 8 jobs (`SIGNOFF_CORES`). A run repeats exactly at the same thread counts, and each run record gives the counts it used. `build/` holds every result and is never committed.
 
 ## Tools
 
-The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. The chip is signed off only by `SIGNOFF PASS` from `signoff run signoff/binturong_rev1.toml -D variant=rev1` (release 1.2), with `signoff/binturong.toml -D variant=eco` (release 1.1) and `signoff/binturong_depth.toml -D variant=depth` (release 1.1.1) for the layouts it starts from.
+The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_slang`, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 with pytest, the IHP SG13G2 PDK in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. The layout that `make signoff` builds is signed off only by `SIGNOFF PASS` from `signoff run signoff/binturong_depth.toml -D variant=depth`. Release 1.2 was signed off by `signoff/binturong_rev1.toml -D variant=rev1` at its own commit. `signoff/binturong.toml` is the same configuration without the `[frozen]` table and the faults, which CI runs on the RTL and the placed database.
 
 ## Open items
 
@@ -103,9 +92,11 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 - The platform's copy of the SRAM Liberty gives a `max_capacitance` of 6.4e-14 in pF units, which stops every repair step, so the flow reads run-time copies with the kit's 0.064 pF. The SRAM timing is an abstract model, and memory read paths are estimates.
 - The supply rails inside the pad cells are not checked by the IR run or the pad current check. No test patterns are made and no fault coverage is measured.
 - The repair on the routed layout holds the nets into the output pads, since the flow's mixed-corner view reads false hold misses on the forwarded `depth_clk`. Sign-off, one corner at a time, finds those outputs met.
+- The locked testbench's check that `depth_clk` divides `clk_core` by two cannot fire, because the block that checks the idle depth bus in core reset clears that check's variables at every `clk_core` edge outside reset. A scratch RTL whose `depth_clk` skips one toggle at about 26 us passed `ring_registers`, a case without frames. The check that `depth_clk` starts within 3 core cycles of a core reset works.
+- Of the mutant draws other than the default, seed 2 catches 13 of 20 in control logic against the bar of 14. Its one real control survivor acts only in test mode, which the locked testbench never drives, and the other six change no output (test plan, section Other mutant draws).
+- Release 1.3's layout, function revision 2 with the die held at 3,762 x 1,812 um, has not been built or signed off. On the eighteenth run's layout (die 1,808 um) the board's `clk_core` high-phase range would shrink to 30% to 68%, because the divider's reset recovery passes a weak inverter with a slow edge, and the `ring_in` hold falls to +0.077 ns at fast. Both are to be taken again on release 1.3's layout.
 
-- A frame whose first shot has 131 pixels and is cut by the next shot start in the following slot loses the vote of pixel (0,0) on the RTL, which the interface specification (section Processing) and the model keep. The case is not in the bench, since the bench must pass, and the RTL or the specification has to change to settle it (test plan, section Other mutant draws). It holds for every release and for the speed grade.
-- Of the mutant draws other than the default, seed 2 catches 13 of 20 in control logic against the bar of 14. Its two real control survivors act only in test mode, which the locked testbench never drives, or on the vote above.
+Function revisions 0 and 1 (releases up to 1.2) lose the vote of pixel (0,0) of a 131-pixel shot that the next shot start cuts in the following slot, or score it with the next shot's settings, and two events of one STATUS bit less than a `ring_clk` period apart can leave the bit at 0. Function revision 2 mends both, and frames 4 to 6 of `early_end_cancellation` and the end of `status_clear_and_reset_edges` test them (test plan, section Function revisions).
 
 ## Documents
 
