@@ -43,4 +43,6 @@ The board margins were taken on this layout with ``board_margins.tcl`` and ``pul
 A first build of the same RTL with the STATUS crossing's event held and sent after the acknowledge was stopped during detailed routing (global route +0.507 ns), when the mutant draws showed that the held event set its bit up to 6 ``ring_clk`` cycles after it, also after a clear, which the model does not do. The crossing now merges such an event into the flip in flight.
 
 Not done in this run: the ``--release`` run, which was stopped when the die was found, and a byte comparison with another build of the same commit.
+With the die held at 1,812 um, the same synthesis placed at 53.0% without repair buffers, and the clock tree stage stopped on line-buffer macro 0 (``FLW-0042``): every leaf buffer of its gated clock, and every buffer under the branch's first one, already drove 8 loads, so the memory's clock buffer found no sibling place. The stage now takes a parent at the limit when no other has room and a tree buffer drives it, and its split of drivers over the fanout limit then relieves it (``clkbuf_0_u_core.u_line_buffer.g_bank[0].u_lb_ram.macro_clk``: 17 loads split under 3 buffers). On that build the global route read +0.499 ns with no overflow. Its detailed route had not finished when the session ended.
+
 The figures that the run recorded in its clone's runs/signoff.csv were not taken into the project's, since the layout is not released.
