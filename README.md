@@ -8,7 +8,7 @@ Binturong-DPU is the depth processor of a short-range SPAD flash lidar, built as
 
 ## Status
 
-The RTL is function revision 2 (ID 0xB1D2). It keeps release 1.2's function and mends three faults of the earlier revisions: a 131-pixel shot cut by the next shot start in the following slot keeps the vote of its pixel (0,0), scored with its own settings, and two events of one STATUS bit less than a `ring_clk` period apart set that bit ([interface specification](doc/interface.rst), section Register ring). Its layout is the flow's route repair (variant `eco`) with the `depth_clk` tap of release 1.1.1 as a scripted stage on it (variant `depth`), signed off under `signoff/binturong_depth.toml`. That layout, release 1.3, is not built yet. Its first build, the eighteenth sign-off run (a clean `make signoff` of commit `30b3c28`), ended `SIGNOFF PASS binturong-depth: 31 passed`, but its die came out 3,762 x 1,808 um, because the floorplan sized the core from the new synthesis while the requirements fix the die at RTL freeze, and the own pad order check failed ([run record](runs/signoff_eighteenth.rst)). The floorplan now holds the die at 3,762 x 1,812 um, and its placement passes the floorplan, pad order and utilization checks. On that placement the clock tree stage needed a change to place the clock buffer of a line-buffer memory, after which the global route read +0.499 ns with no overflow.
+The RTL is function revision 2 (ID 0xB1D2). It keeps release 1.2's function and mends three faults of the earlier revisions: a 131-pixel shot cut by the next shot start in the following slot keeps the vote of its pixel (0,0), scored with its own settings, and two events of one STATUS bit less than a `ring_clk` period apart set that bit ([interface specification](doc/interface.rst), section Register ring). Its layout is the flow's route repair (variant `eco`) with the `depth_clk` tap of release 1.1.1 as a scripted stage on it (variant `depth`), which `make signoff` builds and signs off under `signoff/binturong_depth.toml`. That layout, release 1.3, has not been built yet. Its first build, the eighteenth sign-off run (a clean `make signoff` of commit `30b3c28`), ended `SIGNOFF PASS binturong-depth: 31 passed`, but its die came out 3,762 x 1,808 um, because the floorplan sized the core from the new synthesis while the requirements fix the die at RTL freeze, and the own pad order check failed ([run record](runs/signoff_eighteenth.rst)). The floorplan now holds the die at 3,762 x 1,812 um, and its placement passes the floorplan, pad order and utilization checks. On that placement the clock tree stage needed a change to place the clock buffer of a line-buffer memory, after which the global route read +0.499 ns with no overflow.
 
 Release 1.2 (commit `b16f8fd`, function revision 1, ID 0xB1D1) is the released part, a functional ECO on release 1.1.1's layout. The sixteenth whole sign-off run ended `SIGNOFF PASS binturong-rev1: 31 passed` and `signoff run --release` on its layout `SIGNOFF PASS binturong-rev1: 32 passed` ([run record](runs/signoff_sixteenth.rst)), and the seventeenth, a clean `make signoff` of commit `8ce7154` on a replaced machine, built the same three layouts of releases 1.1, 1.1.1 and 1.2 and passed all three ([run record](runs/signoff_seventeenth.rst)). The layout figures of the table below, the board timing sheet and the integration notes are release 1.2's.
 
