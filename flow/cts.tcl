@@ -79,32 +79,32 @@ dict for {key pins} $pins_by_macro {
   # a parent already at the fanout limit is taken only when no other has
   # room and a tree buffer drives it, which the split below then relieves
   set best ""
-  foreach full {0 1} {
-    set seen [dict create]
-    foreach candidate $candidates {
-      if {[dict exists $seen $candidate]} continue
-      dict set seen $candidate 1
-      lassign $candidate level leaf_buffer
-      set parent [[$leaf_buffer findITerm A] getNet]
-      set loads 0
-      set driver ""
-      foreach iterm [$parent getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        } elseif {[$iterm isOutputSignal]} {
-          set driver [[$iterm getInst] getName]
-        }
-      }
-      if {$loads >= 8 && !($full && [string match clkbuf_* $driver])} continue
-      lassign [$leaf_buffer getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $level > $best_level || ($level == $best_level && $distance < $best_distance)} {
-        set best $leaf_buffer
-        set best_level $level
-        set best_distance $distance
+  set seen [dict create]
+  foreach candidate $candidates {
+    if {[dict exists $seen $candidate]} continue
+    dict set seen $candidate 1
+    lassign $candidate level leaf_buffer
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set loads 0
+    set driver ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
       }
     }
-    if {$best ne ""} break
+    set full [expr {$loads >= 8}]
+    if {$full && ![string match clkbuf_* $driver]} continue
+    lassign [$leaf_buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $full < $best_full || ($full == $best_full && ($level > $best_level
+        || ($level == $best_level && $distance < $best_distance)))} {
+      set best $leaf_buffer
+      set best_full $full
+      set best_level $level
+      set best_distance $distance
+    }
   }
   if {$best eq ""} {
     utl::error FLW 42 "no leaf buffer of $net_name has room for a sibling at $macro"
