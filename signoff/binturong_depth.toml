@@ -16,7 +16,7 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 # the clock tree changes only at the divider's clock: its inverter (the
 # falling-edge inverter beside the divider register, same cell and place)
 # moves to the new net, and the new buffer that drives that net joins the tree
-except = ["_46097__15810", "depth_clk_tap_buffer"]
+except = ["_46097__15886", "depth_clk_tap_buffer"]
 reason = "the depth_clk tap ECO moves the divider's clock inverter from a leaf of clk_core's ungated branch to a new buffer on the input of the branch's last balancing cell; those two cells are its only change to the clock tree"
 
 # the function's newest logic, each fault caught by the bench
