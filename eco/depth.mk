@@ -12,6 +12,8 @@ $(stamps)/depth.done: $(stamps)/depth.sha1 | $(stamps)/eco.done
 	mkdir -p $(depth_results)
 	cp $(eco_results)/6_final.odb $(depth_results)/5_depth_start.odb
 	cp $(eco_results)/6_final.sdc $(depth_results)/5_depth_start.sdc
+	cp $(eco_results)/6_final_slow.spef $(depth_results)/5_depth_start_slow.spef
+	cp $(eco_results)/6_final_fast.spef $(depth_results)/5_depth_start_fast.spef
 	$(backend_orfs) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=depth run RUN_SCRIPT=$(depth_mk_dir)/depth_clk.tcl RUN_LOG_NAME_STEM=5_depth
 	test -f $(depth_results)/5_depth.ok
 	$(MAKE) --no-print-directory BACKEND_VARIANT=depth eco-finish

@@ -6,6 +6,11 @@
 # against the gated depth data (hold +0.438 ns at slow on release 1.1). The
 # tap must stay ungated, since the divider toggles outside frames and during
 # BIST.
+#
+# The same stage mends, on the same route, the last electrical misses that
+# sign-off finds on the start: every signal pin over its slew limit at either
+# corner of the start's extraction gets a buffer beside its driver that drives
+# that pin alone, and the inverter gets a diode beside it in the top row.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_depth_start.odb 5_depth_start.sdc
@@ -117,23 +122,62 @@ set tap [[$skipped findITerm A] getNet]
 set tap_driver [[::net_driver $tap] getInst]
 utl::info FLW 131 "depth_clk: tap [$tap getName], the input of [$skipped getName] ([[$skipped getMaster] getName]), driven by [$tap_driver getName] ([[$tap_driver getMaster] getName])"
 
-# placement window beside the tap's driver, freed of filler cells
+# signal pins over their slew limit on the start's extraction
+# the route repair judges slews on its own extraction before its last
+# reroute, and release 1.3's start left a vote memory's A_REN 0.026 ns over
+read_spef -corner slow $::env(RESULTS_DIR)/5_depth_start_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_depth_start_fast.spef
+set report $::env(REPORTS_DIR)/5_depth_slew_start.rpt
+report_check_types -max_slew -violators -no_line_splits -digits 4 > $report
+set slew_pins {}
+set stream [open $report]
+foreach line [split [read $stream] "\n"] {
+  if {[lindex $line end] ne "(VIOLATED)"} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    utl::error FLW 137 "depth_clk: slew report names no pin: $line"
+  }
+  if {[lsearch -exact $slew_pins $pin] < 0} {
+    lappend slew_pins $pin
+  }
+}
+close $stream
+utl::info FLW 138 "depth_clk: [llength $slew_pins] pins over their slew limit on the start"
+
+# placement windows beside the tap's driver and each slow pin's driver,
+# freed of filler cells
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set half_width [ord::microns_to_dbu 30]
 set anchor [$tap_driver getBBox]
 set x0 [$anchor xMin]
 set y0 [$anchor yMin]
-set half_width [ord::microns_to_dbu 30]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set windows [list [list $x0 $y0]]
+set slew_drivers {}
+foreach pin $slew_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [::net_driver [$iterm getNet]]
+  if {$driver eq {} || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+    utl::error FLW 139 "depth_clk: [get_full_name $pin] is not on a driven signal net"
+  }
+  lappend slew_drivers $driver
+  set box [[$driver getInst] getBBox]
+  lappend windows [list [$box xMin] [$box yMin]]
+}
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
   set box [$inst getBBox]
-  if {[$box xMax] > $x0 - $half_width && [$box xMin] < $x0 + $half_width &&
-      [$box yMax] > $y0 - 2 * $row_height && [$box yMin] < $y0 + 3 * $row_height} {
-    odb::dbInst_destroy $inst
-    incr removed
+  foreach window $windows {
+    lassign $window x y
+    if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width &&
+        [$box yMax] > $y - 2 * $row_height && [$box yMin] < $y + 3 * $row_height} {
+      odb::dbInst_destroy $inst
+      incr removed
+      break
+    }
   }
 }
-utl::info FLW 132 "depth_clk: $removed filler cells removed around ([::um $x0], [::um $y0])"
+utl::info FLW 132 "depth_clk: $removed filler cells removed in [llength $windows] windows"
 
 global_route -start_incremental
 
@@ -164,10 +208,32 @@ foreach object $lifted {
 $buffer setLocation $x0 $y0
 $buffer setPlacementStatus PLACED
 
-# only the new buffer moves
+# slew buffers, beside each driver
+set slew_buffer_master [$db findMaster [::eco_setting ECO_SLEW_BUFFER sg13g2_buf_4]]
+set new_cells [list $buffer]
+set slew_nets {}
+set index 0
+foreach pin $slew_pins driver $slew_drivers {
+  set net [$driver getNet]
+  set box [[$driver getInst] getBBox]
+  set name depth_slew_buffer_$index
+  insert_buffer -buffer_cell [$slew_buffer_master getName] -net [sta::db_to_sta_net $net] -load_pins $pin \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name $name -net_name depth_slew_net_$index
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 140 "depth_clk: no buffer $name was inserted"
+  }
+  lappend new_cells $inst
+  lappend slew_nets $net [[$inst findITerm X] getNet]
+  utl::info FLW 141 "depth_clk: $name ([$slew_buffer_master getName]) drives [get_full_name $pin] from [[$driver getInst] getName]"
+  incr index
+}
+
+# only the new buffers move
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ne $buffer && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -179,6 +245,57 @@ foreach inst $held {
 set box [$buffer getBBox]
 utl::info FLW 133 [format "depth_clk: %s (%s) placed at (%s, %s)" [$buffer getName] [$buffer_master getName] \
   [::um [$box xMin]] [::um [$box yMin]]]
+
+# diode at the inverter's input
+# the tap's net runs about 1.2 mm to the inverter, and the antenna rounds put
+# their diodes 200 um away, since the divider's slot in the top row is full;
+# one site beside the slot is taken inside the row blockage instead
+set diode_master [$db findMaster sg13g2_antennanp]
+set inverter_box [$inverter getBBox]
+set row_y [$inverter_box yMin]
+set diode_width [$diode_master getWidth]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] < $row_y + $row_height && [$box yMax] > $row_y} {
+    lappend taken [list [$box xMin] [$box xMax]]
+  }
+}
+set diode_x {}
+for {set step 0} {$step < 40 && $diode_x eq {}} {incr step} {
+  foreach x [list [expr {[$inverter_box xMax] + $step * $site_width}] \
+      [expr {[$inverter_box xMin] - $diode_width - $step * $site_width}]] {
+    set free 1
+    foreach span $taken {
+      if {[lindex $span 0] < $x + $diode_width && [lindex $span 1] > $x} {
+        set free 0
+        break
+      }
+    }
+    set in_row 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $row_y && [$box xMin] <= $x && [$box xMax] >= $x + $diode_width} {
+        set in_row 1
+      }
+    }
+    if {$free && $in_row} {
+      set diode_x $x
+      break
+    }
+  }
+}
+if {$diode_x eq {}} {
+  utl::error FLW 142 "depth_clk: no free site for a diode within 40 sites of [$inverter getName]"
+}
+set diode [odb::dbInst_create $block $diode_master depth_clk_tap_diode]
+$diode setOrient [$inverter getOrient]
+$diode setLocation $diode_x $row_y
+$diode setPlacementStatus FIRM
+[$diode findITerm A] connect $new_net
+utl::info FLW 143 [format "depth_clk: %s placed at (%s, %s) beside %s" [$diode getName] [::um $diode_x] [::um $row_y] [$inverter getName]]
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 
@@ -196,14 +313,14 @@ foreach inst $marked {
 }
 
 # the touched nets are routed again
-foreach net [list $tap $old_net $new_net] {
+foreach net [concat [list $tap $old_net $new_net] $slew_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental
-utl::info FLW 134 "depth_clk: nets routed again: [$tap getName] [$old_net getName] [$new_net getName]"
+utl::info FLW 134 "depth_clk: nets routed again: [$tap getName] [$old_net getName] [$new_net getName] [lmap net $slew_nets {$net getName}]"
 
 # detailed route and the route stage's antenna rounds
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_depth_drc.rpt \
