@@ -13,6 +13,7 @@
 # that pin alone, and the inverter gets a diode beside it in the top row.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow row_blockage.tcl]
 load_design 5_depth_start.odb 5_depth_start.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -142,7 +143,7 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-utl::info FLW 138 "depth_clk: [llength $slew_pins] pins over their slew limit on the start"
+utl::info FLW 138 "depth_clk: [llength $slew_pins] pins over their slew limit on the start, pad cells' pins included"
 
 # placement windows beside the tap's driver and each slow pin's driver,
 # freed of filler cells
@@ -153,8 +154,12 @@ set x0 [$anchor xMin]
 set y0 [$anchor yMin]
 set windows [list [list $x0 $y0]]
 set slew_drivers {}
+set core_pins {}
 foreach pin $slew_pins {
   set iterm [sta::sta_to_db_pin $pin]
+  # the pad cells' board side is timed into the board load, not repaired
+  if {[[[$iterm getInst] getMaster] isPad]} continue
+  lappend core_pins $pin
   set driver [::net_driver [$iterm getNet]]
   if {$driver eq {} || [[$iterm getNet] getSigType] ne "SIGNAL"} {
     utl::error FLW 139 "depth_clk: [get_full_name $pin] is not on a driven signal net"
@@ -213,43 +218,27 @@ set slew_buffer_master [$db findMaster [::eco_setting ECO_SLEW_BUFFER sg13g2_buf
 set new_cells [list $buffer]
 set slew_nets {}
 set index 0
-foreach pin $slew_pins driver $slew_drivers {
+foreach pin $core_pins driver $slew_drivers {
   set net [$driver getNet]
   set box [[$driver getInst] getBBox]
   set name depth_slew_buffer_$index
-  insert_buffer -buffer_cell [$slew_buffer_master getName] -net [sta::db_to_sta_net $net] -load_pins $pin \
+  insert_buffer -buffer_cell [$slew_buffer_master getName] -load_pins $pin \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name $name -net_name depth_slew_net_$index
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 140 "depth_clk: no buffer $name was inserted"
+  set inst [[::net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  if {$inst eq [$driver getInst] || [$inst getMaster] ne $slew_buffer_master} {
+    utl::error FLW 140 "depth_clk: no buffer was inserted for [get_full_name $pin]"
   }
   lappend new_cells $inst
   lappend slew_nets $net [[$inst findITerm X] getNet]
-  utl::info FLW 141 "depth_clk: $name ([$slew_buffer_master getName]) drives [get_full_name $pin] from [[$driver getInst] getName]"
+  utl::info FLW 141 "depth_clk: [$inst getName] ([$slew_buffer_master getName]) drives [get_full_name $pin] from [[$driver getInst] getName]"
   incr index
 }
-
-# only the new buffers move
-set held {}
-foreach inst [$block getInsts] {
-  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set box [$buffer getBBox]
-utl::info FLW 133 [format "depth_clk: %s (%s) placed at (%s, %s)" [$buffer getName] [$buffer_master getName] \
-  [::um [$box xMin]] [::um [$box yMin]]]
 
 # diode at the inverter's input
 # the tap's net runs about 1.2 mm to the inverter, and the antenna rounds put
 # their diodes 200 um away, since the divider's slot in the top row is full;
-# one site beside the slot is taken inside the row blockage instead
+# the row blockage beside the slot is opened for the diode instead
 set diode_master [$db findMaster sg13g2_antennanp]
 set inverter_box [$inverter getBBox]
 set row_y [$inverter_box yMin]
@@ -289,12 +278,29 @@ for {set step 0} {$step < 40 && $diode_x eq {}} {incr step} {
 if {$diode_x eq {}} {
   utl::error FLW 142 "depth_clk: no free site for a diode within 40 sites of [$inverter getName]"
 }
+::open_row_blockage $block $diode_x [expr {$diode_x + $diode_width}] $row_y [expr {$row_y + $row_height}]
 set diode [odb::dbInst_create $block $diode_master depth_clk_tap_diode]
 $diode setOrient [$inverter getOrient]
 $diode setLocation $diode_x $row_y
 $diode setPlacementStatus FIRM
 [$diode findITerm A] connect $new_net
 utl::info FLW 143 [format "depth_clk: %s placed at (%s, %s) beside %s" [$diode getName] [::um $diode_x] [::um $row_y] [$inverter getName]]
+
+# only the new buffers move
+set held {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set box [$buffer getBBox]
+utl::info FLW 133 [format "depth_clk: %s (%s) placed at (%s, %s)" [$buffer getName] [$buffer_master getName] \
+  [::um [$box xMin]] [::um [$box yMin]]]
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
