@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Binturong-DPU is a new layout of function revision 2 (ID 0xB1D2). Its design files are those of commit ``aaa24bd``, and the commits after it change documents and run records. Against release 1.2 it changes the function in three places (interface specification, section Register ring):
+
+- A 131-pixel shot cut by the next shot start in the following slot keeps the vote of its pixel (0,0), scored with its own shot's settings. The window no longer holds the cancellation for a start tag that reaches the centre during an early end's two-cycle delay, and it loads the next shot's settings copy one cycle after ``cfg_load``.
+- Two events of one STATUS bit less than a ``ring_clk`` period apart set that bit. SHORT_SHOT, LINE_ERROR and OVERRUN each cross to the ring through an ``event_toggle``, which takes the ring's seen level back as its acknowledge and merges an event that comes before the acknowledge into the flip in flight. Before, two flips between ``ring_clk`` samples cancelled out.
+- ID reads 0xB1D2. Every other behaviour at the ports is release 1.2's, whose function ECO is now part of ``rtl/``.
+
+The layout is placed and routed anew from the RTL on the die fixed at RTL freeze, which the floorplan now holds (``DIE_HEIGHT``), by the flow of release 1.1 with its route repair (variant ``eco``). The ``depth_clk`` tap of release 1.1.1 runs as a scripted stage on it (``eco/depth_clk.tcl``, variant ``depth``), and that stage now also mends the route's last electrical misses: a ``sg13g2_buf_4`` beside the driver of each signal pin over its slew limit on the start's extraction (three memory inputs on this layout), and a diode beside the divider's clock inverter in one site of the top-row blockage that it opens. ``make signoff`` builds and signs off this one layout under ``signoff/binturong_depth.toml``, whose ``[frozen]`` table starts from the route repair's layout and whose five faults are planted in the new logic. The clock tree stage lets a memory's clock buffer join a parent at the fanout limit when no other has room, which the fixed-die placement needed.
+
+The patches and scripts of release 1.2's function ECO (``eco/rev1.mk``, ``eco/rev1/``, ``eco/rev1_*``, ``eco/hold_nets.py``, ``eco/hold_route.tcl``, ``eco/wire_copy.tcl`` and ``signoff/binturong_rev1.toml``) and the 133 MHz grade's flow (``flow/grade133.mk`` with the ``SPEED_GRADE`` switches) stay in the tree, outside the build and CI, and run at commit ``ae12130``. Releases 1.1 to 1.2 are built at their own commits.
+
+The cases gain the five inputs of the fault report, as frames 4 to 6 of ``early_end_cancellation`` and as steps at the end of ``status_clear_and_reset_edges``, since the bench allows twelve runs, and two more steps on the new crossing. Each of the five inputs fails on release 1.2's RTL (test plan, section Function revisions).
+
+The nineteenth whole sign-off run, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of ``9d88476`` with ``build/`` empty, built the layout, and its sign-off failed on the tap net's antenna ratio at the divider's clock inverter (282 against 200) and on one memory pin's slew (0.6215 against 0.5952 ns at slow). The tap stage was mended at ``aaa24bd`` and run again in the same clone, on the same route repair, whose inputs ``aaa24bd`` does not change. ``make signoff SIGNOFF_ARGS=--record`` then ended ``SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, record``, and the project's own checks passed. ``signoff run --release`` on that layout ended ``SIGNOFF PASS binturong-depth: 32 passed; not applicable: rebuilt, levels`` (``runs/signoff_nineteenth.rst``).
+
+=====================================  ==================================  ==================================
+figure                                 release 1.2 (sixteenth run)         release 1.3 (nineteenth run)
+=====================================  ==================================  ==================================
+setup WNS, slow / typical / fast       +0.206 / +2.512 / +2.830 ns         +0.305 / +2.553 / +2.860 ns
+hold WNS func, slow / typical / fast   +0.134 / +0.102 / +0.051 ns         +0.114 / +0.113 / +0.053 ns
+depth bus hold / setup at the pads     +1.486 / +4.364 ns slow             +1.413 / +4.299 ns slow
+``ring_in`` hold at the pads           +0.949 ns slow, +0.330 ns fast      +0.427 ns slow, +0.089 ns fast
+board's ``clk_core`` duty cycle        20% to 67%                          24% to 66%
+``clk_core`` rising spread, slow       0.526 ns                            0.416 ns
+clock network cells                    35,515 um2                          35,972 um2
+hold cells                             701                                 742
+power on the workload (estimate)       36.86 mW                            36.93 mW
+static IR drop                         0.14% on VDD, 0.13% on VSS          0.15% on VDD, 0.13% on VSS
+scan chains                            1,443 to 1,444                      1,445 to 1,446
+DRC / LVS                              0 counted / 26 of 26                0 counted / 26 of 26
+=====================================  ==================================  ==================================
+
+The board's ``clk_core`` high-phase range narrows to 24% to 66%, because the new layout's divider clock comes earlier against the reset synchronizer's clock and its depth bus hold at slow is 0.073 ns smaller (board timing sheet, section Duty cycle). The ``ring_in`` hold at the fast corner, +0.089 ns, is the smallest port margin of the chip. The clock spread target of release 1.1 is still missed and stays in ``signoff/pending``.
+
 Release 1.2
 -----------
 

@@ -1,61 +1,57 @@
 # Binturong-DPU
 
-![Layout of the whole chip, release 1.2, sixteenth sign-off run](runs/signoff_sixteenth.png)
+![Layout of the whole chip, release 1.3, nineteenth sign-off run](runs/signoff_nineteenth.png)
 
-*Release 1.2's layout as the final stage of the sixteenth sign-off run (commit `5e47b8a`) drew it: the pad ring, the vote memories (green), the line-buffer memories (orange) and the routed clock nets, with signal and supply wiring hidden.*
+*Release 1.3's layout as the final stage of the nineteenth sign-off run (commit `aaa24bd`) drew it: the pad ring, the vote memories (green), the line-buffer memories (orange) and the routed clock nets, with signal and supply wiring hidden.*
 
 Binturong-DPU is the depth processor of a short-range SPAD flash lidar, built as a standalone IHP SG13G2 chip. It takes the photon timestamps of a 64 x 48 SPAD sensor, compares every hit with the hits of its 5 x 5 neighbourhood and keeps the strongest coincident hit of each pixel. One vote per pixel and shot is accumulated in a four-candidate histogram held in six SRAMs. After a programmed number of shots, the leading 1 ns bin and count of each pixel are sent on a forwarded-clock depth bus. The core runs at 115 MHz, the sensor interface at 100 MHz and a serial register ring at 10 MHz. The chip has about 31,600 cells, 11 SRAM macros and 71 pads on a die of 3,762 x 1,812 um.
 
 ## Status
 
-The RTL is function revision 2 (ID 0xB1D2). It keeps release 1.2's function and mends three faults of the earlier revisions: a 131-pixel shot cut by the next shot start in the following slot keeps the vote of its pixel (0,0), scored with its own settings, and two events of one STATUS bit less than a `ring_clk` period apart set that bit ([interface specification](doc/interface.rst), section Register ring). Its layout is the flow's route repair (variant `eco`) with the `depth_clk` tap of release 1.1.1 as a scripted stage on it (variant `depth`), which `make signoff` builds and signs off under `signoff/binturong_depth.toml`. That layout, release 1.3, has not been built yet. Its first build, the eighteenth sign-off run (a clean `make signoff` of commit `30b3c28`), ended `SIGNOFF PASS binturong-depth: 31 passed`, but its die came out 3,762 x 1,808 um, because the floorplan sized the core from the new synthesis while the requirements fix the die at RTL freeze, and the own pad order check failed ([run record](runs/signoff_eighteenth.rst)). The floorplan now holds the die at 3,762 x 1,812 um, and its placement passes the floorplan, pad order and utilization checks. On that placement the clock tree stage needed a change to place the clock buffer of a line-buffer memory, after which the global route read +0.499 ns with no overflow.
+Release 1.3 is the released part: function revision 2 (ID 0xB1D2), laid out anew on the die fixed at RTL freeze. It keeps release 1.2's function and mends three faults of the earlier revisions: a 131-pixel shot cut by the next shot start in the following slot keeps the vote of its pixel (0,0), scored with its own settings, and two events of one STATUS bit less than a `ring_clk` period apart set that bit ([interface specification](doc/interface.rst), section Register ring). Its layout is the flow's route repair (variant `eco`) with the `depth_clk` tap of release 1.1.1 as a scripted stage on it (variant `depth`), which also mends the route's last slew and antenna misses. The nineteenth sign-off run built it with `make signoff SIGNOFF_ARGS=--record` and ended `SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, record`, and `signoff run --release` on the same layout ended `SIGNOFF PASS binturong-depth: 32 passed; not applicable: rebuilt, levels` ([run record](runs/signoff_nineteenth.rst)). Its first build, from a clean checkout of `9d88476`, failed sign-off on the tap net's antenna ratio and one memory pin's slew; the tap stage was mended and run again at `aaa24bd` on the same route repair. The layout figures below, the board timing sheet, the integration notes and the specification's clocking section are release 1.3's.
 
-Release 1.2 (commit `b16f8fd`, function revision 1, ID 0xB1D1) is the released part, a functional ECO on release 1.1.1's layout. The sixteenth whole sign-off run ended `SIGNOFF PASS binturong-rev1: 31 passed` and `signoff run --release` on its layout `SIGNOFF PASS binturong-rev1: 32 passed` ([run record](runs/signoff_sixteenth.rst)), and the seventeenth, a clean `make signoff` of commit `8ce7154` on a replaced machine, built the same three layouts of releases 1.1, 1.1.1 and 1.2 and passed all three ([run record](runs/signoff_seventeenth.rst)). The layout figures of the table below, the board timing sheet and the integration notes are release 1.2's.
-
-The patches and scripts of release 1.2's function ECO (`eco/rev1.mk`, `eco/rev1/`, `eco/rev1_*`, `eco/hold_nets.py`, `eco/hold_route.tcl`, `eco/wire_copy.tcl`, `signoff/binturong_rev1.toml`) and the 133 MHz speed grade's flow (`flow/grade133.mk`, `signoff/binturong_133.toml` and the `SPEED_GRADE` switches of the flow) stay in the tree, outside the build and CI. Both patch release 1.2's RTL, so they run at commit `ae12130`, where `make signoff` builds releases 1.1 to 1.2 and the grade's trials are recorded ([trials](runs/grade133_trials.rst)). Each release is built at its own commit ([release notes](doc/release_notes.rst)).
+Release 1.2 (commit `b16f8fd`, function revision 1, ID 0xB1D1) was a functional ECO on release 1.1.1's layout, signed off in the sixteenth and seventeenth runs. The patches and scripts of that ECO (`eco/rev1.mk`, `eco/rev1/`, `eco/rev1_*`, `eco/hold_nets.py`, `eco/hold_route.tcl`, `eco/wire_copy.tcl`, `signoff/binturong_rev1.toml`) and the 133 MHz speed grade's flow (`flow/grade133.mk`, `signoff/binturong_133.toml` and the `SPEED_GRADE` switches of the flow) stay in the tree, outside the build and CI. Both patch release 1.2's RTL, so they run at commit `ae12130`, where `make signoff` builds releases 1.1 to 1.2 and the grade's trials are recorded ([trials](runs/grade133_trials.rst)). Each release is built at its own commit ([release notes](doc/release_notes.rst)).
 
 ## Targets
 
-The layout figures are those of release 1.2's layout from the sixteenth run at commit `5e47b8a`, unless the row says otherwise, and the function figures those of the RTL, function revision 2. Where a row names the fifteenth run, release 1.2's figure is the same.
+The layout figures are those of release 1.3's layout from the nineteenth run (`aaa24bd`), and the function figures those of the RTL, function revision 2. Rows marked with a release give a target that that release set, measured again on release 1.3.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per pixel | 2.000 | bench workload run, `96d5899`; sign-off, fifteenth |
+| throughput | at most 2.0 core cycles per pixel | 2.000 | bench workload run, `96d5899`; sign-off, nineteenth |
 | no overrun at 57.5 Mpixel/s | none | none | bench capacity run, `96d5899` |
-| bench on the RTL | every run passes | 12 of 12 runs (17 of 17 items) on function revision 2 | sign-off, eighteenth (`30b3c28`, clean checkout) |
-| function revision 2 | the vote of a 131-pixel shot cut in the next slot, close STATUS events, ID 0xB1D2 | passes; each of the five inputs fails on revision 1's RTL; five faults in the new logic caught | sign-off, eighteenth, `faults`; test plan, section Function revisions |
-| bench on the synthesized and final netlists | every run passes | 24 of 24 (release 1.2's and revision 2's first layout) | sign-off, sixteenth and eighteenth |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 on function revision 2 (one more of each proved equivalent) | sign-off, eighteenth |
-| coverage | 90% lines and branches | 100% lines, 98.8% branches on function revision 2 | sign-off, eighteenth |
-| cells | about 30,000 (ceiling 60,000) | 31,577 without buffers and ties | sign-off, sixteenth |
-| starting utilization | 52% | 51.8% planned, 53.0% placed without repair buffers | `check_utilization.py`, sign-off, fifteenth |
-| die | width set by the north pads, fixed at RTL freeze | 3,762 x 1,812 um (6.817 mm2), core 3,041.76 x 1,088.64 um; 3,762 x 1,808 um in the eighteenth run, before the floorplan held it | pad ring DRC, first (`949ac0a`); `check_floorplan.py`, placement after `30b3c28` |
-| setup at global route | met | +0.505 ns (flow's report, both corners loaded), no overflow | sign-off, fifteenth, its global route |
-| detailed route | no violation, no antenna | 0 violations, 0 antenna nets, after the ECO's route too | sign-off, fifteenth |
-| ECO, `[frozen]` against release 1.1 (release 1.1.1) | ports, logic, clock tree, placement, pins, pin order, outline kept | cells added 1 (`depth_clk_tap_buffer`; and the diodes `ANTENNA_137`, `ANTENNA_138`, which the check does not count), removed, resized and moved 0, 537 nets rerouted | sign-off, fifteenth |
-| ECO, `[frozen]` against release 1.1.1 (release 1.2) | ports, clock tree, placement, pins, pin order, outline kept | cells added 4 (`rev1_done_hold`, `rev1_done_clear`, `rev1_id_select`, `rev1_id_load`), removed, resized and moved 0, 19 nets rerouted (14 touched, 5 that gave way) | sign-off, sixteenth |
-| no figure of release 1.1.1 worse (release 1.2) | no worse | **missed** by 0.001 to 0.004 ns: shift setup +15.155 to +15.151 ns at slow, `ring_strobe` hold +0.952 to +0.949 ns at slow, `ring_out` setup +48.011 to +48.008 ns; every other figure equal or within 0.001 mW | sign-off and `flat_timing.tcl`, sixteenth |
-| depth bus at the pads (release 1.1.1) | hold at least +1.2 ns and setup at least +4.0 ns at slow | hold +1.486 ns, setup +4.364 ns at slow; +1.524 and +5.701 ns at fast (release 1.1: +0.438 / +5.313, +1.113 / +6.072) | `board_margins.tcl`, sign-off, fifteenth |
-| `clk_core` high phase where the depth bus hold runs out (release 1.1.1) | at least 62% at slow | 67.1% at slow, 67.5% at fast (release 1.1: 55.0%); the board's range is 20% to 67% | `board_margins.tcl`, sign-off, fifteenth |
-| setup, routed, all corners | met | +0.206 ns slow, +2.512 ns typical, +2.830 ns fast (func) | sign-off, fifteenth |
-| hold, routed, all corners | met | func +0.134, +0.102, +0.051 ns; shift +0.162, +0.102, +0.051 ns (slow, typical, fast) | sign-off, fifteenth |
-| electrical (slew, capacitance, fanout) | within Liberty's limits | 0 pins over at every corner | sign-off, fifteenth |
-| clock slew | at most 150 ps | 106.9 ps at typical | sign-off, fifteenth |
-| DRC on the sealed, filled GDS | clean | 0 counted, with density; the recommended `Pad.fR` markers lie inside the kit's cells and are not counted | sign-off, fifteenth |
-| LVS | clean | 26 of 26 | sign-off, fifteenth |
-| equivalence and RTL comparison | pass against the RTL | pass, 6 of 6 items each | sign-off, fifteenth |
-| static IR drop | 3% of 1.2 V per rail | 0.14% on VDD (1.66 mV), 0.13% on VSS (1.55 mV) | sign-off, fifteenth |
-| power on the workload | estimate | 36.86 mW at typical (sixteenth run), 13.09 mW of it in the pad cells, 7.67 mW in the clock network | sign-off, fifteenth |
-| hold cells (release 1.1) | at most half of release 1.0.1's 2,514 | 701 | `clock_report.tcl`, sign-off, fifteenth |
-| clock network cells (release 1.1) | at most half of release 1.0.1's 84,952 um2 | 35,515 um2 with the ECO's buffer (release 1.1: 35,491 um2), no `sg13g2_buf_16` | `clock_report.tcl`, sign-off, fifteenth |
-| clock power (release 1.1) | at most two thirds of release 1.0.1's 15.62 mW | 7.67 mW (release 1.1: 7.64 mW) | sign-off, fifteenth |
-| core power (release 1.1) | at least 15% below release 1.0.1's 31.87 mW | 23.77 mW (-25.4%; release 1.1: 23.74 mW) | sign-off, fifteenth |
-| `clk_core` rising-register spread (release 1.1) | at most 0.35 ns at slow | 0.526 ns, **missed** (release 1.1: 0.453 ns; release 1.0.1: 0.870 ns) | `clock_report.tcl`, sign-off, fifteenth |
-| supply pad current | within the LEF's DC limits, every supply pad | worst core pad 4.52 mA, every south pad above 3 mA, worst I/O supply pad 1.98 mA, against 1,120 mA | `check_pad_current.py`, sign-off, fifteenth |
-| flat timing through the pads | met | slow setup +0.206 ns, hold +0.134 ns; fast setup +2.830 ns, hold +0.051 ns; every port group met, the depth bus hold +1.486 ns at slow | `flat_timing.tcl`, sign-off, fifteenth |
-| scan shift through every chain | passes, chain lengths unchanged | passes on release 1.2's routed netlist, chains of 1,443 to 1,444 | `scan_shift_sim.py`, sign-off, sixteenth |
-| four-state reset check | no control output unknown after reset | passes on release 1.2's final netlist, ID reads 0xB1D1 | `check_reset_x.py`, sign-off, sixteenth |
-| pad order | north exactly as specified | pass, database and pad table | `check_pad_order.py`, sign-off, fifteenth |
+| bench on the RTL | every run passes | 12 of 12 runs (17 of 17 items) on function revision 2 | sign-off, nineteenth |
+| function revision 2 | the vote of a 131-pixel shot cut in the next slot, close STATUS events, ID 0xB1D2 | passes; each of the five inputs fails on revision 1's RTL; five faults in the new logic caught | sign-off, nineteenth, `faults`; test plan, section Function revisions |
+| bench on the synthesized and final netlists | every run passes | 24 of 24 | sign-off, nineteenth |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (one more of each proved equivalent) | sign-off, nineteenth |
+| coverage | 90% lines and branches | 100% lines, 98.8% branches | sign-off, nineteenth |
+| cells | about 30,000 (ceiling 60,000) | 31,573 without buffers and ties | sign-off, nineteenth |
+| starting utilization | 52% | 51.8% planned, 53.0% placed without repair buffers | `check_utilization.py`, nineteenth |
+| die | width set by the north pads, fixed at RTL freeze | 3,762 x 1,812 um (6.817 mm2), core 3,041.76 x 1,088.64 um | pad ring DRC, first (`949ac0a`); `check_pad_order.py` and sign-off, nineteenth |
+| setup at global route | met | +0.499 ns (flow's report, both corners loaded), no overflow | nineteenth, its global route |
+| detailed route | no violation, no antenna | 0 violations, 0 antenna nets, after the tap stage's route too | sign-off, nineteenth |
+| tap stage, `[frozen]` against the route repair's layout | ports, logic, clock tree, placement, pins, pin order, outline kept | cells added 4 (`depth_clk_tap_buffer` and three slew buffers; the diodes are not counted), removed, resized and moved 0, 608 nets rerouted | sign-off, nineteenth |
+| depth bus at the pads (release 1.1.1) | hold at least +1.2 ns and setup at least +4.0 ns at slow | hold +1.413 ns, setup +4.299 ns at slow; +1.500 and +5.685 ns at fast | `flat_timing.tcl`, nineteenth |
+| `clk_core` high phase where the depth bus hold runs out (release 1.1.1) | at least 62% at slow | 66.2% at slow, 67.2% at fast; the board's range is 24% to 66% | `board_margins.tcl`, nineteenth |
+| setup, routed, all corners | met | +0.305 ns slow, +2.553 ns typical, +2.860 ns fast (func) | sign-off, nineteenth |
+| hold, routed, all corners | met | func +0.114, +0.113, +0.053 ns; shift +0.114, +0.113, +0.053 ns (slow, typical, fast) | sign-off, nineteenth |
+| electrical (slew, capacitance, fanout) | within Liberty's limits | 0 pins over at every corner | sign-off, nineteenth |
+| clock slew | at most 150 ps | 106.8 ps at typical | sign-off, nineteenth |
+| DRC on the sealed, filled GDS | clean | 0 counted, with density; the recommended `Pad.fR` markers lie inside the kit's cells and are not counted | sign-off, nineteenth |
+| LVS | clean | 26 of 26 | sign-off, nineteenth |
+| equivalence and RTL comparison | pass against the RTL | pass, 6 of 6 items each | sign-off, nineteenth |
+| static IR drop | 3% of 1.2 V per rail | 0.15% on VDD (1.85 mV), 0.13% on VSS (1.60 mV) | sign-off, nineteenth |
+| power on the workload | estimate | 36.93 mW at typical, 13.09 mW of it in the pad cells, 7.72 mW in the clock network | sign-off, nineteenth |
+| hold cells (release 1.1) | at most half of release 1.0.1's 2,514 | 742 | `clock_report.tcl`, nineteenth |
+| clock network cells (release 1.1) | at most half of release 1.0.1's 84,952 um2 | 35,972 um2, no `sg13g2_buf_16` | `clock_report.tcl`, nineteenth |
+| clock power (release 1.1) | at most two thirds of release 1.0.1's 15.62 mW | 7.72 mW | `clock_report.tcl`, nineteenth |
+| core power (release 1.1) | at least 15% below release 1.0.1's 31.87 mW | 23.84 mW (-25.2%) | sign-off, nineteenth |
+| `clk_core` rising-register spread (release 1.1) | at most 0.35 ns at slow | 0.416 ns, **missed** (release 1.2: 0.526 ns; release 1.0.1: 0.870 ns) | `clock_report.tcl`, nineteenth |
+| supply pad current | within the LEF's DC limits, every supply pad | worst core pad 4.52 mA, every south pad above 3 mA, worst I/O supply pad 1.98 mA, against 1,120 mA | `check_pad_current.py`, nineteenth |
+| flat timing through the pads | met | slow setup +0.305 ns, hold +0.114 ns; fast setup +2.860 ns, hold +0.053 ns; every port group met, the `ring_in` hold +0.089 ns at fast | `flat_timing.tcl`, nineteenth |
+| scan shift through every chain | passes, chains balanced within 5% | passes on the final netlist, chains of 1,445 to 1,446 | `scan_shift_sim.py`, nineteenth |
+| four-state reset check | no control output unknown after reset | passes on the final netlist, ID reads 0xB1D2 | `check_reset_x.py`, nineteenth |
+| pad order | north exactly as specified | pass, database and pad table | `check_pad_order.py`, nineteenth |
 
 ## Use
 
@@ -68,7 +64,7 @@ The layout figures are those of release 1.2's layout from the sixteenth run at c
 | `make own-checks` | the project's own sign-off scripts |
 | `make signoff` | the whole chip from a clean checkout: the route repair's layout (variant `eco`), the `depth_clk` tap on it (variant `depth`, the released layout), its sign-off, the own checks, the clock report and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the released layout (`SIGNOFF_VARIANT=depth`) in `build/views` |
-| `make depth` | the flow to the released layout: the route repair's final database and the `depth_clk` tap stage on it, finished to its GDS |
+| `make depth` | the flow to the released layout: the route repair's final database and the `depth_clk` tap stage on it, which also buffers the pins over their slew limit and puts a diode at the divider's clock inverter, finished to its GDS |
 | `make depth-image` | a layout picture framed on the `depth_clk` tap's cells and wiring |
 | `make clock-report` | the clock network, branch arrivals, balancing chains and hold cells of the final layout, with their workload power |
 | `make clock-image` | a layout picture of the final layout's clock network (`FINAL_ODB` names the database) |
@@ -85,7 +81,7 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 
 ## Open items
 
-- The `clk_core` rising-register spread target of release 1.1 is missed on both layouts. Three attempts in release 1.1 left the spread inside the large branches, whose subtrees keep long wires that the estimates before routing do not show ([trials](runs/clock_sized_trials.rst)). The ECO buffer's load makes the ungated branch 0.087 ns later. The target stands in `signoff/pending` under the project's own key `clk_core_spread_target`, which sign-off does not judge.
+- The `clk_core` rising-register spread target of release 1.1 is missed: 0.416 ns at slow on release 1.3's layout. Three attempts in release 1.1 left the spread inside the large branches, whose subtrees keep long wires that the estimates before routing do not show ([trials](runs/clock_sized_trials.rst)). The target stands in `signoff/pending` under the project's own key `clk_core_spread_target`, which sign-off does not judge.
 - The depth bus hold at the pads moves with the `clk_core` duty cycle, because `depth_clk` is divided on the falling edge. The board must keep the high phase within the range of the board timing sheet. The constraints time `clk_core` at 50% only. The minimum pulse widths were timed at both ends of that range by `scripts/pulse_width.tcl`.
 - A START written during a running BIST is held, and DONE may then rise at the end of either test, since the ring can see BUSY fall in the few core cycles between them. Software writes START only while BUSY reads 0. The bench sees only one of the two outcomes.
 - The kit's DRC deck marks the recommended exit length (`Pad.fR`, 7 um) at each of the 71 bond pads. Sign-off does not count these markers, since they lie inside the kit's cells, and clearing them needs a gap between the bond pads and the pad ring. With the deck's extra rules, `make padring-drc` also shows `Pad.d1R` and `Pad.kR` markers at the bond pads and 12 `metal1_pin_Offgrid` markers of the pad cells, with or without the supply straps.
@@ -94,10 +90,12 @@ The project needs the installed tools of the IHP SG13G2 flow: Yosys with `read_s
 - The repair on the routed layout holds the nets into the output pads, since the flow's mixed-corner view reads false hold misses on the forwarded `depth_clk`. Sign-off, one corner at a time, finds those outputs met.
 - The locked testbench's check that `depth_clk` divides `clk_core` by two cannot fire, because the block that checks the idle depth bus in core reset clears that check's variables at every `clk_core` edge outside reset. A scratch RTL whose `depth_clk` skips one toggle at about 26 us passed `ring_registers`, a case without frames. The check that `depth_clk` starts within 3 core cycles of a core reset works.
 - Of the mutant draws other than the default, seed 2 catches 13 of 20 in control logic against the bar of 14. Its one real control survivor acts only in test mode, which the locked testbench never drives, and the other six change no output (test plan, section Other mutant draws).
-- Release 1.3's layout, function revision 2 with the die held at 3,762 x 1,812 um, has not been built or signed off. On the eighteenth run's layout (die 1,808 um) the board's `clk_core` high-phase range would shrink to 30% to 68%, because the divider's reset recovery passes a weak inverter with a slow edge, and the `ring_in` hold falls to +0.077 ns at fast. Both are to be taken again on release 1.3's layout.
+- The board's `clk_core` high-phase range is 24% to 66% on release 1.3, against 20% to 67% on releases 1.1.1 and 1.2. The new layout's divider clock comes earlier against the reset synchronizer's clock, so the divider's reset recovery, which has the high phase, runs out at 23.0% at slow, and the depth bus hold at 66.2% at slow (board timing sheet, section Duty cycle). A board built for release 1.2 must check its clock source against the new range.
+- The route repair judges slews on its own extraction before its last reroute, and on release 1.3's route it left one memory pin over its Liberty slew limit at slow. The tap stage now buffers every such pin on the route's final extraction, but the route repair's own miss is not mended.
+- The divider's clock inverter sits in the full slot of the top row behind L1, so the antenna rounds cannot place a diode near it. The tap stage opens one site of the row blockage beside the slot for its diode.
 
 Function revisions 0 and 1 (releases up to 1.2) lose the vote of pixel (0,0) of a 131-pixel shot that the next shot start cuts in the following slot, or score it with the next shot's settings, and two events of one STATUS bit less than a `ring_clk` period apart can leave the bit at 0. Function revision 2 mends both, and frames 4 to 6 of `early_end_cancellation` and the end of `status_clear_and_reset_edges` test them (test plan, section Function revisions).
 
 ## Documents
 
-The specification with floorplan and clocking, the interface, the integration notes, the pad table, the board timing sheet, the design review, the test plan and the release notes are in [doc/](doc/index.rst). The board timing sheet, the integration notes and the specification's clocking section take their figures from release 1.1.1's layout of the fifteenth run, which release 1.2's equals in every clock and board figure, and the integration notes and the test plan name the older layout where a figure was not taken again. Run records, with the pictures of each run, are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the main figures of the three configurations (`binturong`, `binturong-depth` and `binturong-rev1`).
+The specification with floorplan and clocking, the interface, the integration notes, the pad table, the board timing sheet, the design review, the test plan and the release notes are in [doc/](doc/index.rst). The board timing sheet, the integration notes and the specification's clocking section take their figures from release 1.3's layout of the nineteenth run, and name the older layout where a figure was not taken again. Run records, with the pictures of each run, are in [runs/](runs/runs.rst), and `runs/signoff.csv` holds the main figures of the three configurations (`binturong`, `binturong-depth` and `binturong-rev1`).
