@@ -3,7 +3,8 @@
 # (variant eco), finished like that variant; it is the released layout
 depth_mk_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 depth_results := $(BACKEND_WORK)/results/ihp-sg13g2/binturong/depth
-$(eval $(call stage_stamp,depth,eco,eco/depth_clk.tcl eco/depth.mk flow/row_blockage.tcl))
+$(eval $(call stage_stamp,depth,eco,eco/depth_clk.tcl eco/depth.mk flow/row_blockage.tcl \
+  flow/macro_diodes.tcl flow/memory_pins.tcl))
 
 .PHONY: depth
 depth: $(stamps)/depth.done

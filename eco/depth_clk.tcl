@@ -7,13 +7,15 @@
 # tap must stay ungated, since the divider toggles outside frames and during
 # BIST.
 #
-# The same stage mends, on the same route, the last electrical misses that
-# sign-off finds on the start: every signal pin over its slew limit at either
-# corner of the start's extraction gets a buffer beside its driver that drives
-# that pin alone, and the inverter gets a diode beside it in the top row.
+# The same stage mends, on the same route, the last electrical misses of the
+# start: every signal pin over the flow's slew limit at either corner of the
+# start's extraction gets a buffer beside its driver that drives that pin
+# alone, with its memory diode, and the inverter gets a diode beside it in the
+# top row.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow row_blockage.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow macro_diodes.tcl]
 load_design 5_depth_start.odb 5_depth_start.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -222,7 +224,17 @@ foreach pin $core_pins driver $slew_drivers {
   set net [$driver getNet]
   set box [[$driver getInst] getBBox]
   set name depth_slew_buffer_$index
-  insert_buffer -buffer_cell [$slew_buffer_master getName] -load_pins $pin \
+
+  # a memory pin's diode moves with it
+  set loads [list $pin]
+  set pin_name [::pin_name [sta::sta_to_db_pin $pin]]
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [::macro_diode_pin $inst] eq $pin_name} {
+      lappend loads [get_pins [$inst getName]/A]
+    }
+  }
+  insert_buffer -buffer_cell [$slew_buffer_master getName] -load_pins $loads \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
     -buffer_name $name -net_name depth_slew_net_$index
   set inst [[::net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
@@ -233,6 +245,31 @@ foreach pin $core_pins driver $slew_drivers {
   lappend slew_nets $net [[$inst findITerm X] getNet]
   utl::info FLW 141 "depth_clk: [$inst getName] ([$slew_buffer_master getName]) drives [get_full_name $pin] from [[$driver getInst] getName]"
   incr index
+}
+
+# memory diodes that the slew buffers' nets lack
+# a memory's diode lands beyond the 40 um halo in front of its pins, so the
+# fillers give way up to 60 um from the pin
+set missing [::missing_macro_diodes $block]
+if {$missing ne {}} {
+  set removed 0
+  set reach [ord::microns_to_dbu 60]
+  foreach target $missing {
+    set box [[lindex $target 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width &&
+          [$box yMax] > $y - $reach && [$box yMin] < $y + $reach} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  utl::info FLW 144 "depth_clk: $removed filler cells removed for [llength $missing] memory diodes"
+  set new_cells [concat $new_cells [::add_macro_diodes $block]]
 }
 
 # diode at the inverter's input

@@ -21,3 +21,9 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.05
+
+# memory diodes
+source [file join [file dirname [file normalize [info script]]] macro_diodes.tcl]
+::legalize_macro_diodes $block [::add_macro_diodes $block]
+check_placement -verbose
+global_connect

@@ -15,9 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # the ring sits in the 40 um between the core and the pad ring and is tied to
 # the rails of the pad ring, which the VDD and VSS pads feed; each of those
-# pads also gets a strap of its own after pdngen (pad_straps.tcl)
+# pads also gets a strap of its own after pdngen (pad_straps.tcl). The
+# TopMetal2 sides are spaced 5 um, since the kit's TM2.bR asks that much
+# beside lines wider than 5 um over runs longer than 50 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 4.0} \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} -spacings {4.0 5.0} \
   -core_offsets {4.0 4.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 # the offset keeps every strap clear of the macro edges, where pdngen leaves

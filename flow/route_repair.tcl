@@ -8,10 +8,11 @@
 # violations on untouched routes (see the run record of the ECO trial).
 #
 # Steps: extraction as sign-off extracts, repair of slew, capacitance, setup
-# and hold on those parasitics with the ECO margins, legalization of the new
-# and resized cells only, incremental global and detailed route, supply
-# connection, then the antenna rounds that ORFS would otherwise have run
-# before this hook (SKIP_ANTENNA_REPAIR_POST_DRT).
+# and hold on those parasitics with the ECO margins, memory diodes for the
+# nets that the repair buffered, legalization of the new and resized cells
+# only, incremental global and detailed route, supply connection, then the
+# antenna rounds that ORFS would otherwise have run before this hook
+# (SKIP_ANTENNA_REPAIR_POST_DRT).
 #
 # Kept out of the repair:
 # - the clock network: the repair does not buffer or size clock nets, and no
@@ -23,6 +24,7 @@
 #   at a time, does not see.
 
 source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 
 proc ::route_repair_slacks {label} {
   foreach corner {slow fast} {
@@ -240,6 +242,7 @@ proc ::route_repair {} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  ::add_macro_diodes $block
 
   set changed [::legalize_changed $block $before]
   utl::info FLW 93 "route repair: $changed new or resized cells"

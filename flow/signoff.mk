@@ -49,8 +49,9 @@ $(eval $(call stage_stamp,place,floorplan,flow/place.tcl flow/scan_stitch.tcl fl
   flow/global_place_post.tcl flow/macro_inputs.tcl flow/memory_pins.tcl flow/depth_clock_driver.tcl \
   flow/row_blockage.tcl $(grade_place_inputs),$(if $(filter-out flat,$(CLOCK_PLAN)),CLOCK_PLAN=$(CLOCK_PLAN))))
 $(eval $(call stage_stamp,cts,place,flow/backend.mk flow/macro_clocks.tcl flow/cts.tcl flow/row_blockage.tcl))
-$(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl))
-$(eval $(call stage_stamp,route,grt,flow/route_repair.tcl flow/extraction.tcl))
+$(eval $(call stage_stamp,grt,cts,flow/global_route.tcl flow/congestion_image.tcl flow/macro_diodes.tcl \
+  flow/memory_pins.tcl))
+$(eval $(call stage_stamp,route,grt,flow/route_repair.tcl flow/extraction.tcl flow/macro_diodes.tcl))
 $(eval $(call stage_stamp,final,route,flow/parasitics.tcl flow/extraction.tcl flow/layout_image.tcl scripts/write_netlist.tcl))
 $(eval $(call stage_stamp,gds,final,flow/fill.py))
 
