@@ -215,35 +215,41 @@ foreach object $lifted {
 $buffer setLocation $x0 $y0
 $buffer setPlacementStatus PLACED
 
-# slew buffers, beside each driver
+# slew buffers, one beside each driver for all of its slow pins
+set groups [dict create]
+set drivers [dict create]
+foreach pin $core_pins driver $slew_drivers {
+  dict lappend groups [::pin_name $driver] $pin
+  dict set drivers [::pin_name $driver] $driver
+}
 set slew_buffer_master [$db findMaster [::eco_setting ECO_SLEW_BUFFER sg13g2_buf_4]]
 set new_cells [list $buffer]
 set slew_nets {}
 set index 0
-foreach pin $core_pins driver $slew_drivers {
+dict for {driver_name pins} $groups {
+  set driver [dict get $drivers $driver_name]
   set net [$driver getNet]
   set box [[$driver getInst] getBBox]
-  set name depth_slew_buffer_$index
 
   # a memory pin's diode moves with it
-  set loads [list $pin]
-  set pin_name [::pin_name [sta::sta_to_db_pin $pin]]
+  set pin_names [lmap pin $pins {::pin_name [sta::sta_to_db_pin $pin]}]
+  set loads $pins
   foreach other [$net getITerms] {
     set inst [$other getInst]
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [::macro_diode_pin $inst] eq $pin_name} {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [::macro_diode_pin $inst] in $pin_names} {
       lappend loads [get_pins [$inst getName]/A]
     }
   }
   insert_buffer -buffer_cell [$slew_buffer_master getName] -load_pins $loads \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-    -buffer_name $name -net_name depth_slew_net_$index
-  set inst [[::net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    -buffer_name depth_slew_buffer_$index -net_name depth_slew_net_$index
+  set inst [[::net_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
   if {$inst eq [$driver getInst] || [$inst getMaster] ne $slew_buffer_master} {
-    utl::error FLW 140 "depth_clk: no buffer was inserted for [get_full_name $pin]"
+    utl::error FLW 140 "depth_clk: no buffer was inserted for [get_full_name [lindex $pins 0]]"
   }
   lappend new_cells $inst
   lappend slew_nets $net [[$inst findITerm X] getNet]
-  utl::info FLW 141 "depth_clk: [$inst getName] ([$slew_buffer_master getName]) drives [get_full_name $pin] from [[$driver getInst] getName]"
+  utl::info FLW 141 "depth_clk: [$inst getName] ([$slew_buffer_master getName]) drives [join [lmap pin $pins {get_full_name $pin}] {, }] from [[$driver getInst] getName]"
   incr index
 }
 

@@ -8,10 +8,10 @@
 # violations on untouched routes (see the run record of the ECO trial).
 #
 # Steps: extraction as sign-off extracts, repair of slew, capacitance, setup
-# and hold on those parasitics with the ECO margins, memory diodes for the
-# nets that the repair buffered, legalization of the new and resized cells
-# only, incremental global and detailed route, supply connection, then the
-# antenna rounds that ORFS would otherwise have run before this hook
+# and hold on those parasitics with the ECO margins, with the memory diodes
+# kept on their pins' nets, legalization of the new and resized cells only,
+# incremental global and detailed route, supply connection, then the antenna
+# rounds that ORFS would otherwise have run before this hook
 # (SKIP_ANTENNA_REPAIR_POST_DRT).
 #
 # Kept out of the repair:
@@ -201,6 +201,68 @@ proc ::antenna_gates {} {
   utl::info FLW 95 "route repair: $sized cells sized for antenna, [check_antennas] nets still in violation"
 }
 
+# memory diodes back on their pins' nets
+# The repair counts a diode's pin against the fanout limit of 8, which
+# sign-off sets aside, so it splits some memory nets and leaves diodes behind
+# on the old net. Each such diode is moved to the net of the pin that it was
+# placed for, a buffer left driving nothing is removed, and a pin still
+# without a diode gets a new one.
+proc ::restore_macro_diodes {block} {
+  set diodes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL"} continue
+    set pin [::macro_diode_pin $inst]
+    if {$pin ne ""} {
+      dict set diodes $pin $inst
+    }
+  }
+  set moved 0
+  set left {}
+  foreach target [::missing_macro_diodes $block] {
+    set iterm [lindex $target 0]
+    set name [::pin_name $iterm]
+    if {![dict exists $diodes $name]} continue
+    set diode_pin [[dict get $diodes $name] findITerm A]
+    set old_net [$diode_pin getNet]
+    set net [$iterm getNet]
+    set held [list [$old_net isDoNotTouch] [$net isDoNotTouch]]
+    $old_net setDoNotTouch 0
+    $net setDoNotTouch 0
+    $diode_pin disconnect
+    $diode_pin connect $net
+    $old_net setDoNotTouch [lindex $held 0]
+    $net setDoNotTouch [lindex $held 1]
+    lappend left $old_net
+    incr moved
+  }
+
+  set removed 0
+  while {$left ne {}} {
+    set net [lindex $left 0]
+    set left [lrange $left 1 end]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || [llength [$net getBTerms]] || [$net isDoNotTouch]
+        || ![regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$driver getMaster] getName]]} continue
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend left $input_net
+    }
+  }
+  utl::info FLW 163 "route repair: $moved memory diodes moved back to their pins' nets, $removed buffers left without loads removed"
+  ::add_macro_diodes $block
+}
+
 proc ::route_repair {} {
   set block [ord::get_db_block]
   set prefix $::env(RESULTS_DIR)/5_2_repair
@@ -239,10 +301,15 @@ proc ::route_repair {} {
   set before [::cell_masters $block]
 
   global_route -start_incremental
+  ::restore_macro_diodes $block
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  ::add_macro_diodes $block
+
+  # the hold buffers' nets with their pins' diodes
+  ::restore_macro_diodes $block
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  ::restore_macro_diodes $block
 
   set changed [::legalize_changed $block $before]
   utl::info FLW 93 "route repair: $changed new or resized cells"
