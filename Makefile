@@ -13,7 +13,7 @@ include eco/depth.mk
 .PHONY: help cases model-test bench function early-check floorplan-check scan-check ci
 
 help:
-	@echo "make ci          checks run on every landing (function, model, flow to placement, early sign-off, floorplan)"
+	@echo "make ci          checks run on every landing (function, model, flow to placement, early sign-off, floorplan, layout check cases)"
 	@echo "make bench       the testbench runs on the RTL"
 	@echo "make function    bench, coverage and mutants"
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -47,4 +47,4 @@ $(PLACED_NETLIST): $(PLACED_ODB)
 scan-check: $(PLACED_NETLIST)
 	python3 scripts/scan_shift_sim.py $< --folder build/scan_shift
 
-ci: model-test function place-checks early-check floorplan-check scan-check
+ci: model-test function place-checks early-check floorplan-check scan-check layout-check-cases

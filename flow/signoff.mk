@@ -203,6 +203,7 @@ define own_checks_of
 	  FLAT_NETLIST=$(call variant_results,$(1))/6_final.v \
 	  FLAT_SPEF_slow=$(call variant_results,$(1))/6_final_slow.spef \
 	  FLAT_SPEF_fast=$(call variant_results,$(1))/6_final_fast.spef \
+	  CHIP_GDS=$(call variant_results,$(1))/binturong_chip.gds \
 	  PLACED_ODB=$(backend_results)/3_place.odb SIGNOFF_IR=$(2)/ir CHECKS_WORK=$(3) \
 	  RESET_X_ARGS="$(4)" own-checks
 endef

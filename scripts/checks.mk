@@ -6,6 +6,10 @@ PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
 FINAL_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CHECKS_WORK ?= $(checks_repo)/build/checks
 SIGNOFF_IR ?= $(checks_repo)/build/signoff/binturong/ir
+CHIP_GDS ?= $(FLOW_RESULTS)/binturong_chip.gds
+CHIP_TOP ?= binturong_chip
+# layouts written by tests/cases/make_layout_cases.py at run time
+LAYOUT_CASES ?= $(CHECKS_WORK)/layout_cases
 
 # flat timing inputs, one SPEF per corner. With FLAT_PLACED set to a
 # database, that database is timed with parasitics estimated from placement.
@@ -16,6 +20,7 @@ FLAT_PLACED ?=
 FLAT_TREE ?= 0
 
 own_checks := reset-x-check scan-shift-check pad-order-check utilization-check pad-current-check flat-timing-slow flat-timing-fast \
+  antenna-strict-check topmetal2-space-check \
   $(if $(filter 133,$(SPEED_GRADE)),spares-check)
 
 .PHONY: own-checks flat-timing clock-report clock-image spares-check $(own_checks)
@@ -76,3 +81,45 @@ clock-image:
 	mkdir -p $(CHECKS_WORK)
 	CLOCK_IMAGE_ODB=$(FINAL_ODB) CLOCK_IMAGE=$(CHECKS_WORK)/clock_image.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash $(checks_repo)/scripts/clock_image.tcl
+
+.PHONY: antenna-strict-check topmetal2-space-check layout-check-cases
+
+# antenna rules with a diffusion counted from the layer that joins it, gates
+# named from the final database; the full chip takes over half an hour
+antenna-strict-check:
+	python3 $(checks_repo)/scripts/check_antenna_strict.py $(CHIP_GDS) --top $(CHIP_TOP) --database $(FINAL_ODB) \
+	  --work $(CHECKS_WORK)/antenna_strict
+
+topmetal2-space-check:
+	python3 $(checks_repo)/scripts/check_topmetal2_space.py $(CHIP_GDS) --top $(CHIP_TOP) --work $(CHECKS_WORK)/topmetal2_space
+
+# Generated layouts, each with the verdict it must get: check:case:verdict.
+# A FAIL counts only as a verdict on markers, never as a check that could not
+# run. The kit's own deck runs on two of them to show what the strict deck adds.
+layout_cases := strict:antenna_over:FAIL strict:antenna_standing:PASS strict:antenna_diode_metal1:PASS \
+  strict:antenna_diode_metal3:FAIL kit:antenna_over:FAIL kit:antenna_diode_metal3:PASS \
+  topmetal2:topmetal2_close:FAIL topmetal2:topmetal2_narrow:FAIL topmetal2:topmetal2_spaced:PASS \
+  topmetal2:topmetal2_short:PASS
+
+layout-check-cases:
+	python3 $(checks_repo)/tests/cases/make_layout_cases.py --out $(LAYOUT_CASES)
+	@failed=""; \
+	for entry in $(layout_cases); do \
+	  check=$${entry%%:*}; name=$${entry#*:}; name=$${name%:*}; expected=$${entry##*:}; \
+	  case $$check in \
+	    strict) command="check_antenna_strict.py" ;; \
+	    kit) command="check_antenna_strict.py --kit-deck" ;; \
+	    topmetal2) command="check_topmetal2_space.py" ;; \
+	  esac; \
+	  output=$(LAYOUT_CASES)/$$check-$$name.txt; \
+	  python3 $(checks_repo)/scripts/$$command $(LAYOUT_CASES)/$$name.gds --top $$name \
+	    --work $(LAYOUT_CASES)/$$check-$$name > $$output 2>&1; \
+	  status=$$?; verdict=$$(tail -n 1 $$output); \
+	  if [ $$status -eq 0 ] && echo "$$verdict" | grep -Eq '^[a-z0-9-]+ PASS '; then got=PASS; \
+	  elif [ $$status -eq 1 ] && echo "$$verdict" | grep -Eq '^[a-z0-9-]+ FAIL [0-9]+ .*markers'; then got=FAIL; \
+	  else got="no verdict"; fi; \
+	  echo "$$check $$name: $$got, expected $$expected ($$verdict)"; \
+	  [ "$$got" = "$$expected" ] || failed="$$failed $$check:$$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "layout check cases FAIL:$$failed"; exit 1; fi; \
+	echo "layout check cases PASS"
