@@ -8,8 +8,8 @@
 # violations on untouched routes (see the run record of the ECO trial).
 #
 # Steps: extraction as sign-off extracts, repair of slew, capacitance, setup
-# and hold on those parasitics with the ECO margins, with the memory diodes
-# kept on their pins' nets, legalization of the new and resized cells only,
+# and hold on those parasitics with the ECO margins, the memory diodes back
+# on their pins' nets, legalization of the new and resized cells only,
 # incremental global and detailed route, supply connection, then the antenna
 # rounds that ORFS would otherwise have run before this hook
 # (SKIP_ANTENNA_REPAIR_POST_DRT).
@@ -204,9 +204,10 @@ proc ::antenna_gates {} {
 # memory diodes back on their pins' nets
 # The repair counts a diode's pin against the fanout limit of 8, which
 # sign-off sets aside, so it splits some memory nets and leaves diodes behind
-# on the old net. Each such diode is moved to the net of the pin that it was
-# placed for, a buffer left driving nothing is removed, and a pin still
-# without a diode gets a new one.
+# on the old net. After the repair each such diode is moved to the net of the
+# pin that it was placed for, unless it is the old net's last load, and a pin
+# still without a diode gets a new one. No repair may follow these edits: the
+# repair commands stop on parasitics that an edit left invalid (EST-0104).
 proc ::restore_macro_diodes {block} {
   set diodes [dict create]
   foreach inst [$block getInsts] {
@@ -217,13 +218,23 @@ proc ::restore_macro_diodes {block} {
     }
   }
   set moved 0
-  set left {}
+  set kept 0
   foreach target [::missing_macro_diodes $block] {
     set iterm [lindex $target 0]
     set name [::pin_name $iterm]
     if {![dict exists $diodes $name]} continue
     set diode_pin [[dict get $diodes $name] findITerm A]
     set old_net [$diode_pin getNet]
+    set loads 0
+    foreach other [$old_net getITerms] {
+      if {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads < 2} {
+      incr kept
+      continue
+    }
     set net [$iterm getNet]
     set held [list [$old_net isDoNotTouch] [$net isDoNotTouch]]
     $old_net setDoNotTouch 0
@@ -232,34 +243,9 @@ proc ::restore_macro_diodes {block} {
     $diode_pin connect $net
     $old_net setDoNotTouch [lindex $held 0]
     $net setDoNotTouch [lindex $held 1]
-    lappend left $old_net
     incr moved
   }
-
-  set removed 0
-  while {$left ne {}} {
-    set net [lindex $left 0]
-    set left [lrange $left 1 end]
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads || $driver eq "" || [llength [$net getBTerms]] || [$net isDoNotTouch]
-        || ![regexp {^sg13g2_(buf|dlygate\w*)_\d+$} [[$driver getMaster] getName]]} continue
-    set input_net [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    if {$input_net ne "NULL"} {
-      lappend left $input_net
-    }
-  }
-  utl::info FLW 163 "route repair: $moved memory diodes moved back to their pins' nets, $removed buffers left without loads removed"
+  utl::info FLW 163 "route repair: $moved memory diodes moved back to their pins' nets, $kept kept as their nets' last load"
   ::add_macro_diodes $block
 }
 
@@ -301,14 +287,9 @@ proc ::route_repair {} {
   set before [::cell_masters $block]
 
   global_route -start_incremental
-  ::restore_macro_diodes $block
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-  # the hold buffers' nets with their pins' diodes
-  ::restore_macro_diodes $block
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   ::restore_macro_diodes $block
 
   set changed [::legalize_changed $block $before]
