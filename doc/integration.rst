@@ -3,7 +3,7 @@ Integration notes
 
 Binturong-DPU replaces the processor of the short-range lidar board. It takes the timestamp bus of the 64 x 48 SPAD sensor die, talks to the host FPGA over the register ring and sends depth frames to the FPGA on the depth bus. Its 71 pads bond to the 72-lead QFN of the previous part, so the board keeps its footprint and pinout. The die is 3,762 x 1,812 um, fixed at RTL freeze (commit ``0d85375``).
 
-The layout of these notes is release 1.3's, a new layout of function revision 2 (ID 0xB1D2) that the nineteenth sign-off run built from the RTL with ``make signoff`` of commit ``aaa24bd``. Its flow stages before the ``depth_clk`` tap ran at commit ``9d88476`` with the same inputs. The flow places and routes it with its route repair (variant ``eco``) and runs the ``depth_clk`` tap of release 1.1.1 on it as a scripted stage (variant ``depth``), and ``signoff/binturong_depth.toml`` signs it off. Besides the tap, that stage places an antenna diode beside the divider's clock inverter, in a site of the top-row blockage that it opens, and three ``sg13g2_buf_4`` that bring three memory pins within their slew limit (board timing sheet, section Depth bus). The sign-off and the release run pass on it (section Limitations), so release 1.3's layout is signed off. The supply currents, the power, the board margins, the scan chains and the views below were taken on release 1.3's layout. Figures that depend only on the RTL, the pad ring or the floorplan, and were not taken again, name the layout they come from: the fifth sign-off run's (a clean ``make signoff`` at commit ``e079f53``), the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). Every figure names the run that made it.
+The layout of these notes is release 1.3.1's, function revision 2 (ID 0xB1D2) laid out again with a diode at every memory input and at every gate that a memory drives, and with the core ring's TopMetal2 nets 5 um apart. The twentieth sign-off run built it with ``make signoff`` of commit ``d6b1eb6``, whose route repair and ``depth_clk`` tap stage ran again in the clone of its first build (commit ``f187558``), whose earlier stages have the same inputs. The flow places and routes it with its route repair (variant ``eco``) and runs the ``depth_clk`` tap of release 1.1.1 on it as a scripted stage (variant ``depth``), and ``signoff/binturong_depth.toml`` signs it off. Besides the tap, that stage places an antenna diode beside the divider's clock inverter, in a site of the top-row blockage that it opens, and four ``sg13g2_buf_4`` that bring eight memory pins within their slew limit (board timing sheet, section Depth bus). The sign-off and the release run pass on it (section Limitations), so release 1.3.1's layout is signed off. The supply currents, the power, the board margins, the scan chains and the views below were taken on release 1.3.1's layout. Figures that depend only on the RTL, the pad ring or the floorplan, and were not taken again, name the layout they come from: the fifth sign-off run's (a clean ``make signoff`` at commit ``e079f53``), the third route's (commit ``d7616cb``, the second sign-off run) or that of commit ``6598087`` (the first sign-off run). Every figure names the run that made it.
 
 Supplies
 --------
@@ -22,15 +22,15 @@ The core supply pads carry the currents of the sign-off IR run, at the typical c
 =======  ====  ========  ======================  ==============  ===============================================
 Rail     Pads  Total     Largest pad             Share of limit  Run
 =======  ====  ========  ======================  ==============  ===============================================
-VDD      6     19.87 mA  4.46 mA, east 11        0.4%            pad current check, nineteenth run, ``aaa24bd``
-VSS      6     19.87 mA  4.52 mA, east 12        0.4%            pad current check, nineteenth run, ``aaa24bd``
-IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, nineteenth run, ``aaa24bd``
-IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, nineteenth run, ``aaa24bd``
+VDD      6     19.90 mA  4.46 mA, east 11        0.4%            pad current check, twentieth run, ``d6b1eb6``
+VSS      6     19.90 mA  4.53 mA, east 12        0.4%            pad current check, twentieth run, ``d6b1eb6``
+IOVDD    4     3.96 mA   1.98 mA, north 36, 38   0.2%            pad current check, twentieth run, ``d6b1eb6``
+IOVSS    4     3.96 mA   1.98 mA, north 37, 39   0.2%            pad current check, twentieth run, ``d6b1eb6``
 =======  ====  ========  ======================  ==============  ===============================================
 
-Every core supply pad has a strap of its own to the core ring, so the six pairs share the core current. On release 1.3's layout each core pad carries 2.53 to 4.52 mA, and the south pads 3.12 to 3.74 mA (release 1.1.1: 2.51 to 4.52 mA and 3.09 to 3.70 mA). In release 1.0.1 (tenth run) the core pads carried 3.40 to 6.05 mA, and before the straps (seventh run) the south pads carried 0.02 to 0.06 mA and the east and west pads up to 8.74 mA.
+Every core supply pad has a strap of its own to the core ring, so the six pairs share the core current. On release 1.3.1's layout each core pad carries 2.53 to 4.53 mA, and the south pads 3.13 to 3.74 mA (release 1.3: 2.53 to 4.52 mA and 3.12 to 3.74 mA). In release 1.0.1 (tenth run) the core pads carried 3.40 to 6.05 mA, and before the straps (seventh run) the south pads carried 0.02 to 0.06 mA and the east and west pads up to 8.74 mA.
 
-The core current is that of 23.8 mW at 1.2 V (also 23.8 mW in release 1.1.1, 23.7 mW in release 1.1 and 31.9 mW in release 1.0.1). Sign-off's power figure of 36.93 mW on the same layout adds 13.09 mW in the pad cells, which matches the I/O supply current in the table at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together (fifteenth run, not taken again). If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
+The core current is that of 23.9 mW at 1.2 V (23.8 mW in releases 1.3 and 1.1.1, 23.7 mW in release 1.1 and 31.9 mW in release 1.0.1). Sign-off's power figure of 36.97 mW on the same layout adds 13.09 mW in the pad cells, which matches the I/O supply current in the table at 3.3 V. The I/O figures are averages over the workload at the typical corner and are estimates. ``depth_clk`` runs continuously and takes 2.76 mA of them, 1.90 mA into its board load at 57.5 MHz and 0.87 mA in its pad cell. While a frame is sent the two north pairs carry about 6.5 mA together (fifteenth run, not taken again). If all eight ``depth_data`` bits switched at every ``depth_clk`` cycle, the same figures per toggle give 13.8 mA, 6.9 mA per pad. The depth bus and ``depth_clk`` therefore load only the two north pairs (pads 36 to 39), and the board's IOVDD decoupling belongs at those pins.
 
 Pads and clocks
 ---------------
@@ -53,7 +53,7 @@ Power-up and reset
 
 1. Hold ``rst_n`` low and bring up VDD and IOVDD.
 2. Start ``clk_core`` and ``ring_clk``. Release ``rst_n`` once both supplies are in range and it has been low for at least 20 ``clk_core`` cycles (174 ns), the shortest reset that the testbench applies.
-3. Hold ``ring_strobe`` low for the first two ``ring_clk`` edges after the release. The RTL samples the first frame bit at edge 3, and in silicon a synchronizer can take one more edge, so the first frame should begin at edge 4 or later. Read ID to check the ring. It reads 0xB1D2 on release 1.3 parts (four-state reset check of the nineteenth run's final netlist), 0xB1D1 on release 1.2 parts and 0xB1D0 on parts up to release 1.1.1, and software that runs BIST should read ID[3:0], the function revision, as described below.
+3. Hold ``ring_strobe`` low for the first two ``ring_clk`` edges after the release. The RTL samples the first frame bit at edge 3, and in silicon a synchronizer can take one more edge, so the first frame should begin at edge 4 or later. Read ID to check the ring. It reads 0xB1D2 on release 1.3 and 1.3.1 parts (four-state reset check of the twentieth run's final netlist), 0xB1D1 on release 1.2 parts and 0xB1D0 on parts up to release 1.1.1, and software that runs BIST should read ID[3:0], the function revision, as described below.
 4. The core clears its memories after the release and takes its first shot start at about 4.5 us (``clk_core`` edge 520 and two ``ts_clk`` edges, as the interface specification, section Resets, gives).
 5. Run the BIST if required, write the settings and start the laser.
 
@@ -82,12 +82,12 @@ Test mode and scan
 
 On the board ``test_mode``, ``scan_en`` and ``scan_in`` are tied low, and ``scan_out`` is left open. For the scan test the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` high and drives one 25 MHz clock on ``clk_core``, ``ts_clk`` and ``ring_clk``. With ``test_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n`` reaches the registers directly, and all clock gates are open. The tester changes ``test_mode`` and ``scan_en`` only while the clocks are stopped, holds the functional inputs and masks the functional outputs while it shifts.
 
-Four chains run from ``scan_in[i]`` to ``scan_out[i]``. From release 1.1 each chain is ordered by clock gate, so that neighbours in a chain share a branch of the tree. In release 1.3's layout the chains hold 1,445, 1,445, 1,445 and 1,446 registers, with one lockup latch each in chains 0 and 3, and the scan shift simulation passes on all four (nineteenth run). Release 1.2's chains held 1,443 to 1,444 registers. The shift budgets at the pads are in the board timing sheet, and all of them are met on that layout. The project makes no test patterns and has measured no fault coverage.
+Four chains run from ``scan_in[i]`` to ``scan_out[i]``. From release 1.1 each chain is ordered by clock gate, so that neighbours in a chain share a branch of the tree. In release 1.3.1's layout the chains hold 1,445, 1,445, 1,445 and 1,446 registers, with one lockup latch each in chains 0 and 3, and the scan shift simulation passes on all four (twentieth run). Release 1.2's chains held 1,443 to 1,444 registers. The shift budgets at the pads are in the board timing sheet, and all of them are met on that layout. The project makes no test patterns and has measured no fault coverage.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the signed layout (the results of ``SIGNOFF_VARIANT``, by default variant ``depth``) into ``build/views``, and ``make signoff`` builds them after the sign-off run. Each input can be given on its own with the ``VIEWS_*`` variables. The target fails when a timing model differs from flat timing of its corner by more than 0.010 ns at any compared port figure. ``make pad-table`` writes the pad table from the same database and checks the pad order. The views below were built from release 1.3's layout by the nineteenth run (commit ``aaa24bd``).
+``make views`` builds the views from the signed layout (the results of ``SIGNOFF_VARIANT``, by default variant ``depth``) into ``build/views``, and ``make signoff`` builds them after the sign-off run. Each input can be given on its own with the ``VIEWS_*`` variables. The target fails when a timing model differs from flat timing of its corner by more than 0.010 ns at any compared port figure. ``make pad-table`` writes the pad table from the same database and checks the pad order. The views below were built from release 1.3.1's layout in the twentieth run's clone (commit ``d6b1eb6``), by ``make views`` beside its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ Hand-off views
      - not simulated as a view
    * - Physical netlist
      - ``binturong_chip_physical.v``
-     - every instance with its supply pins (126,527 instances)
+     - every instance with its supply pins (128,194 instances)
      - not simulated
    * - Parasitics
      - ``binturong_chip_slow.spef``, ``_fast.spef``
@@ -126,7 +126,7 @@ Hand-off views
      - the constraints of both modes. The functional file sets the core period and reads the common file
      - copy
 
-The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.049 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of release 1.3's layout, nineteenth run, commit ``aaa24bd``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
+The timing models hold late clock-to-output arcs only. A board timer that reads them is therefore optimistic by 0.015 to 0.049 ns on the hold of the depth bus and ``ring_out`` and on the setup of the depth bus against ``depth_clk`` (views check of release 1.3.1's layout, twentieth run, commit ``d6b1eb6``). With no OCV in the models, its port margins are also larger than those of the board timing sheet, which govern. The typical model rests on the nominal extraction without a corner scale and is an estimate. The board timer must define ``depth_clk`` at the chip's pin, since the model gives it as a plain output.
 
 Metal-only changes
 ------------------
@@ -143,7 +143,7 @@ A change is made on the grade's final database (flow variant ``eco`` of ``build/
 Tools and kit
 -------------
 
-Release 1.3's layout, the fifth run's, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there. The nineteenth run's logs report the same Yosys, OpenROAD, KLayout, Magic and ``signoff`` versions as the table. Its Netgen version was not read from them.
+Release 1.3.1's layout, release 1.3's, the fifth run's, the third route's and the layout of commit ``6598087`` were built and checked on the build machine with the tools installed there. The twentieth run ran on a newly installed machine, whose tools report the versions of the table (read with each tool's version option on that machine), and its ``signoff`` reports 1.6d.
 
 ======================================  ===========================================  ========================================
 Tool or library                         Version                                      Use
@@ -177,11 +177,17 @@ Limitations
      - Effect
      - State
    * - Sign-off verdict
-     - The nineteenth sign-off run, ``make signoff`` of commit ``aaa24bd``, ended ``SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, record`` on release 1.3's layout, and the own checks and the views check that follow it passed. Setup is met at every corner (+0.305 ns slow, +2.553 ns typical, +2.860 ns fast), hold is met (func +0.114 ns slow, +0.113 ns typical, +0.053 ns fast), the depth bus hold at the pads is +1.413 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (106.8 ps), DRC, LVS (26 of 26) and IR (0.15% on VDD, 0.13% on VSS) pass. The ``depth_clk`` stage now mends the slew at three memory pins and the antenna ratio of its own net. ``signoff run --release`` on the same layout ended ``SIGNOFF PASS binturong-depth: 32 passed; not applicable: rebuilt, levels``. Release 1.2 passed its sign-off in the sixteenth run (release notes).
+     - The twentieth sign-off run, ``make signoff`` of commit ``d6b1eb6``, ended ``SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, record`` on release 1.3.1's layout, and the own checks and the views check passed on the same layout. Setup is met at every corner (+0.412 ns slow, +2.545 ns typical, +2.858 ns fast), hold is met (func +0.091 ns slow, +0.096 ns typical, +0.048 ns fast), the depth bus hold at the pads is +1.421 ns at slow, no pin is over its slew, capacitance or fanout limit, no net breaks an antenna rule, and clock slew (107.4 ps), DRC, LVS (26 of 26) and IR (0.14% on VDD, 0.13% on VSS) pass. The own checks find no antenna marker with each memory's own wire and no TM2.bR marker in the GDS. ``signoff run --release`` on the same layout ended ``SIGNOFF PASS binturong-depth: 32 passed; not applicable: rebuilt, levels``. Release 1.2 passed its sign-off in the sixteenth run (release notes).
      - signed off
    * - Antenna net at a memory input buffer
      - On the fifth run's layout one net broke the antenna rule: from the hold delay cell ``hold18637`` to the memory input buffer ``place12376`` (``sg13g2_buf_1``) at the BIST address of a line-buffer memory, 181 um of Metal2 at ratio 209.99 against 200. The diode rounds placed diodes beside the gate, but the router joined them above Metal2, where they do not count for that layer.
-     - closed on release 1.1.1's layout (fifteenth run), where the flow sized the buffer to ``sg13g2_buf_2`` (ratio 178). On release 1.3's layout sign-off counts no antenna violation (nineteenth run, ``aaa24bd``)
+     - closed on release 1.1.1's layout (fifteenth run), where the flow sized the buffer to ``sg13g2_buf_2`` (ratio 178). On release 1.3.1's layout sign-off counts no antenna violation (twentieth run, ``d6b1eb6``)
+   * - Antenna faults inside the memories' wire
+     - Sign-off judges a memory pin by the memory's abstract. In release 1.3's GDS, counted with the memory's own wire and with a diffusion counted only from the metal that joins it, line-buffer bank 2's ``A_BIST_ADDR[0]`` had a ratio of 243 against 200 on Metal2.
+     - closed on release 1.3.1's layout, whose memory inputs and memory-driven gates each have a diode; the own strict antenna check finds no marker (twentieth run, ``d6b1eb6``)
+   * - Core ring spacing on TopMetal2
+     - Release 1.3's core ring had its two TopMetal2 nets 4 um apart over its whole run, which breaks the kit's recommended rule TM2.bR (5 um beside lines wider than 5 um over more than 50 um). The kit's own deck, which sign-off runs, misses it because its check is shielded.
+     - closed on release 1.3.1's layout, where the nets are 5 um apart; the own TM2.bR check finds no marker (twentieth run, ``d6b1eb6``)
    * - ``Pad.fR`` markers
      - The kit's deck marks its recommended 7 um exit length at each place where a bond pad abuts its I/O pad, 899 markers inside the kit's cells. A gap between bond pad and I/O pad would clear them.
      - not counted by sign-off. The pad ring is unchanged
@@ -198,7 +204,7 @@ Limitations
      - Late-only clock-to-output arcs and no OCV, as given under Hand-off views.
      - open
    * - ``clk_core`` duty cycle
-     - The SDC times ``clk_core`` at 50%. On release 1.3's layout the depth bus hold is met up to a high phase of 66.2% of the period at slow and 67.2% at fast, and the divider's reset recovery from 23.0% up at slow, as the board timing sheet shows. The board's range is 24% to 66%, narrower than the 20% to 67% of releases 1.1.1 and 1.2, so a board built for release 1.2 must check its ``clk_core`` source against it. Release 1.1 met the hold up to 55.0% only, since its divider's clock passed the ungated branch's balancing delay, and the ``depth_clk`` tap takes that clock from ahead of the last balancing cell. The minimum pulse widths at the clock pins of ``clk_core`` were timed at 24% and 66% (and at 20% and 67%) at slow and fast and keep a positive margin at both ends (board timing sheet, section Duty cycle).
+     - The SDC times ``clk_core`` at 50%. On release 1.3.1's layout the depth bus hold is met up to a high phase of 66.3% of the period at slow and 67.3% at fast, and the divider's reset recovery from 22.7% up at slow, as the board timing sheet shows. The board's range is 23% to 66% (release 1.3: 24% to 66%), narrower than the 20% to 67% of releases 1.1.1 and 1.2, so a board built for release 1.2 must check its ``clk_core`` source against it. Release 1.1 met the hold up to 55.0% only, since its divider's clock passed the ungated branch's balancing delay, and the ``depth_clk`` tap takes that clock from ahead of the last balancing cell. The minimum pulse widths at the clock pins of ``clk_core`` were timed at 23% and 66% (and at 20% and 67%) at slow and fast and keep a positive margin at both ends (board timing sheet, section Duty cycle).
      - board requirement, not in the SDC
    * - I/O ring rails
      - The supply rails inside the pad cells are not checked by the IR run or the pad current check, which covers each supply pad's own pin only.

@@ -1,6 +1,37 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 of Binturong-DPU is release 1.3's function, revision 2 (ID 0xB1D2), laid out again to mend two faults of the kit's rules in release 1.3's GDS that sign-off does not show. Its design files are those of commit ``d6b1eb6``, and the commits after it change documents, run records and the own checks' records. The RTL, the constraints, the floorplan's die and macros, the placement and the clock tree are release 1.3's. The flow changes in three places:
+
+- The core ring's TopMetal2 nets are 5 um apart, against 4 um before. The kit's recommended rule TM2.bR asks 5 um beside lines wider than 5 um over runs longer than 50 um, and release 1.3's ring broke it along both of its TopMetal2 sides.
+- Every memory input gets an ``sg13g2_antennanp`` in front of its pin, beyond the 40 um halo, and every gate that a memory output drives gets one beside it, before global routing (``flow/macro_diodes.tcl``). The router's antenna check judges a memory pin by the memory's abstract, while the GDS holds the memory's own wire, and there a driver or diode counts only from the metal that joins it. On release 1.3's layout one memory input broke the rule so (line-buffer bank 2's ``A_BIST_ADDR[0]``, 243 against 200 on Metal2). The route repair keeps each diode on its pin's net, and the ``depth_clk`` tap stage moves a memory pin's diode with the pin and gives each slow driver one buffer for all its slow pins.
+- Two own checks run on the released GDS: the kit's antenna deck with a diffusion counted only from the metal that joins it (``scripts/check_antenna_strict.py``), and TM2.bR without the shielding with which the kit's deck misses two wide lines side by side (``scripts/check_topmetal2_space.py``). ``make layout-check-cases``, which CI runs, shows each failing on small generated layouts.
+
+The twentieth whole sign-off run built the layout in three goes in one clone (``runs/signoff_twentieth.rst``). The first, ``make signoff SIGNOFF_ARGS=--record`` of ``f187558`` with ``build/`` empty, stopped in the tap stage, where three slew buffers beside one hold delay cell found no site. The second, at ``8d89388``, stopped at the route repair's first command, because the diodes had been moved before it. At ``d6b1eb6`` the route repair and the tap stage ran again on the same global route, whose inputs had not changed, and ``make signoff SIGNOFF_ARGS=--record`` ended ``SIGNOFF PASS binturong-depth: 31 passed; not applicable: rebuilt, levels, record``. The own checks passed on that layout, the strict antenna check and the TM2.bR check with no marker. ``signoff run --release`` on that layout ended ``SIGNOFF PASS binturong-depth: 32 passed; not applicable: rebuilt, levels``.
+
+=====================================  ==================================  ==================================
+figure                                 release 1.3 (nineteenth run)        release 1.3.1 (twentieth run)
+=====================================  ==================================  ==================================
+setup WNS, slow / typical / fast       +0.305 / +2.553 / +2.860 ns         +0.412 / +2.545 / +2.858 ns
+hold WNS func, slow / typical / fast   +0.114 / +0.113 / +0.053 ns         +0.091 / +0.096 / +0.048 ns
+depth bus hold / setup at the pads     +1.413 / +4.299 ns slow             +1.421 / +4.509 ns slow
+``ring_in`` hold at the pads           +0.427 ns slow, +0.089 ns fast      +0.456 ns slow, +0.100 ns fast
+board's ``clk_core`` duty cycle        24% to 66%                          23% to 66%
+``clk_core`` rising spread, slow       0.416 ns                            0.406 ns
+memory diodes                          none                                3,802
+cell area                              696,314 um2                         722,759 um2
+hold cells                             742                                 737
+power on the workload (estimate)       36.93 mW                            36.97 mW
+static IR drop                         0.15% on VDD, 0.13% on VSS          0.14% on VDD, 0.13% on VSS
+strict antenna and TM2.bR markers      1 net, 2 markers                    none
+DRC / LVS                              0 counted / 26 of 26                0 counted / 26 of 26
+=====================================  ==================================  ==================================
+
+The diodes take 3.8% more cell area and 2.1% more wire. The board's ``clk_core`` high-phase range widens to 23% to 66% (board timing sheet, section Duty cycle). The clock spread target of release 1.1 is still missed and stays in ``signoff/pending``.
+
 Release 1.3
 -----------
 

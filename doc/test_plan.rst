@@ -85,7 +85,7 @@ Sign-off
 
 ``signoff run`` judges the design with its own checks: the bench on the RTL and both netlists, coverage (90% of lines and branches, from RTL freeze), mutants (85% of 30 over all modules and 70% of 20 in control logic, from the first landing whose bench passes), equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics and 5% OCV, port budgets, clocks and skew at port registers, electrical limits, placement, routing, antennas, the power grid, static IR drop, DRC and LVS. The throughput target is a goal on the bench figure ``core_cycles_per_pixel``. A surviving mutant is answered with a better test.
 
-CI runs ``make ci`` on every landing: the model's own tests, ``signoff run --only lock,design,bench,mutants``, the flow through global placement with its checks, ``signoff run --early`` on the placed database, the floorplan script and the scan shift simulation.
+CI runs ``make ci`` on every landing: the model's own tests, ``signoff run --only lock,design,bench,mutants``, the flow through global placement with its checks, ``signoff run --early`` on the placed database, the floorplan script, the scan shift simulation and the two own layout checks on their generated cases (``make layout-check-cases``).
 
 Results
 -------
@@ -95,18 +95,18 @@ Check                                                 Result                    
 ====================================================  ==================================================  ==========================================
 lock, design and bench on the RTL                     pass, 12 of 12 cases                                ``--only lock,design,bench``, 20 to 21 s
 ``core_cycles_per_pixel``                             2.000 (goal 2.0)                                    ``workload_room_scene``
-mutants over all modules                              30 of 30 (bar 26), one more proved equivalent       nineteenth sign-off run, ``aaa24bd``
+mutants over all modules                              30 of 30 (bar 26), one more proved equivalent       twentieth sign-off run, ``d6b1eb6``
 mutants in control logic                              20 of 20 (bar 14), one more proved equivalent       same
 lines and branches covered                            100% and 98.8% (bar 90%)                            same
 sdc, constrained, exceptions                          22 of 22, 19 of 19, 3 of 3                          ``--early`` on the placed database
-bench on the synthesized netlist                      pass, 12 of 12 cases, four initial states each      nineteenth sign-off run, ``aaa24bd``
+bench on the synthesized netlist                      pass, 12 of 12 cases, four initial states each      twentieth sign-off run, ``d6b1eb6``
 bench on the final netlist                            pass, 12 of 12 cases, four initial states each      same
 sdc, constrained and exceptions after routing         22 of 22, 19 of 19, 3 of 3                          same
-setup and hold, both modes, three corners             met, worst setup +0.305 ns, worst hold +0.053 ns    same
-electrical limits and clock slew                      no pin over, clock slew 106.8 ps (limit 150)        same
+setup and hold, both modes, three corners             met, worst setup +0.412 ns, worst hold +0.048 ns    same
+electrical limits and clock slew                      no pin over, clock slew 107.4 ps (limit 150)        same
 antenna                                               no net over                                         same
 DRC and LVS                                           0 counted, 26 of 26                                 same
-IR drop and power                                     0.15% on VDD, 0.13% on VSS, 36.93 mW                same
+IR drop and power                                     0.14% on VDD, 0.13% on VSS, 36.97 mW                same
 ====================================================  ==================================================  ==========================================
 
 The fifth sign-off run ended ``SIGNOFF FAIL``. ``slack`` and ``electrical`` failed only on pending rows written for the third run's misses, under which nothing failed, and ``antenna`` read OPEN for the net above (integration notes, section Limitations). The seventh sign-off run (clean ``make signoff`` at commit ``20e5476``), whose flow sizes that net's buffer up, ended ``SIGNOFF PASS binturong: 28 passed`` with an empty pending list, and every own script passed in it. Its figures equal the fifth run's to the digits given in this table. The tenth sign-off run (clean ``make signoff`` at commit ``74d9db2``, release 1.0.1), which adds the supply pad straps and judges the locked testbench, ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every own script passing. Its figures equal the seventh run's, apart from the IR drop (0.18% on VDD, 0.18% on VSS) and the supply pad currents. The thirteenth sign-off run (clean ``make signoff`` at commit ``1ef6820``, release 1.1), with release 1.1's clock tree and scan order, ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every own script passing; the table gives its figures. Before release 1.1 the table gave the fifth run's, with one antenna net open, worst setup +0.113 ns and worst hold +0.093 ns. The fifteenth sign-off run (clean ``make signoff`` at commit ``1907fc2``, release 1.1.1) built release 1.1's layout again, byte-identical to the thirteenth's, and the ``depth_clk`` tap ECO on it, and ended ``SIGNOFF PASS binturong: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` on the first and ``SIGNOFF PASS binturong-depth: 30 passed; not applicable: rebuilt, levels, faults, record`` on the second, with every own script passing on both; the table gives the ECO layout's figures where they differ. The early run leaves the multicycle paths of the depth bus to the project's own proof, which is the bench's launch-phase assertion.
@@ -126,19 +126,19 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - Fails on
    * - ``scan_shift_sim.py``
      - Traces the four chains of a netlist and shifts a random pattern through each in Icarus. Each pattern must emerge after exactly the chain's length, and the chains must be balanced within 5%.
-     - passes on the placed netlist at ``4deee3a``, on the routed netlist of the second route's ECO (commit ``6598087``), on the final netlist of the fifth sign-off run (commit ``e079f53``), on that of the thirteenth (commit ``1ef6820``, chains ordered by clock gate) and on both of the fifteenth's (commit ``1907fc2``, release 1.1 and its ECO), chains of 1,443 to 1,444 registers. On release 1.3's final netlist (nineteenth run, commit ``aaa24bd``) it passes with chains of 1,445 to 1,446 registers
+     - passes on the placed netlist at ``4deee3a``, on the routed netlist of the second route's ECO (commit ``6598087``), on the final netlist of the fifth sign-off run (commit ``e079f53``), on that of the thirteenth (commit ``1ef6820``, chains ordered by clock gate) and on both of the fifteenth's (commit ``1907fc2``, release 1.1 and its ECO), chains of 1,443 to 1,444 registers. On release 1.3's final netlist (nineteenth run, commit ``aaa24bd``) and on release 1.3.1's (twentieth run, commit ``d6b1eb6``) it passes with chains of 1,445 to 1,446 registers
      - the same netlist with its remaining lockup latch removed, which shifts one stage short
    * - ``check_reset_x.py``
      - An Icarus four-state simulation of the RTL, or of a netlist, with the kit's cell, pad and SRAM models. From 400 ns into reset to the end of the run ``depth_clk``, ``depth_valid``, ``depth_frame_start``, ``depth_data``, ``ring_out`` and ``scan_out`` are never unknown, ``depth_clk`` toggles, ID reads 0xB1D0 (0xB1D1 with release 1.2's bench, on its final netlist) and no design assertion fails.
-     - passes on the RTL and on the synthesized netlist; run again at ``6598087`` and in the fifth, thirteenth and fifteenth sign-off runs (commits ``e079f53``, ``1ef6820`` and ``1907fc2``) on the RTL, passes. On release 1.3's final netlist (nineteenth run, commit ``aaa24bd``) it passes, with ID read as 0xB1D2
+     - passes on the RTL and on the synthesized netlist; run again at ``6598087`` and in the fifth, thirteenth and fifteenth sign-off runs (commits ``e079f53``, ``1ef6820`` and ``1907fc2``) on the RTL, passes. On the final netlists of releases 1.3 and 1.3.1 (nineteenth and twentieth runs, commits ``aaa24bd`` and ``d6b1eb6``) it passes, with ID read as 0xB1D2
      - ``--skip-reset``, which holds ``rst_n`` high
    * - ``check_pad_order.py``
      - The pad table lists each edge in the specification's order, which the script keeps. Each pad of the database sits on its edge in the order of the pad table, with its cell and port, facing outward. The corners sit 140 um in from the die edges, the north row abuts up to pad 35 with fillers only east of it, and the die width is that of the north row.
-     - passes on the placed database, on the routed database at ``6598087``, on the third route's layout (commit ``d7616cb``) and on the fifth, thirteenth and fifteenth sign-off runs' layouts (clean ``make signoff`` at commits ``e079f53``, ``1ef6820`` and ``1907fc2``, both layouts of the last), and on release 1.3's layout (nineteenth run, commit ``aaa24bd``). It failed on 18 pads on the eighteenth run's layout, whose die was 1,808 um high
+     - passes on the placed database, on the routed database at ``6598087``, on the third route's layout (commit ``d7616cb``) and on the fifth, thirteenth and fifteenth sign-off runs' layouts (clean ``make signoff`` at commits ``e079f53``, ``1ef6820`` and ``1907fc2``, both layouts of the last), and on the layouts of releases 1.3 and 1.3.1 (nineteenth and twentieth runs, commits ``aaa24bd`` and ``d6b1eb6``). It failed on 18 pads on the eighteenth run's layout, whose die was 1,808 um high
      - ``--swap`` of two pads; ``tests/cases/pad_table_swapped.rst``, a pad table with two pads exchanged
    * - ``check_utilization.py``
      - The starting utilization of the placed design, cells without the flow's repair buffers and macros over the core area, lies within 3 points of 52%.
-     - passes, 52.9% on the first placement, and 53.0% on the second and on the placements of the fifth, thirteenth and fifteenth sign-off runs (commits ``e079f53``, ``1ef6820`` and ``1907fc2``), and 53.0% on the nineteenth's (commit ``9d88476``)
+     - passes, 52.9% on the first placement, and 53.0% on the second and on the placements of the fifth, thirteenth and fifteenth sign-off runs (commits ``e079f53``, ``1ef6820`` and ``1907fc2``), and 53.0% on the nineteenth's and twentieth's (commits ``9d88476`` and ``f187558``)
      - ``--scale-cells``, which inflates the cell area
    * - ``check_floorplan.py``
      - Every cell placed, utilization between 50% and 60%, the die and core of the flow's settings, 11 macros inside the core with a 40 um keep-out in front of their pins and logic beyond it, read registers within a median 100 um of the DOUT pins, no logic in the strips behind the memories but the pad registers and their own buffers, the pad order and a closed pad ring, signals on Metal1 to Metal5, and every scan flop on one of four chains balanced within 5%.
@@ -146,12 +146,20 @@ The project's own scripts cover what ``signoff`` does not measure. Each was run 
      - ``tests/cases/floorplan_mirrored_macro.tcl``, which turns vote macro 3 to face the core's south edge; the first placement's database, with 3,956 cells behind the L1 memories
    * - ``check_pad_current.py``
      - Each of the 20 supply pads carries a current within the technology LEF's DC limit on TopMetal2 times the width of the pad's pin. VDD and VSS pads are summed from the segment currents of the IR run, IOVDD and IOVSS pads from the outputs switching into 10 pF at the workload's toggle rates and the pad cells' own current.
-     - passes on the ECO layout of commit ``6598087``, on the fifth sign-off run's layout (commit ``e079f53``, worst core pad 8.74 mA) on the tenth run's layout (commit ``74d9db2``, worst core pad 6.05 mA, every south pad above 4 mA) on the thirteenth's (commit ``1ef6820``, worst core pad 4.52 mA) and on both of the fifteenth's (commit ``1907fc2``, worst core pad 4.52 mA on each); worst I/O supply pad 1.98 mA. On release 1.3's layout (nineteenth run, commit ``aaa24bd``) it passes, worst core pad 4.52 mA, worst I/O supply pad 1.98 mA
+     - passes on the ECO layout of commit ``6598087``, on the fifth sign-off run's layout (commit ``e079f53``, worst core pad 8.74 mA) on the tenth run's layout (commit ``74d9db2``, worst core pad 6.05 mA, every south pad above 4 mA) on the thirteenth's (commit ``1ef6820``, worst core pad 4.52 mA) and on both of the fifteenth's (commit ``1907fc2``, worst core pad 4.52 mA on each); worst I/O supply pad 1.98 mA. On release 1.3's layout (nineteenth run, commit ``aaa24bd``) it passes, worst core pad 4.52 mA, worst I/O supply pad 1.98 mA, and on release 1.3.1's (twentieth run, commit ``d6b1eb6``) worst core pad 4.53 mA, worst I/O supply pad 1.98 mA
      - ``tests/cases/pad_current_over.csv``, one pad over its limit; ``pad_current_io_over.tcl``, an over-limit activity; ``pad_current_no_depth_clk.tcl``, a missing port
    * - ``flat_timing.tcl``
      - Setup and hold of the flat layout through the pad cells at the slow and fast corners, from the flow's cell Liberty, the final netlist with its antenna diodes and its SPEF, and the worst slack through the pads of the timestamp bus, the depth bus, the register ring and ``rst_n``.
-     - passes on the fifth sign-off run's layout (commit ``e079f53``) at both corners, with sign-off's figures: setup +0.113 ns and hold +0.121 ns at slow, setup +3.013 ns and hold +0.093 ns at fast. Every port group is met, with the depth bus hold at +1.784 ns at slow. On the thirteenth run's layout (commit ``1ef6820``, and release 1.1's layout of the fifteenth run) it passes with setup +0.206 ns and hold +0.135 ns at slow, setup +2.464 ns and hold +0.051 ns at fast, and the depth bus hold at +0.438 ns at slow. On the ECO's layout of the fifteenth run (commit ``1907fc2``) it passes with setup +0.206 ns and hold +0.134 ns at slow, setup +2.830 ns and hold +0.051 ns at fast, and the depth bus hold at +1.486 ns at slow. On release 1.3's layout (nineteenth run, commit ``aaa24bd``) it passes with setup +0.305 ns and hold +0.114 ns at slow and +2.860 and +0.053 ns at fast, the depth bus hold at +1.413 ns at slow and the ``ring_in`` hold at +0.089 ns at fast
+     - passes on the fifth sign-off run's layout (commit ``e079f53``) at both corners, with sign-off's figures: setup +0.113 ns and hold +0.121 ns at slow, setup +3.013 ns and hold +0.093 ns at fast. Every port group is met, with the depth bus hold at +1.784 ns at slow. On the thirteenth run's layout (commit ``1ef6820``, and release 1.1's layout of the fifteenth run) it passes with setup +0.206 ns and hold +0.135 ns at slow, setup +2.464 ns and hold +0.051 ns at fast, and the depth bus hold at +0.438 ns at slow. On the ECO's layout of the fifteenth run (commit ``1907fc2``) it passes with setup +0.206 ns and hold +0.134 ns at slow, setup +2.830 ns and hold +0.051 ns at fast, and the depth bus hold at +1.486 ns at slow. On release 1.3's layout (nineteenth run, commit ``aaa24bd``) it passes with setup +0.305 ns and hold +0.114 ns at slow and +2.860 and +0.053 ns at fast, the depth bus hold at +1.413 ns at slow and the ``ring_in`` hold at +0.089 ns at fast. On release 1.3.1's (twentieth run, commit ``d6b1eb6``) it passes with setup +0.412 ns and hold +0.091 ns at slow and +2.858 and +0.048 ns at fast, the depth bus hold at +1.421 ns at slow and the ``ring_in`` hold at +0.100 ns at fast
      - a missing SPEF
+   * - ``check_antenna_strict.py``
+     - The kit's antenna deck, written at run time with a diffusion counted only from the metal that joins it to the gate, on the sealed, filled GDS. A marker above a ratio of 220 fails, and one from 200 to 220 is listed as standing. Each marker is named by its pin in the final database. It fails if any of its four edits of the kit's deck does not match exactly one line.
+     - passes with no marker on release 1.3.1's layout (twentieth run, commit ``d6b1eb6``, 29 minutes at two threads) and on the route repair's layout of that run's first build (commit ``f187558``). It was not run on release 1.3's GDS, in which the same deck had found line-buffer bank 2's ``A_BIST_ADDR[0]`` at 243 on Metal2
+     - ``make layout-check-cases``: a gate at ratio 400 without a diode, and with a diode joined only through Metal3, which the kit's own deck passes. A gate at ratio 210 and one with a diode joined by Via1 pass
+   * - ``check_topmetal2_space.py``
+     - The kit's rule TM2.bR on the GDS: 5 um between TopMetal2 lines where one is wider than 5 um over a parallel run longer than 50 um, derived as in the kit's deck but without shielding. The kit's shielded call passes two 10 um lines 4 um apart, because each wide line hides the other.
+     - passes with no marker on release 1.3.1's layout (twentieth run, commit ``d6b1eb6``) and on its first build's route repair layout. On that layout with one ring side moved 1 um closer, as in release 1.3, it gives two markers, at (1880.88, 345.88) and (1880.88, 1467.52) um
+     - ``make layout-check-cases``: 10 um lines 4 um apart over 100 um, and a 10 um and a 3 um line 4 um apart. Lines 5 um apart, or 4 um apart over 40 um, pass
 
 Mutant survivors
 ----------------

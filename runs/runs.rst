@@ -81,6 +81,10 @@ revision 2, die held, tree fix     30b3c28 *  global route        +0.499    -   
 sign-off, nineteenth, first build  9d88476    sign-off            +0.307    0         +0.114, fast +0.053  0         0, 1 antenna     696,276 um2     signoff_nineteenth.rst
 sign-off, nineteenth (PASS)        aaa24bd    sign-off            +0.305    0         +0.114, fast +0.053  0         0, 0 antenna     696,314 um2     signoff_nineteenth.rst
 release run 1.3, --release         aaa24bd    sign-off (release)  +0.305    0         +0.114, fast +0.053  0         0, 0 antenna     696,314 um2     signoff_nineteenth.rst
+sign-off, twentieth, first build   f187558    tap stage, stopped  +0.359    -         -                    0         -                -               signoff_twentieth.rst
+sign-off, twentieth, second build  8d89388    route repair, stop  -         -         -                    -         -                -               signoff_twentieth.rst
+sign-off, twentieth (PASS)         d6b1eb6    sign-off            +0.412    0         +0.091, fast +0.048  0         0, 0 antenna     722,759 um2     signoff_twentieth.rst
+release run 1.3.1, --release       d6b1eb6    sign-off (release)  +0.412    0         +0.091, fast +0.048  0         0, 0 antenna     722,759 um2     signoff_twentieth.rst
 =================================  =========  ==================  ========  ========  ===================  ========  ===============  ==============  ==========================
 
-``*`` on the database of that commit, with clock-tree, routing or floorplan scripts in development and not committed. The clock-tree figures are from one corner at a time with estimated parasitics. The first global-route figures are the flow's own report with both corners loaded, after repair where the record says so, and "(mixed)" marks a hold figure that the flow's mixed-corner view gives and one corner at a time does not. The second global route's figures are from one corner at a time. The L1 trial's figures are from a scratch global route without pin access. From the second route on, TNS is sign-off's sum over the failing endpoints, and ECO round 1's figures are from one corner with the flow's extracted parasitics. Run 5x's timing is sign-off's timing group alone on its GDS. The third placement, tree and global route use the fitted wire parasitics, their figures are one corner at a time, and their placement figures use ideal clocks. The ECO repair trial ran on the route of the first sign-off run in a scratch folder. The placement with the top-row blockage was made in a scratch folder to check the floorplan rule, and was not routed. The memory input buffer trial ran in a scratch folder and stopped at global route; its figures are after the tree, one corner at a time. The forwarded clock driver's figures are from a scratch placement, tree and global route from the third sign-off run's floorplan, one corner at a time. The route repair hook trial ran in a scratch folder from the third sign-off run's global route; its setup figure is after the repair, before the incremental route, and its hold figure before it, both on extracted parasitics with both corners loaded. The fourth sign-off run's timing figures are its global route, one corner at a time. The route repair move trace replayed the repair of the seventh run in a scratch session. The pad straps were first drawn on the seventh run's floorplan and final database in a scratch folder, for the pad ring DRC and sign-off's IR check alone; the wide straps of that trial passed the pad ring DRC without its extra rules, and failed the slit rules in the eighth run. The ninth run's figures were copied from its log before its machine was replaced, and its layout was lost. The clock report of release 1.0.1 read the tenth run's final database and SPEF. The sized tree trials ran in scratch folders from the tenth run's placement; their row gives trial G, with cell area in um2. The eleventh run used ``CLOCK_PLAN=sized``. Trial H was routed and finished in a scratch folder, and its figures are from the flow's final SPEF with both corners loaded. Trial I's figures are its route repair's before the trim, on the repair's own extraction. Trial J's are the flow's report of its global route. The twelfth run was stopped after its clock tree. The depth_clk tap ECO's two builds ran on a copy of the thirteenth run's build, whose design files equal release 1.1's; their figures are flat timing of the ECO's layout. The fourteenth run, of the first build's commit, was stopped before its ECO stage. The fifteenth run's row gives the ECO's layout; release 1.1's layout, built in the same run, has the thirteenth run's figures. The function revision ECO's builds ran on a copy of the fifteenth run's build; the first routed with the stock incremental router and was finished but not signed off in full, and the second is the kept one, whose layout the sixteenth run built byte-identical. The sixteenth and seventeenth runs' rows give release 1.2's layout. The speed grade's trials give placement figures with ideal clocks and the depth bus left out, tree and trial B's global-route figures one corner at a time on placement estimates, trial A's global-route row from the flow's report with both corners loaded, trial A's routed row from a partial sign-off run on the flow's variant base, which was routed with the global-route gate lowered to -0.6 ns, and trial C's from a partial sign-off run on its variant eco in a scratch folder. The first build of function revision 2 ran in the working folder from commit ``e577407``, whose crossing held events, and was stopped during detailed routing; its global-route figure is the flow's report. The eighteenth run's row gives its released variant, with the hold figures of sign-off at slow and fast, and its die 3,762 x 1,808 um failed the pad order check. The placement with the die held at 1,812 um ran in the working folder with the floorplan change of the commit after ``30b3c28``, with ideal clocks, and its global route with the clock tree stage's change of the commit after that; the global-route figure is the flow's report. The nineteenth run's first build is a clean ``make signoff`` of ``9d88476``, whose sign-off failed on the antenna and one slew; its second row is the tap stage of ``aaa24bd`` run again in the same clone on the same route repair, with hold figures of sign-off at slow and fast.
+``*`` on the database of that commit, with clock-tree, routing or floorplan scripts in development and not committed. The clock-tree figures are from one corner at a time with estimated parasitics. The first global-route figures are the flow's own report with both corners loaded, after repair where the record says so, and "(mixed)" marks a hold figure that the flow's mixed-corner view gives and one corner at a time does not. The second global route's figures are from one corner at a time. The L1 trial's figures are from a scratch global route without pin access. From the second route on, TNS is sign-off's sum over the failing endpoints, and ECO round 1's figures are from one corner with the flow's extracted parasitics. Run 5x's timing is sign-off's timing group alone on its GDS. The third placement, tree and global route use the fitted wire parasitics, their figures are one corner at a time, and their placement figures use ideal clocks. The ECO repair trial ran on the route of the first sign-off run in a scratch folder. The placement with the top-row blockage was made in a scratch folder to check the floorplan rule, and was not routed. The memory input buffer trial ran in a scratch folder and stopped at global route; its figures are after the tree, one corner at a time. The forwarded clock driver's figures are from a scratch placement, tree and global route from the third sign-off run's floorplan, one corner at a time. The route repair hook trial ran in a scratch folder from the third sign-off run's global route; its setup figure is after the repair, before the incremental route, and its hold figure before it, both on extracted parasitics with both corners loaded. The fourth sign-off run's timing figures are its global route, one corner at a time. The route repair move trace replayed the repair of the seventh run in a scratch session. The pad straps were first drawn on the seventh run's floorplan and final database in a scratch folder, for the pad ring DRC and sign-off's IR check alone; the wide straps of that trial passed the pad ring DRC without its extra rules, and failed the slit rules in the eighth run. The ninth run's figures were copied from its log before its machine was replaced, and its layout was lost. The clock report of release 1.0.1 read the tenth run's final database and SPEF. The sized tree trials ran in scratch folders from the tenth run's placement; their row gives trial G, with cell area in um2. The eleventh run used ``CLOCK_PLAN=sized``. Trial H was routed and finished in a scratch folder, and its figures are from the flow's final SPEF with both corners loaded. Trial I's figures are its route repair's before the trim, on the repair's own extraction. Trial J's are the flow's report of its global route. The twelfth run was stopped after its clock tree. The depth_clk tap ECO's two builds ran on a copy of the thirteenth run's build, whose design files equal release 1.1's; their figures are flat timing of the ECO's layout. The fourteenth run, of the first build's commit, was stopped before its ECO stage. The fifteenth run's row gives the ECO's layout; release 1.1's layout, built in the same run, has the thirteenth run's figures. The function revision ECO's builds ran on a copy of the fifteenth run's build; the first routed with the stock incremental router and was finished but not signed off in full, and the second is the kept one, whose layout the sixteenth run built byte-identical. The sixteenth and seventeenth runs' rows give release 1.2's layout. The speed grade's trials give placement figures with ideal clocks and the depth bus left out, tree and trial B's global-route figures one corner at a time on placement estimates, trial A's global-route row from the flow's report with both corners loaded, trial A's routed row from a partial sign-off run on the flow's variant base, which was routed with the global-route gate lowered to -0.6 ns, and trial C's from a partial sign-off run on its variant eco in a scratch folder. The first build of function revision 2 ran in the working folder from commit ``e577407``, whose crossing held events, and was stopped during detailed routing; its global-route figure is the flow's report. The eighteenth run's row gives its released variant, with the hold figures of sign-off at slow and fast, and its die 3,762 x 1,808 um failed the pad order check. The placement with the die held at 1,812 um ran in the working folder with the floorplan change of the commit after ``30b3c28``, with ideal clocks, and its global route with the clock tree stage's change of the commit after that; the global-route figure is the flow's report. The nineteenth run's first build is a clean ``make signoff`` of ``9d88476``, whose sign-off failed on the antenna and one slew; its second row is the tap stage of ``aaa24bd`` run again in the same clone on the same route repair, with hold figures of sign-off at slow and fast. The twentieth run's first build is a clean ``make signoff`` of ``f187558``, stopped in the tap stage, whose figure is the flow's report of its global route; its second build, at ``8d89388`` in the same clone, stopped at the route repair's first command; its third row is the route repair and the tap stage of ``d6b1eb6`` run again in that clone, with hold figures of sign-off at slow and fast.
