@@ -1,9 +1,9 @@
 Board timing sheet
 ==================
 
-The budgets below are given at the chip's pads, against the pad of the port's clock, as the constraints of each mode set them. The board must meet them with 10 pF on each output and input edges of at most 1.0 ns (10% to 90%). Beside each budget stands the margin that the chip leaves inside it. The margins come from flat timing through the pad cells of release 1.3.1's layout, which the twentieth sign-off run built with ``make signoff``. Its first build, from a clean checkout of commit ``f187558``, stopped in the ``depth_clk`` tap stage, and its second, at commit ``8d89388``, in the route repair. The detailed route with its route repair and the tap stage then ran again in the same clone at commit ``d6b1eb6``, whose flow stages up to the global route have the same inputs. That layout is function revision 2 (ID 0xB1D2) on release 1.3's placement and clock tree. Before global routing the flow puts an ``sg13g2_antennanp`` at every memory input and beside every gate that a memory drives, then routes the layout anew with its route repair (variant ``eco``) and runs the ``depth_clk`` tap of ``eco/depth_clk.tcl`` on it as a scripted stage (variant ``depth``). ``scripts/board_margins.tcl`` gives each row from that layout's final netlist and SPEF. The margins are taken at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the flow's extracted SPEF, propagated clocks, 5% OCV and the uncertainties of the SDC. The column Run names the run behind each figure, where ``d6b1eb6`` stands for release 1.3.1's layout of the twentieth run.
+The budgets below are given at the chip's pads, against the pad of the port's clock, as the constraints of each mode set them. The board must meet them with 10 pF on each output and input edges of at most 1.0 ns (10% to 90%). Beside each budget stands the margin that the chip leaves inside it. The margins come from flat timing through the pad cells of release 1.3.1's layout, which the twentieth sign-off run built with ``make signoff``. Its first build, from a clean checkout of commit ``f187558``, stopped in the ``depth_clk`` tap stage, and its second, at commit ``8d89388``, in the route repair. The detailed route with its route repair and the tap stage then ran again in the same clone at commit ``d6b1eb6``, whose flow stages up to the global route have the same inputs. That layout is function revision 2 (ID 0xB1D2), placed and given its clock tree by release 1.3's scripts. Before global routing the flow puts an ``sg13g2_antennanp`` at every memory input and beside every gate that a memory drives, then routes the layout anew with its route repair (variant ``eco``) and runs the ``depth_clk`` tap of ``eco/depth_clk.tcl`` on it as a scripted stage (variant ``depth``). ``scripts/board_margins.tcl`` gives each row from that layout's final netlist and SPEF. The margins are taken at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, with the flow's extracted SPEF, propagated clocks, 5% OCV and the uncertainties of the SDC. The column Run names the run behind each figure, where ``d6b1eb6`` stands for release 1.3.1's layout of the twentieth run.
 
-Release 1.3.1 keeps release 1.3's placement and clock tree, but its global and detailed routes are new, so every margin differs from release 1.3's (the nineteenth run's layout, commit ``aaa24bd``). The depth bus setup gains 0.210 ns at slow and 0.051 ns at fast, and its hold 0.008 ns at both corners. The register ring's input hold gains 0.029 ns at slow and 0.011 ns at fast, while its setup loses 0.084 ns at slow. In shift mode the ``scan_in`` setup loses 0.197 ns at slow and 0.052 ns at fast, the ``scan_out`` setup 0.198 and 0.089 ns, and the ``rst_n`` bound 0.429 ns at slow. Every other margin moves by at most 0.04 ns. No worst path of any row passes a memory pin or a memory diode, so the diodes move these margins only through the new routes. The sheet holds no paths of release 1.3 for these rows, so the changes are not traced to cells. The high phase of ``clk_core`` that the board may use widens from 24% to 66% to 23% to 66%, because the divider's reset recovery needs 0.031 ns less of the high phase (section Duty cycle).
+Release 1.3.1's placement and clock tree come from release 1.3's scripts and inputs apart from the ring, and its clock network has release 1.3's 1,678 cells, but its global and detailed routes are new, so every margin differs from release 1.3's (the nineteenth run's layout, commit ``aaa24bd``). The depth bus setup gains 0.210 ns at slow and 0.051 ns at fast, and its hold 0.008 ns at both corners. The register ring's input hold gains 0.029 ns at slow and 0.011 ns at fast, while its setup loses 0.084 ns at slow. In shift mode the ``scan_in`` setup loses 0.197 ns at slow and 0.052 ns at fast, the ``scan_out`` setup 0.198 and 0.089 ns, and the ``rst_n`` bound 0.429 ns at slow. Every other margin moves by at most 0.04 ns. No worst path of any row passes a memory pin or a memory diode, so the diodes move these margins only through the new routes. The sheet holds no paths of release 1.3 for these rows, so the changes are not traced to cells. The high phase of ``clk_core`` that the board may use widens from 24% to 66% to 23% to 66%, because the divider's reset recovery needs 0.031 ns less of the high phase (section Duty cycle).
 
 Clocks
 ------

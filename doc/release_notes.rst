@@ -4,7 +4,7 @@ Release notes
 Release 1.3.1
 -------------
 
-Release 1.3.1 of Binturong-DPU is release 1.3's function, revision 2 (ID 0xB1D2), laid out again to mend two faults of the kit's rules in release 1.3's GDS that sign-off does not show. Its design files are those of commit ``d6b1eb6``, and the commits after it change documents, run records and the own checks' records. The RTL, the constraints, the floorplan's die and macros, the placement and the clock tree are release 1.3's. The flow changes in three places:
+Release 1.3.1 of Binturong-DPU is release 1.3's function, revision 2 (ID 0xB1D2), laid out again to mend two faults of the kit's rules in release 1.3's GDS that sign-off does not show. Its design files are those of commit ``d6b1eb6``, and the commit after it changes documents, run records, ``runs/signoff.csv`` and the wording of ``signoff/pending``. The RTL, the constraints and the floorplan's die and macros are release 1.3's, and the placement and clock tree stages have release 1.3's inputs apart from the ring. The clock network has release 1.3's 1,678 cells and 35,972 um2, and the two placements were not compared cell by cell. The flow changes in three places:
 
 - The core ring's TopMetal2 nets are 5 um apart, against 4 um before. The kit's recommended rule TM2.bR asks 5 um beside lines wider than 5 um over runs longer than 50 um, and release 1.3's ring broke it along both of its TopMetal2 sides.
 - Every memory input gets an ``sg13g2_antennanp`` in front of its pin, beyond the 40 um halo, and every gate that a memory output drives gets one beside it, before global routing (``flow/macro_diodes.tcl``). The router's antenna check judges a memory pin by the memory's abstract, while the GDS holds the memory's own wire, and there a driver or diode counts only from the metal that joins it. On release 1.3's layout one memory input broke the rule so (line-buffer bank 2's ``A_BIST_ADDR[0]``, 243 against 200 on Metal2). The route repair keeps each diode on its pin's net, and the ``depth_clk`` tap stage moves a memory pin's diode with the pin and gives each slow driver one buffer for all its slow pins.

@@ -140,7 +140,7 @@ die                     3,760 x 1,770 um                  3,762 x 1,812 um (6.81
 starting utilization    51.8%                             51.8% planned, 52.9% placed without repair buffers
 ======================  ================================  ===========================================
 
-With the flow's repair buffers the placed utilization is 54.2%. Release 1.3's placement is at 53.0% without repair buffers and 54.3% with them, on the same die (nineteenth sign-off run, ``make signoff`` of commit ``aaa24bd``, whose flow stages before the ``depth_clk`` tap ran at ``9d88476`` with the same inputs). Release 1.3.1 has the same placement (twentieth run, 53.0%).
+With the flow's repair buffers the placed utilization is 54.2%. Release 1.3's placement is at 53.0% without repair buffers and 54.3% with them, on the same die (nineteenth sign-off run, ``make signoff`` of commit ``aaa24bd``, whose flow stages before the ``depth_clk`` tap ran at ``9d88476`` with the same inputs). Release 1.3.1's placement is at 53.0% too (twentieth run).
 
 The core is stacked from south to north. The macro rows, the lane channel and the gap have fixed heights, and the rest of the core is shared between the array band and the north band in the ratio 260 to 80 on the row grid. The heights are those of the first placement:
 
@@ -178,7 +178,7 @@ The whole placed design has +0.55 ns of setup slack at the slow corner with idea
 
 The clock tree is built for the strip by the flow's sized plan (``CLOCK_PLAN=sized``, the default from release 1.1). The tree builder picks ``sg13g2_buf_2``, ``sg13g2_buf_4`` or ``sg13g2_buf_8`` by load, with no repeater spacing and no dummy loads, and clusters the registers of each gate within 100 um. After the tree is built, a ``sg13g2_buf_8`` beside each clock gate drives all of the gate's loads, since the weak ``sg13g2_slgcp_1`` into a long wire was what the estimates before routing got most wrong; a leaf whose registers lie more than 400 um apart is copied on its parent's net, one copy for each set of nearby registers; registers more than 250 um from the tree buffer that drives them get a buffer of their own; and a buffer that clocks only registers fixed in the top row is fixed in that row beside them. Delay cells then go in below each gate, or below the pad for the ungated registers, ahead of the first buffer of the branch, until each branch's mean arrival is within 0.1 ns of the latest branch's (placement estimate, ``sg13g2_buf_2`` as the finest step), so that a gate nested in a branch keeps its place in it. Each tree buffer whose latest register is more than 0.1 ns early against the latest register under a sibling buffer is delayed in the same way, and the branches are balanced again. The six vote memories take their clock under the first buffer of their lane's tree, ahead of the lane's registers, which gives their inputs hold margin; the line-buffer memories keep a clock buffer of their own beside their pins. Release 1.0.1's tree, with the builder's ``sg13g2_buf_16`` throughout and each early leaf delayed on its own, is still built by ``CLOCK_PLAN=flat``.
 
-On release 1.3.1's layout (twentieth sign-off run, commit ``d6b1eb6``, ``scripts/clock_report.tcl`` with the flow's extracted SPEF of each corner) the clock network is release 1.3's tree, with 1,678 cells and 35,972 um2, among them 78 delay cells and 192 ``sg13g2_buf_2``. The branch means of ``clk_core`` lie from 3.087 to 3.292 ns at slow, the latest being the 12 registers of clock gate ``_63491_``, and its rising registers lie from 3.031 to 3.437 ns at slow (0.406 ns) and from 1.162 to 1.466 ns at fast. On release 1.3's layout (nineteenth run) the branch means lay from 3.084 to 3.284 ns and the rising registers spread by 0.416 ns at slow. The spread of 0.35 ns at slow that release 1.1 aimed for is still not reached. Release 1.1 (thirteenth run, commit ``1ef6820``) had 1,609 cells and 35,491 um2, against 84,952 um2 in release 1.0.1, and a spread of 0.453 ns at slow, which lay inside the large branches (the ungated registers at the pad, the array's load and match branches), whose subtrees keep long wires that the estimates before routing do not show. The tap buffer of release 1.1.1 (fifteenth run, commit ``1907fc2``) made that spread 0.526 ns, and release 1.0.1's was 0.870 ns.
+On release 1.3.1's layout (twentieth sign-off run, commit ``d6b1eb6``, ``scripts/clock_report.tcl`` with the flow's extracted SPEF of each corner) the clock network has, as on release 1.3's, 1,678 cells and 35,972 um2, among them 78 delay cells and 192 ``sg13g2_buf_2``. The branch means of ``clk_core`` lie from 3.087 to 3.292 ns at slow, the latest being the 12 registers of clock gate ``_63491_``, and its rising registers lie from 3.031 to 3.437 ns at slow (0.406 ns) and from 1.162 to 1.466 ns at fast. On release 1.3's layout (nineteenth run) the branch means lay from 3.084 to 3.284 ns and the rising registers spread by 0.416 ns at slow. The spread of 0.35 ns at slow that release 1.1 aimed for is still not reached. Release 1.1 (thirteenth run, commit ``1ef6820``) had 1,609 cells and 35,491 um2, against 84,952 um2 in release 1.0.1, and a spread of 0.453 ns at slow, which lay inside the large branches (the ungated registers at the pad, the array's load and match branches), whose subtrees keep long wires that the estimates before routing do not show. The tap buffer of release 1.1.1 (fifteenth run, commit ``1907fc2``) made that spread 0.526 ns, and release 1.0.1's was 0.870 ns.
 
 ``clk_core`` enters at the south pad that is aligned with the channel between the middle and the east vote macros (die x about 1,988 um, near the centre of the core). Its tree rises through that channel into the lane channel and on to the array band and the north band. ``ts_clk`` (north pad 21) has a local tree under the timestamp pads for the 24 pad registers, capture and the FIFO's write side. ``ring_clk`` has a local tree in the ring block at the east end. The depth output registers and the ``depth_clk`` divider register are fixed in the top row under their pads. The output registers sit on the branch of their own clock gate, and the sized plan fixes the buffers that clock them in the top row beside them. The divider takes the falling edge of ``clk_core`` through an inverter fixed beside it, and since commit ``4affa2d`` it drives only the ``depth_clk`` pad, its other loads hanging on a buffer of their own beside it (the fourth route, without that buffer, missed the depth bus hold by 0.139 ns at slow). In release 1.1 the inverter hung on a leaf of the pad's ungated branch, so its edge passed the five delay cells that balance that branch (2.14 ns on the falling edge at slow), which the depth output registers' edge does not, and the depth bus hold at the pads fell to +0.438 ns at slow. The ``depth_clk`` tap (``eco/depth_clk.tcl``, flow variant ``depth``), an ECO of release 1.1.1 and a stage of the flow from release 1.3 on, takes the inverter's clock from the input of the last balancing cell, an ungated point, through a buffer of its own beside that cell (``depth_clk_tap_buffer``, ``sg13g2_buf_8``). On the layouts of releases 1.3 and 1.3.1 the ungated branch has four balancing cells, and the buffer hangs on net ``clock_balance_clk_core_45_46_net16010``. The stage also places an antenna diode on the tap's net beside the inverter (``depth_clk_tap_diode``), in one site of the top-row blockage that it opens next to the divider's slot, and one ``sg13g2_buf_4`` beside each driver of signal pins over their slew limit on the extraction of the layout without the tap, which drives those pins and their memory diodes. On release 1.3.1's layout these are ``A_REN`` of vote lane 0's memory, ``A_WEN`` and ``A_DIN[16]`` of line-buffer macro 4 and five ``A_BIST_DIN`` bits of vote lane 5's memory (``depth_slew_buffer_017588``, ``_117589``, ``_217590`` and ``_317591``). With the tap (twentieth sign-off run, commit ``d6b1eb6``; flat timing by ``board_margins.tcl``, counted from the ``clk_core`` edge at its pad) the divider's clock pin sees the falling edge 3.526 ns after it at slow and 1.913 ns at fast (4.664 and 2.373 ns without the tap), and the depth output registers' clock pins see the rising edge 3.182 to 3.423 ns after it at slow and 1.333 to 1.421 ns at fast. The depth bus hold at the pads is +1.421 ns at slow and +1.508 ns at fast, and its setup +4.509 and +5.736 ns (release 1.3: +1.413, +1.500, +4.299 and +5.685 ns). The board may run ``clk_core`` at a high phase of 23% to 66% (board timing sheet), where release 1.3 allowed 24% to 66% and releases 1.1.1 and 1.2 20% to 67%.
 

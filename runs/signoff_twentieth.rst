@@ -14,7 +14,7 @@ Two own checks now run on the released GDS among the own checks of ``make signof
 First build
 -----------
 
-``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit ``f187558`` with ``build/`` empty, from 02:23. The flow stages used 8 threads for detailed routing and the ECO stages and 4 for the others. The floorplan drew the ring 5 um apart (VDD at y 333.88 to 343.88 um, VSS at 348.88 to 358.88 um on the south side). The placement and the tree are release 1.3's, since neither stage reads the ring.
+``make signoff SIGNOFF_ARGS=--record`` ran on a fresh clone of commit ``f187558`` with ``build/`` empty, from 02:23. The flow stages used 8 threads for detailed routing and the ECO stages and 4 for the others. The floorplan drew the ring 5 um apart (VDD at y 333.88 to 343.88 um, VSS at 348.88 to 358.88 um on the south side). The placement and tree stages have release 1.3's inputs apart from the ring, and the tree has release 1.3's 1,678 cells and 35,972 um2. The two placements were not compared cell by cell, since release 1.3's build was not kept.
 
 .. code-block:: text
 
