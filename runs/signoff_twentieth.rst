@@ -3,7 +3,7 @@ Twentieth whole sign-off run: release 1.3.1
 
 Release 1.3's GDS broke two of the kit's rules that sign-off does not show. With the memories' own wire counted and a diffusion counted only from the metal that joins it, line-buffer bank 2's ``A_BIST_ADDR[0]`` (net ``net12537``) had an antenna ratio of 243 against 200 on Metal2. The core ring's two TopMetal2 sides, whose nets stood 4 um apart over the whole run, broke the recommended rule TM2.bR, with markers at (1880.88, 346.88) and (1880.88, 1467.52). The kit's deck, which sign-off runs, misses TM2.bR there because its separation check is shielded, so a wide line hides its wide neighbour: on a test layout of two 10 um lines 4 um apart over 100 um it gives no marker.
 
-The flow was changed in three places (commits ``f187558`` and ``d6b1eb6``):
+The flow was changed in three places (commits ``f187558``, ``8d89388`` and ``d6b1eb6``):
 
 - The core ring's TopMetal2 nets are 5 um apart.
 - Before global routing, every memory input gets an ``sg13g2_antennanp`` in front of its pin, beyond the 40 um halo, and every gate that a memory output drives gets one beside it (``flow/macro_diodes.tcl``). Each diode records its pin. The timing repair counts a diode against the fanout limit of 8, which sign-off sets aside, and so splits some memory nets from their diodes. After its repair, the route repair moves each such diode back to its pin's net.
