@@ -77,17 +77,9 @@ def run_deck(deck, gds, top, work, threads):
                "-rd", f"log={work / 'antenna.log'}", "-rd", f"threads={threads}"]
     if top:
         command += ["-rd", f"topcell={top}"]
-    with open(work / "klayout.log", "w") as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=TIME_LIMIT_S)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, 9)
-            process.wait()
-            fail(f"klayout ran past {TIME_LIMIT_S // 60} minutes; see {work / 'klayout.log'}")
-    if status != 0:
-        lines = (work / "klayout.log").read_text(errors="replace").strip().splitlines() or ["no output"]
-        fail(f"klayout exit {status}: {next((line for line in lines if 'ERROR' in line), lines[-1]).strip()}")
+    # imported here, since the net look-up runs this file in OpenROAD's interpreter
+    from klayout_batch import run_klayout
+    run_klayout(command, work / "klayout.log", TIME_LIMIT_S, fail)
     if not report.is_file():
         fail(f"klayout wrote no report {report}")
     return report

@@ -3,9 +3,10 @@ import argparse
 import os
 import re
 import shutil
-import subprocess
 import sys
 from pathlib import Path
+
+from klayout_batch import run_klayout
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2"
@@ -49,18 +50,7 @@ def main():
     if args.top:
         command += ["-rd", f"topcell={args.top}"]
     print(f"layout {gds}{f', top cell {args.top}' if args.top else ''}; rule values from {RULES}")
-    with open(log_path, "w") as log:
-        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=TIME_LIMIT_S)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, 9)
-            process.wait()
-            fail(f"klayout ran past {TIME_LIMIT_S // 60} minutes; see {log_path}")
-    log = log_path.read_text(errors="replace")
-    if status != 0:
-        lines = log.strip().splitlines() or ["no output"]
-        fail(f"klayout exit {status}: {next((line for line in lines if 'ERROR' in line), lines[-1]).strip()}")
+    log = run_klayout(command, log_path, TIME_LIMIT_S, fail)
     counted = [re.fullmatch(r"TM2.bR markers: (\d+), shielded (\d+)", line) for line in log.splitlines()]
     counted = [match for match in counted if match]
     if len(counted) != 1 or not report.is_file():
